@@ -1,0 +1,490 @@
+WINDHOEK-VRX interface
+======================
+
+This document gives what is seen at the ports and registers of ``vrx``, the
+receive engine of one network-emulation tile. The design behind it is in the
+specification. Every number that a testbench needs is given here once.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 888.889 ps (1.125 GHz) in function mode, 10 ns in scan shift
+   * - ``ctl_clk``
+     - in
+     - control clock, 1777.778 ps (562.5 MHz), divided by two from ``clk``, rising
+       edges aligned with every other ``clk`` rising edge
+   * - ``rst_n``
+     - in
+     - core reset, active low, synchronous to ``clk``
+   * - ``ctl_rst_n``
+     - in
+     - control reset, active low, synchronous to ``ctl_clk``
+
+Both resets are sampled by a port register and then distributed by two more
+register stages, so the logic enters reset three cycles of its own clock after
+the pin falls and leaves it three cycles after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+     - outputs while asserted
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - every ``clk`` register, the context cache, all per-queue state and
+       configuration (by the sweep that follows), the counters, the staging
+       FIFO, reads in flight, MSI-X coalescing
+     - ``rx_tready``, ``dmar_cpl_ready``, ``dmar_req_valid``, ``dmaw_valid``
+       and ``msix_valid`` are 0
+   * - ``ctl_rst_n``
+     - 8 ``ctl_clk`` cycles
+     - the AXI4-Lite slave and its side of the request/acknowledge pair
+     - ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and
+       ``csr_rvalid`` are 0
+
+Eight cycles cover the three-stage reset pipeline, the sending port registers
+(whose clock gates are forced open while reset is asserted) and the
+four-phase handshake between the two clocks.
+
+After ``rst_n`` rises the block writes the initial state into all 256 entries
+of both context SRAMs (the sweep, 256 cycles). ``STATUS.READY`` is 0 until the
+sweep ends. Meanwhile ``rx_tready`` and ``dmar_req_valid`` stay 0 and an
+access to a per-queue register, a counter or ``DOORBELL`` is held (AXI4-Lite
+ready or valid low) until the sweep has ended, about 260 ``clk`` cycles at
+most. ``ID``, ``SCRATCH`` and ``STATUS`` answer at once.
+
+``rst_n`` alone leaves the AXI4-Lite slave running. An access in flight across
+it completes once the sweep has ended (a write lands in the swept state, a read
+returns the swept value). ``ctl_rst_n`` alone leaves all traffic running. A
+register access already passed to the core side is carried out there, and its
+answer is discarded.
+
+The tile must assert ``rst_n`` only while the DMA read and write channels of
+this block are idle or are reset with it, and ``ctl_rst_n`` only while the
+AXI4-Lite master is idle or is reset with it. A completion whose tag is not
+outstanding is dropped and counted in ``CNT_CPL_UNEXPECTED``.
+
+Packet ingress (AXI4-Stream slave, west edge)
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - description
+   * - ``rx_tvalid``
+     - 1
+     - in
+     - beat valid
+   * - ``rx_tready``
+     - 1
+     - out
+     - beat accepted when both are 1
+   * - ``rx_tdata``
+     - 512
+     - in
+     - packet bytes, byte 0 of the beat in bits [7:0]
+   * - ``rx_tkeep``
+     - 64
+     - in
+     - byte enables; not used, the length in ``rx_tuser`` decides
+   * - ``rx_tlast``
+     - 1
+     - in
+     - last beat of the packet
+   * - ``rx_tuser``
+     - 22
+     - in
+     - [7:0] queue ID, [21:8] packet length in bytes; sampled on the first beat
+
+A packet of length L takes ceil(L/64) beats, every beat but the last full. A
+packet of length 0 or above 9,216 is accepted and discarded, and counted in
+``CNT_DROP_LENGTH``. Where ``rx_tlast`` comes earlier than ceil(L/64) beats,
+the block pads the packet with zero bytes (holding ``rx_tready`` low while it
+does); where it comes later, the extra beats are discarded. Both count in
+``CNT_LENGTH_MISMATCH`` and the packet is delivered with length L.
+
+DMA read (north edge, east part)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - description
+   * - ``dmar_req_valid``
+     - 1
+     - out
+     - read request valid
+   * - ``dmar_req_ready``
+     - 1
+     - in
+     - request taken when both are 1
+   * - ``dmar_req_addr``
+     - 60
+     - out
+     - [63:4] of the byte address, 16-byte aligned
+   * - ``dmar_req_len``
+     - 7
+     - out
+     - bytes to read: 16, 32, 48 or 64
+   * - ``dmar_req_tag``
+     - 10
+     - out
+     - [9:2] queue ID, [1:0] read generation
+   * - ``dmar_cpl_valid``
+     - 1
+     - in
+     - completion valid
+   * - ``dmar_cpl_ready``
+     - 1
+     - out
+     - completion taken when both are 1
+   * - ``dmar_cpl_data``
+     - 512
+     - in
+     - the 64-byte block of the request, lane j (bits [128j+127:128j]) holding
+       the 16 bytes at address bits [5:4] = j
+   * - ``dmar_cpl_tag``
+     - 10
+     - in
+     - tag of the request
+   * - ``dmar_cpl_error``
+     - 1
+     - in
+     - the read failed; the data is not used
+
+A request never crosses a 64-byte block or the end of the ring, and returns in
+exactly one completion beat. Completions may return in any order. At most one
+read per queue is in flight for the queue's current generation. A flushed
+window keeps its older read outstanding until its completion returns, and
+that completion is then dropped.
+
+DMA write (east edge, lower half)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - description
+   * - ``dmaw_valid``
+     - 1
+     - out
+     - write beat valid
+   * - ``dmaw_ready``
+     - 1
+     - in
+     - beat taken when both are 1
+   * - ``dmaw_addr``
+     - 58
+     - out
+     - [63:6] of the 64-byte block written
+   * - ``dmaw_data``
+     - 512
+     - out
+     - byte i of the block in bits [8i+7:8i]
+   * - ``dmaw_strb``
+     - 64
+     - out
+     - byte i is written when bit i is 1
+
+Every beat is a complete write of its own. Beats are issued in this order for
+each packet: the beats of its payload and header, in stream order, then, for a
+packet whose buffer count was not known at its first beat, one beat that
+rewrites ``num_buffers``, then its used descriptor (possibly merged with the
+used descriptors of later packets of the same queue into one beat). Packets
+are written in the order of their first beats at ingress. The DMA engine must
+make the beats visible to the host in the order in which they were taken.
+
+MSI-X (south edge)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - description
+   * - ``msix_valid``
+     - 1
+     - out
+     - interrupt request
+   * - ``msix_ready``
+     - 1
+     - in
+     - taken when both are 1
+   * - ``msix_vector``
+     - 11
+     - out
+     - vector from the queue's ``QCTRL``
+
+A request is raised only after the used descriptor beat that it announces has
+been taken on ``dmaw``. Taking a beat does not mean that it is visible to the
+host, so the tile must deliver each MSI-X request behind every DMA write that
+this block had issued before it.
+
+Register access (AXI4-Lite slave, south edge, ``ctl_clk``)
+-----------------------------------------------------------
+
+The slave has the five channels of AXI4-Lite with 16-bit addresses and 32-bit
+data: ``csr_awvalid``, ``csr_awready``, ``csr_awaddr[15:0]``, ``csr_wvalid``,
+``csr_wready``, ``csr_wdata[31:0]``, ``csr_wstrb[3:0]``, ``csr_bvalid``,
+``csr_bready``, ``csr_bresp[1:0]``, ``csr_arvalid``, ``csr_arready``,
+``csr_araddr[15:0]``, ``csr_rvalid``, ``csr_rready``, ``csr_rdata[31:0]``,
+``csr_rresp[1:0]``. There is no protection input. The slave serves one access
+at a time, a write when a write and a read are both waiting. Address bits
+[1:0] are ignored. ``wstrb`` applies to writable fields. Every access answers
+OKAY, except an address outside the map, which answers SLVERR with read data
+0 and no effect.
+
+Test and scan (south edge)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - description
+   * - ``test_mode``
+     - 1
+     - in
+     - 1 in scan test; 0 in function mode
+   * - ``scan_en``
+     - 1
+     - in
+     - shift enable, also forces every clock gate open
+   * - ``scan_in``
+     - 16
+     - in
+     - chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - chain outputs; chains 14 and 15 hold the ``ctl_clk`` registers
+
+Registers
+---------
+
+Global registers, at 0x0000 to 0x00FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5652_5801
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - [0] READY, the context sweep has ended
+   * - 0x008
+     - ``CONFIG``
+     - RO
+     - [4:0] cache entries
+   * - 0x00C
+     - ``SCRATCH``
+     - RW
+     - [31:0] free for software, reset 0
+   * - 0x010
+     - ``DOORBELL``
+     - WO
+     - [7:0] queue ID; reads 0
+   * - 0x020
+     - ``CNT_RX_PACKETS``
+     - RO
+     - packets admitted
+   * - 0x024
+     - ``CNT_DROP_LENGTH``
+     - RO
+     - packets of length 0 or above 9,216
+   * - 0x028
+     - ``CNT_DROP_DISABLED``
+     - RO
+     - packets to a disabled queue or a queue in error
+   * - 0x02C
+     - ``CNT_DROP_EMPTY``
+     - RO
+     - packets to a queue whose ring was seen empty with no doorbell since
+   * - 0x030
+     - ``CNT_DROP_TIMEOUT``
+     - RO
+     - packets dropped in mid-packet after the queue's wait timeout
+   * - 0x034
+     - ``CNT_CPL_UNEXPECTED``
+     - RO
+     - completions whose tag was not outstanding
+   * - 0x038
+     - ``CNT_DESC_ERROR``
+     - RO
+     - failed reads and faulty descriptors
+   * - 0x03C
+     - ``CNT_LENGTH_MISMATCH``
+     - RO
+     - packets whose ``rx_tlast`` disagreed with their length
+
+Counters are 32 bits, wrap, and are cleared by ``rst_n``.
+
+Per-queue registers, 32 bytes a queue at 0x1000 + 0x20 x Q, for Q = 0 to 255:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ``QBASE_LO``
+     - RW
+     - [31:4] ring base address bits [31:4]; [3:0] read 0
+   * - 0x04
+     - ``QBASE_HI``
+     - RW
+     - ring base address bits [63:32]
+   * - 0x08
+     - ``QSIZE``
+     - RW
+     - [15:0] ring size in descriptors, 1 to 32,768 (0 acts as disabled)
+   * - 0x0C
+     - ``QCTRL``
+     - RW
+     - [0] ENABLE; [26:16] MSI-X vector
+   * - 0x10
+     - ``QCOAL``
+     - RW
+     - [7:0] packets per interrupt (0 acts as 1); [31:16] coalescing timeout in
+       ``clk`` cycles (0: an interrupt for every used descriptor)
+   * - 0x14
+     - ``QWAIT``
+     - RW
+     - [15:0] buffer wait timeout, in units of 16 ``clk`` cycles (0 acts as 1)
+   * - 0x18
+     - ``QSTATE``
+     - RO
+     - [14:0] next used position; [15] used wrap counter; [18:16] buffers in
+       the window; [19] read in flight; [20] ring seen empty; [21] packet
+       waiting for buffers; [22] error; [23] held in the context cache
+   * - 0x1C
+     - ``QCMD``
+     - WO
+     - [0] RESET, set the queue's ring state to its initial value;
+       [1] CLEAR_ERROR
+
+All configuration fields reset to 0 through the sweep, so every queue starts
+disabled. The initial ring state is: next position 0, wrap counters 1, window
+empty, no read in flight, ring seen empty, no error. A ring must start on a
+16-byte boundary.
+
+Memory formats
+--------------
+
+These follow Virtual I/O Device (VIRTIO) Version 1.2, section Packed
+Virtqueues, with the features VIRTIO_F_RING_PACKED, VIRTIO_F_IN_ORDER and
+VIRTIO_NET_F_MRG_RXBUF. All fields are little-endian.
+
+Packed descriptor, 16 bytes, as the driver writes it and as a used descriptor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - available descriptor
+     - used descriptor written by the block
+   * - 0 to 7
+     - addr
+     - buffer address
+     - not written (strobes 0)
+   * - 8 to 11
+     - len
+     - buffer length
+     - bytes written into the packet's last buffer
+   * - 12 to 13
+     - id
+     - buffer ID
+     - ID of the packet's last buffer
+   * - 14 to 15
+     - flags
+     - WRITE (bit 1) set, NEXT (bit 0) and INDIRECT (bit 2) clear; AVAIL
+       (bit 7) equal to the driver's wrap counter, USED (bit 15) its inverse
+     - AVAIL and USED both equal to the used wrap counter, every other bit 0
+
+A descriptor is available when its AVAIL bit equals the wrap counter that the
+block expects at its position and its USED bit differs from it. An available
+descriptor with NEXT or INDIRECT set, WRITE clear, or length 0 is a faulty
+descriptor: the queue enters error, and the count goes up.
+
+In-order use follows section Packed Virtqueues, In-order use of descriptors:
+one used descriptor is written for each packet, at the ring position of the
+packet's first buffer, and the used position then moves past all of the
+packet's buffers. Every buffer of the packet but the last is filled to its
+length.
+
+Each packet is written as a 12-byte virtio-net header followed by the packet
+bytes, as in Virtual I/O Device (VIRTIO) Version 1.2, section Network Device,
+Device Operation, Receiving Packets. The header is all zero but for
+``num_buffers`` (bytes 10 and 11), which gives the number of buffers that the
+packet used. When that count is not known at the packet's first beat, the
+header goes out with the count known then, and bytes 10 and 11 are written
+again, alone, before the used descriptor.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a register write and a packet to the same queue
+     - the write applies to every operation that starts four or more ``clk``
+       cycles after the write's acknowledge leaves the core side; earlier ones
+       may see the old value
+   * - a descriptor completion and a packet consuming the same window
+     - the packet uses only buffers that were in the window both when its
+       speculative read was made and when its run update is made; buffers
+       that arrive in between go to the next packet
+   * - a doorbell and a read in flight for the same queue
+     - when that read returns without an available descriptor, the block
+       reads again instead of marking the ring empty
+   * - a completion after its window was flushed
+     - dropped, uncounted, and its tag stays busy until then
+   * - eviction of a queue and a packet of that queue in flight
+     - the packet sees the evicted state, not the older copy in the SRAM
+   * - two packets to one queue, back to back
+     - the second sees the first's run update and buffer use, hit or miss
+   * - a packet to a queue whose earlier packet still waits for buffers
+     - the later packet waits before its run update until the earlier one has
+       taken its last buffer or has been dropped
+   * - ``QCMD.RESET`` and packets of that queue in flight
+     - not defined: software must clear ``QCTRL.ENABLE`` and wait until
+       ``QSTATE`` shows no packet waiting and no read in flight first
+   * - a register access and ``rst_n``
+     - held until the sweep ends, then carried out on the swept state
+   * - a DMA write or read and ``rst_n``
+     - not allowed (see Clocks and resets)

@@ -1,0 +1,702 @@
+WINDHOEK-VRX specification
+==========================
+
+WINDHOEK-VRX (``vrx``) is the receive side of one network-emulation tile. It
+takes steered packets from a 512-bit AXI4-Stream, stages them in eight
+two-port SRAMs, and writes each packet into the guest's mergeable receive
+buffers on a packed virtqueue: a 12-byte virtio-net header first, then the
+payload cut at buffer boundaries, then one used descriptor. There are 256
+queues, all with in-order use. The block is built flat in ASAP7 at 1.125 GHz.
+Ports, registers and memory formats are in the interface document.
+
+Data flow
+---------
+
+A packet moves west to east. The ingress takes its beats into the staging
+FIFO and passes its queue ID and length to the run tracker. The run tracker
+looks the queue up in its context cache, takes buffers from the queue's
+window of four prefetched descriptors, and hands the packet, with its buffers,
+to the scatter. The scatter reads the beats back out of staging, puts the
+header in front, cuts the stream at buffer boundaries, rotates it onto the
+64-byte blocks of the destination and issues DMA writes. After the last
+payload beat the writeback posts the used descriptor on the same channel and,
+coalesced, an MSI-X request. The descriptor fetch refills each window from the
+guest's ring as slots free up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - memories
+   * - ``vrx_ingress``
+     - AXI4-Stream slave, first-beat decode, length check, staging writes
+     - none
+   * - ``vrx_staging``
+     - 128-beat FIFO, byte lanes 8i to 8i+7 in SRAM i
+     - 8 x 128x64 two-port
+   * - ``vrx_run_tracker``
+     - operation pipeline, context cache, admission, window use, run per
+       queue, refill requests, context sweep
+     - 1 x 256x128 (configuration), 1 x 256x64 (ring state)
+   * - ``vrx_desc_fetch``
+     - read requests, completion intake, availability check, window writes
+     - 4 x 256x128 window, slot j in SRAM j, address = queue ID
+   * - ``vrx_scatter``
+     - header, buffer cuts, 512-bit byte rotation, strobes, DMA write port
+     - none
+   * - ``vrx_writeback``
+     - used descriptors, merge, MSI-X coalescing
+     - none
+   * - ``vrx_csr``
+     - AXI4-Lite slave on ``ctl_clk``, request/acknowledge to ``clk``,
+       counters
+     - none
+
+Wrappers: ``vrx_sram_2p_128x64`` (fakeregfile_128x64), ``vrx_sram_256x128``
+(fakeram_256x128), ``vrx_sram_256x64`` (fakeram_256x64) and
+``vrx_clock_gate`` (ICGx1_ASAP7_75t_L).
+
+Queue state
+-----------
+
+Each queue has a configuration word in the 256x128 context SRAM and a ring
+state word in the 256x64 context SRAM. The configuration word is written only
+by register writes and is read by every operation, so it is never cached.
+
+.. list-table:: Configuration word (256x128)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [59:0]
+     - ring base address [63:4]
+   * - [75:60]
+     - ring size (0 acts as disabled)
+   * - [76]
+     - enable
+   * - [87:77]
+     - MSI-X vector
+   * - [95:88]
+     - coalescing count
+   * - [111:96]
+     - coalescing timeout
+   * - [127:112]
+     - wait timeout
+
+.. list-table:: Ring state word (256x64)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [7:0]
+     - ``seq``
+     - window sequence of the next buffer to use; its slot is ``seq[1:0]``
+   * - [10:8]
+     - ``fill``
+     - buffers in the window, 0 to 4, from slot ``seq[1:0]`` on
+   * - [25:11]
+     - ``pos``
+     - ring position of the next buffer to use, which is also the next used
+       position
+   * - [26]
+     - ``wrap``
+     - wrap counter at ``pos``
+   * - [27]
+     - ``inflight``
+     - a read of the current generation is outstanding
+   * - [29:28]
+     - ``gen``
+     - read generation, raised at every flush
+   * - [30]
+     - ``doorbell``
+     - a doorbell came while the read was in flight
+   * - [31]
+     - ``empty``
+     - the ring was seen empty, with no doorbell since
+   * - [32]
+     - ``error``
+     - queue in error
+   * - [63:33]
+     - reserved, 0
+
+A queue in the cache also holds its run, the packet that is still waiting for
+buffers: ``open``, ``run_seq``, ``run_pos``, ``run_wrap`` (where the packet's
+first buffer was) and ``run_count``. An entry with ``open`` set is never
+evicted, so the run is not stored in the SRAM.
+
+The next read position is ``pos + fill`` (modulo the ring size, with the wrap
+counter flipped past the end), because at most one read of the current
+generation is in flight and it covers the positions right after the window.
+
+Window
+------
+
+The window of a queue is four slots, one in each window SRAM at the queue's
+address. A slot holds one descriptor and the sequence number under which it
+was fetched:
+
+.. list-table:: Window slot word (256x128)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:0]
+     - buffer address
+   * - [79:64]
+     - buffer length, saturated to 65,535
+   * - [95:80]
+     - buffer ID
+   * - [103:96]
+     - sequence number (slot index in its two low bits)
+   * - [127:104]
+     - 0
+
+The slot of a descriptor is its sequence number modulo four, not its ring
+position, so a ring of any size works (review row R10). A slot's data is used
+only when the queue's state says that the slot is valid and the stored
+sequence number is the one expected there. That second test is what keeps a
+packet from using a descriptor that changed after its speculative read
+(review row R2).
+
+The operation pipeline
+----------------------
+
+All per-queue state changes in one place, the loop stage of the run
+tracker's pipeline. Every operation on a queue passes through it, one a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - source
+     - effect at the loop
+   * - packet
+     - ingress, first beat
+     - admission, buffer use, command to the scatter
+   * - more buffers
+     - scatter, waiting at a buffer boundary
+     - buffer use for the queue's open packet, reply to the scatter
+   * - rollback
+     - scatter, wait timeout
+     - ring state back to the open packet's first buffer, window flushed,
+       generation raised
+   * - completion
+     - descriptor fetch
+     - ``fill`` grows by the available count; ring marked empty when the read
+       found fewer than it asked for
+   * - doorbell
+     - register write
+     - ``empty`` cleared, or ``doorbell`` set when a read is in flight
+   * - register access
+     - register read or write of a per-queue register
+     - state read, reset, error cleared, configuration written
+
+The stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - issue: one operation is chosen
+   * - 1
+     - speculative reads of both context SRAMs and all four window SRAMs at
+       the queue ID
+   * - 2
+     - SRAM data registered
+   * - 3
+     - precompute: for each of the four possible head slots, the prefix sums
+       of buffer lengths, the buffer count that covers the bytes needed, and
+       the slot sequence checks
+   * - 4
+     - the loop: cache match, state select, head select, buffer use, run and
+       window update, allocation on a miss, eviction
+   * - 5
+     - post: ring positions, used descriptor address, scatter command, refill
+       request
+
+The loop matches the registered queue ID against every cache entry and every
+entry of the victim buffer. A hit takes the entry's state; a hit in the victim
+buffer takes the evicted state; otherwise the state from the SRAM read at
+cycle 1 is used and an entry is allocated. Entries are written at the end of
+the loop cycle, so the operation one cycle behind already sees them, hit or
+miss (review row R1). An evicted entry goes to the victim buffer, is written to
+the SRAM in the next free SRAM cycle, and stays visible to the loop for three
+more cycles, so no operation whose speculative read came before that write
+can take the older SRAM copy.
+
+The victim is the next entry, round robin, that is neither open nor the one
+being hit. If all entries are open, the operation is not admitted and is
+replayed.
+
+Packet admission
+----------------
+
+A packet of length L needs L + 12 bytes of buffers. At the loop:
+
+1. Disabled (enable 0 or size 0) or in error: dropped, ``CNT_DROP_DISABLED``.
+2. An open packet on the same queue: replayed until that packet has taken its
+   last buffer or has been dropped (review row R3 and second review case 3).
+3. No usable buffer: dropped (``CNT_DROP_EMPTY``) when ``empty`` is set,
+   replayed otherwise (a read is on its way).
+4. Otherwise admitted. The usable buffers are the valid window slots from the
+   head whose stored sequence numbers match, stopping at the first that does
+   not. The packet takes as many as cover L + 12 bytes. If they do not, it
+   takes all of them and the queue's run is opened.
+
+A replayed packet goes back to the head of the packet queue, and every younger
+packet operation behind it in the pipeline is cancelled and replayed too, so
+commands reach the scatter in ingress order. A dropped packet still sends a
+command, with the drop flag, so the scatter skips its beats.
+
+The scatter asks for more buffers for an open run whenever it reaches the end
+of its last buffer, every 8 cycles while it waits. Each answer carries up to
+four buffers. When the wait exceeds the queue's wait timeout the scatter
+drops the rest of the packet (counted in ``CNT_DROP_TIMEOUT``), writes no used
+descriptor and sends a rollback. The rollback sets ``seq``, ``pos`` and
+``wrap`` back to the run's first buffer, empties the window and raises
+``gen``, so the buffers are fetched again and used by the next packet. A read
+in flight at that moment keeps its tag busy in the descriptor fetch and its
+completion is dropped (second review case 5).
+
+Refill
+------
+
+After any operation, at the post stage, a queue that is enabled, not in
+error, not ``empty``, with no read in flight and fewer than four buffers, gets
+a read. It starts at ``pos + fill``, asks for ``4 - fill`` descriptors, and is
+cut at the 64-byte block and at the ring end. ``inflight`` is set in the loop,
+so the next operation on the queue sees it.
+
+The descriptor fetch checks each returned descriptor in ring order. The
+available prefix is written into the window slots, and the completion
+operation adds it to ``fill``. When the read found fewer available
+descriptors than it asked for, the queue is marked ``empty``, except where a
+doorbell came during the read; then ``doorbell`` is cleared and a new read
+goes out instead. Descriptors are therefore accepted strictly in ring order
+(second review case 4). A failed read (``dmar_cpl_error``) or a faulty
+descriptor puts the queue in error.
+
+Scatter
+-------
+
+The scatter handles one packet at a time, in ingress order. The stream it
+writes is the 12-byte header followed by the L packet bytes. For each output
+beat, at destination address A inside the current buffer, it writes
+min(64 - A mod 64, bytes left in the buffer, bytes left in the stream) bytes,
+so an aligned buffer takes one beat per cycle. The byte rotation takes two
+cycles (the 32, 16 and 8-byte steps, then the 4, 2 and 1-byte steps).
+
+The header's ``num_buffers`` is known at the first beat when the packet was
+admitted complete. Otherwise the header carries the count known then, and
+after the last payload beat the scatter writes bytes 10 and 11 again. The
+used descriptor then goes to the writeback, which posts it on the same
+channel, merging it with used descriptors of later packets of the same queue
+that fall in the same 64-byte block and are already waiting.
+
+MSI-X coalescing
+----------------
+
+The writeback keeps eight coalescing entries. When a used descriptor beat is
+taken on ``dmaw``, the entry of its queue counts it (allocating an entry when
+there is none). An entry raises its MSI-X request when its count reaches the
+queue's coalescing count, or when its timer, started by the first descriptor
+counted, reaches the coalescing timeout. When all eight entries are in use and
+a ninth queue needs one, the oldest entry raises its request early. An early
+interrupt costs the guest a little time, and none is ever lost.
+
+Clocks and crossing
+-------------------
+
+``ctl_clk`` is ``clk`` divided by two, rising edges aligned, and both are
+timed as synchronous. Only ``vrx_csr`` runs on ``ctl_clk``. It passes each
+access to the ``clk`` side by a four-phase request/acknowledge pair whose
+payload is held by the requesting side until the acknowledge comes back, so
+every path between the clocks is an ordinary one-period ``clk`` path.
+
+Each sending port register (``dmaw_``, ``dmar_req_``, ``msix_`` and the
+AXI4-Lite R and B channels) is clocked through its own clock gate, enabled by
+ready OR NOT valid OR reset. The reset term lets a reset clear a port register
+that wakes up valid while its receiver holds ready low (second review case 1).
+A one-beat skid register in front of each lets the logic upstream stall on a
+registered copy of ready.
+
+Pipeline and latency
+--------------------
+
+.. list-table:: A packet's first beat to its first DMA write beat
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - step
+   * - 0
+     - ingress
+     - first beat in the port register
+   * - 1
+     - ingress, run tracker
+     - decode; speculative SRAM reads at the queue ID
+   * - 2
+     - run tracker
+     - SRAM data registered; beat 0 written to staging
+   * - 3
+     - run tracker
+     - precompute for each head slot
+   * - 4
+     - run tracker
+     - loop
+   * - 5
+     - run tracker, scatter
+     - post stage; command, staging read address
+   * - 6
+     - scatter
+     - staging read data
+   * - 7
+     - scatter
+     - rotation, first half
+   * - 8
+     - scatter
+     - rotation, second half, strobes
+   * - 9
+     - scatter
+     - DMA write port register, ``dmaw_valid``
+
+Throughput
+----------
+
+The data path moves one beat a cycle and the run tracker starts one packet
+every two cycles. The window bounds each queue: packet i + 4 of one queue can
+start no earlier than about D + 8 cycles after packet i, where D is the DMA
+read round trip. With D = 48 and eight active queues that is 32 packets per 56
+cycles.
+
+A 64-byte packet with its header needs two DMA write beats, and its used
+descriptor a quarter of a beat at best (four ring-adjacent descriptors in one
+beat), so on one write channel the sustained rate is at most 100 / 2.25 = 44.4
+packets per 100 cycles. The target of 50 cannot be met on this interface. For
+1,500-byte packets the header and used descriptor add 1.25 beats to the 23.4
+payload beats, so the ingress rate trails the write channel by about 1%.
+
+Floorplan and clocks
+--------------------
+
+The outline is a rectangle, 1.4:1 east-west, at 48% utilization. The core is
+sized as (macros + 1.16 x scan netlist area + hold buffers + taps) / 0.48.
+Ingress sits at the west edge, the window SRAMs in the north-east under the
+DMA read pins, the context SRAMs and run tracker north of center, the staging
+SRAMs in the south-east beside the scatter and the DMA write pins, and the CSR,
+MSI-X and clock entry in the south-west. Signals route on M1 to M7; M8 and M9
+carry power.
+
+Both clocks enter at the south-west corner. The clock budget at the slow
+corner is 130 ps of trunk and 180 ps below a tap, inside the 350 ps insertion
+limit, with skew at most 80 ps. Flops and clock buffers are LVT, and SLVT is
+used only where the loop needs it, at most 25% of cells.
+
+The SRAMs have typical-only Liberty (read 218 ps after the clock, setup and
+hold 50 ps). Their timing is taken with a 10% derate, and every figure that
+depends on it is an estimate.
+
+Unit interfaces
+---------------
+
+Every unit has ``clk`` and ``reset`` (active high, synchronous, from the reset
+pipeline in ``vrx_reset``); ``vrx_csr`` also has ``ctl_clk`` and
+``ctl_reset``. Units with a sending port register or a gated register group
+also take ``scan_en`` for the clock gate's test enable. Handshakes are
+valid/ready: a transfer happens in a cycle where both are 1, and valid, once
+raised, holds with its payload until that cycle. Packed arrays of four carry
+element k in bits [W(k+1)-1:Wk].
+
+.. list-table:: ``vrx_ingress``
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``rx_*``
+     - port
+     -
+     - AXI4-Stream slave
+   * - ``ready_in``
+     - in
+     - 1
+     - the context sweep has ended (``init_done``)
+   * - ``stage_write``, ``stage_write_address``, ``stage_write_data``
+     - out
+     - 1, 7, 512
+     - one staging beat
+   * - ``stage_write_pointer``
+     - out
+     - 8
+     - beats written since reset, modulo 256
+   * - ``stage_read_pointer``
+     - in
+     - 8
+     - beats released by the scatter, modulo 256; the FIFO is full at a
+       difference of 128
+   * - ``pkt_valid``, ``pkt_ready``, ``pkt_queue``, ``pkt_length``
+     - out
+     - 1, 1, 8, 14
+     - first beat of a staged packet
+   * - ``count_drop_length``, ``count_length_mismatch``
+     - out
+     - 1
+     - one-cycle event pulses
+
+.. list-table:: ``vrx_staging``
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``write``, ``write_address``, ``write_data``
+     - in
+     - 1, 7, 512
+     - write port
+   * - ``read``, ``read_address``
+     - in
+     - 1, 7
+     - read port
+   * - ``read_data``
+     - out
+     - 512
+     - valid in the cycle after ``read``; the same address is never read and
+       written in one cycle
+
+.. list-table:: ``vrx_run_tracker`` (parameter ``CACHE_ENTRIES``, 8 to 16)
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``init_done``
+     - out
+     - 1
+     - the sweep has ended
+   * - ``pkt_*``
+     - in
+     -
+     - from the ingress
+   * - ``cmd_valid``, ``cmd_ready``
+     - out, in
+     - 1
+     - packet command to the scatter, in ingress order
+   * - ``cmd_queue``, ``cmd_length``, ``cmd_drop``
+     - out
+     - 8, 14, 1
+     - queue, length, skip the packet's beats
+   * - ``cmd_count``, ``cmd_complete``
+     - out
+     - 3, 1
+     - buffers in this command (0 to 4), all buffers given
+   * - ``cmd_buffer_address``, ``cmd_buffer_length``, ``cmd_buffer_id``
+     - out
+     - 4x64, 4x16, 4x16
+     - the buffers, in ring order
+   * - ``cmd_used_address``, ``cmd_used_wrap``
+     - out
+     - 60, 1
+     - bits [63:4] of the used descriptor's address, used wrap counter
+   * - ``cmd_vector``, ``cmd_coal_count``, ``cmd_coal_timeout``, ``cmd_wait_timeout``
+     - out
+     - 11, 8, 16, 16
+     - from the configuration word
+   * - ``more_valid``, ``more_ready``, ``more_queue``, ``more_need``
+     - in, out, in, in
+     - 1, 1, 8, 14
+     - the scatter asks for buffers for ``more_need`` more bytes
+   * - ``more_reply_valid``, ``more_reply_count``, ``more_reply_complete``
+     - out
+     - 1, 3, 1
+     - one-cycle answer to each accepted request, count 0 when none is usable
+   * - ``more_reply_address``, ``more_reply_length``, ``more_reply_id``
+     - out
+     - 4x64, 4x16, 4x16
+     - the buffers
+   * - ``rollback_valid``, ``rollback_ready``, ``rollback_queue``
+     - in, out, in
+     - 1, 1, 8
+     - the open packet was dropped
+   * - ``refill_valid``, ``refill_ready``
+     - out, in
+     - 1
+     - read request to the descriptor fetch
+   * - ``refill_queue``, ``refill_gen``, ``refill_address``
+     - out
+     - 8, 2, 60
+     - queue, generation, bits [63:4] of the first descriptor
+   * - ``refill_count``, ``refill_seq``, ``refill_wrap``
+     - out
+     - 3, 8, 1
+     - descriptors (1 to 4), sequence of the first, expected wrap counter
+   * - ``fetched_valid``, ``fetched_ready``
+     - in, out
+     - 1
+     - completion result from the descriptor fetch, after its window writes
+   * - ``fetched_queue``, ``fetched_gen``, ``fetched_asked``, ``fetched_available``, ``fetched_error``
+     - in
+     - 8, 2, 3, 3, 1
+     - queue, generation, descriptors asked, available prefix written, failed
+       read or faulty descriptor
+   * - ``window_read``, ``window_read_queue``
+     - out
+     - 1, 8
+     - window read; has priority over window writes
+   * - ``window_read_data``
+     - in
+     - 4x128
+     - the four slots, valid in the cycle after ``window_read``
+   * - ``doorbell_valid``, ``doorbell_ready``, ``doorbell_queue``
+     - in, out, in
+     - 1, 1, 8
+     - a doorbell
+   * - ``qreg_valid``, ``qreg_ready``, ``qreg_write``, ``qreg_queue``, ``qreg_offset``, ``qreg_write_data``, ``qreg_strobe``
+     - in, out, in, in, in, in, in
+     - 1, 1, 1, 8, 3, 32, 4
+     - per-queue register access; ``qreg_offset`` is the register's byte
+       offset divided by four
+   * - ``qreg_done``, ``qreg_read_data``
+     - out
+     - 1, 32
+     - one-cycle pulse when the access has taken effect, with read data
+   * - ``count_rx_packet``, ``count_drop_disabled``, ``count_drop_empty``
+     - out
+     - 1
+     - event pulses
+
+.. list-table:: ``vrx_desc_fetch``
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``refill_*``, ``fetched_*``, ``window_read*``
+     - 
+     -
+     - as at ``vrx_run_tracker``
+   * - ``dmar_req_*``, ``dmar_cpl_*``
+     - port
+     -
+     - DMA read channels
+   * - ``count_cpl_unexpected``, ``count_desc_error``
+     - out
+     - 1
+     - event pulses
+
+.. list-table:: ``vrx_scatter``
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``cmd_*``, ``more_*``, ``rollback_*``
+     - 
+     -
+     - as at ``vrx_run_tracker``
+   * - ``stage_read``, ``stage_read_address``, ``stage_read_data``
+     - out, out, in
+     - 1, 7, 512
+     - staging read port
+   * - ``stage_write_pointer``, ``stage_read_pointer``
+     - in, out
+     - 8
+     - beats written, beats released
+   * - ``used_valid``, ``used_ready``
+     - out, in
+     - 1
+     - used descriptor to the writeback, after the packet's last payload beat
+       (and ``num_buffers`` rewrite) has been issued
+   * - ``used_queue``, ``used_address``, ``used_id``, ``used_length``, ``used_wrap``
+     - out
+     - 8, 60, 16, 16, 1
+     - queue, bits [63:4] of its address, last buffer ID, bytes in the last
+       buffer, used wrap counter
+   * - ``used_vector``, ``used_coal_count``, ``used_coal_timeout``
+     - out
+     - 11, 8, 16
+     - carried for the MSI-X coalescing
+   * - ``wb_valid``, ``wb_ready``, ``wb_address``, ``wb_data``, ``wb_strobe``
+     - in, out, in, in, in
+     - 1, 1, 58, 512, 64
+     - a used descriptor beat from the writeback, merged into the DMA write
+       stream between packets
+   * - ``wb_taken``
+     - out
+     - 1
+     - pulse when that beat has been taken on ``dmaw``, in order
+   * - ``dmaw_*``
+     - port
+     -
+     - DMA write channel
+   * - ``count_drop_timeout``
+     - out
+     - 1
+     - event pulse
+
+.. list-table:: ``vrx_writeback``
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``used_*``, ``wb_*``
+     - 
+     -
+     - as at ``vrx_scatter``
+   * - ``msix_*``
+     - port
+     -
+     - MSI-X requests
+
+.. list-table:: ``vrx_csr``
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``csr_*``
+     - port
+     -
+     - AXI4-Lite slave, ``ctl_clk``
+   * - ``init_done``
+     - in
+     - 1
+     - from the run tracker
+   * - ``doorbell_*``, ``qreg_*``
+     - 
+     -
+     - to the run tracker, ``clk``
+   * - ``count_*``
+     - in
+     - 1
+     - the event pulses of every unit, counted on ``clk``
+
+.. list-table:: Wrappers
+   :header-rows: 1
+
+   * - module
+     - ports
+   * - ``vrx_sram_256x128``, ``vrx_sram_256x64``
+     - ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data``,
+       ``read_data`` (valid in the cycle after a read with ``enable`` high and
+       ``write`` low)
+   * - ``vrx_sram_2p_128x64``
+     - ``clk``, ``write``, ``write_address[6:0]``, ``write_data[63:0]``,
+       ``read``, ``read_address[6:0]``, ``read_data[63:0]``; write mask tied
+       high
+   * - ``vrx_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+   * - ``vrx_reset``
+     - ``clk``, ``reset_n`` (port), ``reset`` (after the port register and two
+       distribution stages)
