@@ -1,0 +1,27 @@
+// Simulation model of fakeregfile_128x64 with the LEF's pins (the kit's model
+// has single-port pins). Masked write, registered read.
+module fakeregfile_128x64 (
+  input             wclk,
+  input             rclk,
+  input             wen_in,
+  input      [6:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in,
+  input             ren_in,
+  input      [6:0]  raddr_in,
+  output reg [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:127];
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
