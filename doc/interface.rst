@@ -378,7 +378,8 @@ Per-queue registers, 32 bytes a queue at 0x1000 + 0x20 x Q, for Q = 0 to 255:
      - ``QCOAL``
      - RW
      - [7:0] packets per interrupt (0 acts as 1); [31:16] coalescing timeout in
-       ``clk`` cycles (0: an interrupt for every used descriptor)
+       ``clk`` cycles (0: a request for every used descriptor beat taken, so
+       used descriptors merged into one beat raise one request)
    * - 0x14
      - ``QWAIT``
      - RW
