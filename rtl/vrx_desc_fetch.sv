@@ -1,0 +1,407 @@
+// Refill requests from the run tracker become DMA reads of the guest's ring,
+// and a table of outstanding reads keeps what each completion needs. A
+// completion is checked in ring order, and its available prefix is written
+// into the queue's window slots, one SRAM per slot, before the result goes
+// back to the run tracker. Window reads have priority over these writes.
+module vrx_desc_fetch #(
+  parameter int OUTSTANDING_READS = 16
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic         refill_valid,
+  output logic         refill_ready,
+  input  logic [7:0]   refill_queue,
+  input  logic [1:0]   refill_gen,
+  input  logic [59:0]  refill_address,
+  input  logic [2:0]   refill_count,
+  input  logic [7:0]   refill_seq,
+  input  logic         refill_wrap,
+
+  output logic         fetched_valid,
+  input  logic         fetched_ready,
+  output logic [7:0]   fetched_queue,
+  output logic [1:0]   fetched_gen,
+  output logic [2:0]   fetched_asked,
+  output logic [2:0]   fetched_available,
+  output logic         fetched_error,
+
+  input  logic         window_read,
+  input  logic [7:0]   window_read_queue,
+  output logic [511:0] window_read_data,
+
+  output logic         dmar_req_valid,
+  input  logic         dmar_req_ready,
+  output logic [59:0]  dmar_req_addr,
+  output logic [6:0]   dmar_req_len,
+  output logic [9:0]   dmar_req_tag,
+
+  input  logic         dmar_cpl_valid,
+  output logic         dmar_cpl_ready,
+  input  logic [511:0] dmar_cpl_data,
+  input  logic [9:0]   dmar_cpl_tag,
+  input  logic         dmar_cpl_error,
+
+  output logic         count_cpl_unexpected,
+  output logic         count_desc_error
+);
+
+  typedef struct packed {
+    logic [7:0]  queue_id;
+    logic [1:0]  gen;
+    logic [59:0] address;
+    logic [2:0]  count;
+    logic [7:0]  seq;
+    logic        wrap;
+  } request_t;
+
+  // Request queue, two entries. Issue moves only the read pointer, which
+  // keeps it off the entries' enables.
+  request_t   request [2];
+  request_t   head;
+  logic [1:0] request_valid;
+  logic [1:0] request_valid_next;
+  logic       write_pointer;
+  logic       read_pointer;
+  logic       request_push;
+  logic       head_valid;
+  logic       issue;
+
+  assign request_push = refill_valid & refill_ready;
+  assign head = request[read_pointer];
+  assign head_valid = request_valid[read_pointer];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      request_valid_next[k] = (request_valid[k] & ~(issue & (read_pointer == 1'(k)))) | (request_push & (write_pointer == 1'(k)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      refill_ready <= 1'b0;
+    end else begin
+      request_valid <= request_valid_next;
+      write_pointer <= write_pointer ^ request_push;
+      read_pointer <= read_pointer ^ issue;
+      refill_ready <= ~(&request_valid_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (request_push & (write_pointer == 1'(k))) begin
+        request[k] <= {refill_queue, refill_gen, refill_address, refill_count, refill_seq, refill_wrap};
+      end
+    end
+  end
+
+  // Outstanding reads
+  logic [OUTSTANDING_READS-1:0] entry_valid;
+  logic [OUTSTANDING_READS-1:0] entry_stale;
+  logic [9:0]                   entry_tag   [OUTSTANDING_READS];
+  logic [1:0]                   entry_first [OUTSTANDING_READS];
+  logic [1:0]                   entry_last  [OUTSTANDING_READS];
+  logic [7:0]                   entry_seq   [OUTSTANDING_READS];
+  logic                         entry_wrap  [OUTSTANDING_READS];
+
+  // Issue from the head
+  logic [OUTSTANDING_READS-1:0] head_same_queue;
+  logic [OUTSTANDING_READS-1:0] head_same_tag;
+  logic [OUTSTANDING_READS-1:0] free_entry;
+  logic                         skid_valid;
+
+  always_comb begin
+    for (int k = 0; k < OUTSTANDING_READS; k++) begin
+      head_same_queue[k] = entry_valid[k] & (entry_tag[k][9:2] == head.queue_id);
+      head_same_tag[k] = head_same_queue[k] & (entry_tag[k][1:0] == head.gen);
+    end
+  end
+
+  assign free_entry = ~entry_valid & (entry_valid + 1'b1);
+  assign issue = head_valid & ~skid_valid & ~(|head_same_tag) & ~(&entry_valid);
+
+  // Completion port register
+  logic              completion_clk;
+  logic              completion_valid;
+  logic [511:0]      completion_data;
+  logic [9:0]        completion_tag;
+  logic              completion_error;
+  logic              lookup;
+  logic              load_result;
+  logic              has_write;
+  logic              write_pending;
+  logic              write_now;
+  logic              completion_valid_next;
+  logic              write_pending_next;
+
+  vrx_clock_gate u_completion_gate (
+    .clk         (clk),
+    .enable      (dmar_cpl_ready),
+    .test_enable (scan_en),
+    .gated_clk   (completion_clk)
+  );
+
+  always_ff @(posedge completion_clk) begin
+    completion_data <= dmar_cpl_data;
+    completion_tag <= dmar_cpl_tag;
+    completion_error <= dmar_cpl_error;
+  end
+
+  // The data stays in the port register until its window write is done, so
+  // ready waits for the write as well as for the lookup.
+  assign completion_valid_next = dmar_cpl_ready ? dmar_cpl_valid : completion_valid & ~lookup;
+  assign write_pending_next = load_result ? has_write : write_pending & ~write_now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      completion_valid <= 1'b0;
+      dmar_cpl_ready <= 1'b0;
+    end else begin
+      completion_valid <= completion_valid_next;
+      dmar_cpl_ready <= ~completion_valid_next & ~write_pending_next;
+    end
+  end
+
+  // Table lookup
+  logic [OUTSTANDING_READS-1:0] completion_match;
+  logic                         completion_hit;
+  logic                         found_stale;
+  logic [1:0]                   found_first;
+  logic [1:0]                   found_last;
+  logic [7:0]                   found_seq;
+  logic                         found_wrap;
+
+  always_comb begin
+    found_stale = 1'b0;
+    found_first = 2'd0;
+    found_last = 2'd0;
+    found_seq = 8'd0;
+    found_wrap = 1'b0;
+    for (int k = 0; k < OUTSTANDING_READS; k++) begin
+      completion_match[k] = entry_valid[k] & (entry_tag[k] == completion_tag);
+      found_stale = found_stale | (completion_match[k] & entry_stale[k]);
+      found_first = found_first | (entry_first[k] & {2{completion_match[k]}});
+      found_last = found_last | (entry_last[k] & {2{completion_match[k]}});
+      found_seq = found_seq | (entry_seq[k] & {8{completion_match[k]}});
+      found_wrap = found_wrap | (entry_wrap[k] & completion_match[k]);
+    end
+  end
+
+  assign completion_hit = |completion_match;
+
+  // Descriptor checks by lane
+  logic [3:0] lane_asked;
+  logic [3:0] lane_available;
+  logic [3:0] lane_faulty;
+  logic [3:0] lane_long;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_asked[l] = (2'(l) >= found_first) & (2'(l) <= found_last);
+      lane_available[l] = (completion_data[128*l+119] == found_wrap) & (completion_data[128*l+127] != found_wrap);
+      lane_faulty[l] = completion_data[128*l+112] | ~completion_data[128*l+113] | completion_data[128*l+114] | (completion_data[128*l+64 +: 32] == 32'd0);
+      lane_long[l] = |completion_data[128*l+80 +: 16];
+    end
+  end
+
+  // A read stays inside its 64-byte block, so ring order is lane order from
+  // the first lane. Stop at the first descriptor that is not available or
+  // is faulty.
+  logic       prefix_good;
+  logic       found_fault;
+  logic [3:0] lane_taken;
+  logic [2:0] found_available;
+
+  always_comb begin
+    prefix_good = 1'b1;
+    found_fault = 1'b0;
+    found_available = 3'd0;
+    for (int l = 0; l < 4; l++) begin
+      found_fault = found_fault | (prefix_good & lane_asked[l] & lane_available[l] & lane_faulty[l]);
+      prefix_good = prefix_good & (~lane_asked[l] | (lane_available[l] & ~lane_faulty[l]));
+      lane_taken[l] = prefix_good & lane_asked[l];
+      found_available = found_available + 3'(lane_taken[l]);
+    end
+  end
+
+  assign has_write = ~completion_error & (|lane_taken);
+
+  // Slot j takes descriptor i = j - seq from lane first + i, which is lane
+  // j + rotation
+  logic [1:0] found_rotation;
+
+  assign found_rotation = found_first - found_seq[1:0];
+
+  // Result and pending write
+  logic [3:0] write_rotation;
+  logic [3:0] write_taken;
+  logic [7:0] write_seq;
+
+  // A stale read's completion is dropped with no window write and no
+  // result. Its write could otherwise land after the newer read's and
+  // replace slots that the run tracker already counts.
+  assign lookup = completion_valid & ~write_pending & (~fetched_valid | fetched_ready);
+  assign load_result = lookup & completion_hit & ~found_stale;
+  assign write_now = write_pending & ~window_read;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pending <= 1'b0;
+      fetched_valid <= 1'b0;
+    end else if (load_result) begin
+      write_pending <= has_write;
+      fetched_valid <= ~has_write;
+    end else if (write_now) begin
+      write_pending <= 1'b0;
+      fetched_valid <= 1'b1;
+    end else if (fetched_ready) begin
+      fetched_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_result) begin
+      fetched_queue <= completion_tag[9:2];
+      fetched_gen <= completion_tag[1:0];
+      fetched_asked <= {1'b0, found_last} - {1'b0, found_first} + 3'd1;
+      fetched_available <= completion_error ? 3'd0 : found_available;
+      fetched_error <= completion_error | found_fault;
+      write_rotation <= 4'b0001 << found_rotation;
+      write_taken <= lane_taken;
+      write_seq <= found_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_cpl_unexpected <= 1'b0;
+      count_desc_error <= 1'b0;
+    end else begin
+      count_cpl_unexpected <= lookup & ~completion_hit;
+      count_desc_error <= load_result & (completion_error | found_fault);
+    end
+  end
+
+  // Table updates: allocate at issue, free at lookup
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < OUTSTANDING_READS; k++) begin
+      if (reset) begin
+        entry_valid[k] <= 1'b0;
+      end else if (issue & free_entry[k]) begin
+        entry_valid[k] <= 1'b1;
+      end else if (lookup & completion_match[k]) begin
+        entry_valid[k] <= 1'b0;
+      end
+    end
+  end
+
+  // Every free entry takes the head's fields in every cycle, so issue sets
+  // only a valid bit and stays off the table's enables. Issue also marks the
+  // queue's other reads stale. All of them are older, because no read with
+  // the same tag is out.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < OUTSTANDING_READS; k++) begin
+      if (~entry_valid[k]) begin
+        entry_stale[k] <= 1'b0;
+        entry_tag[k] <= {head.queue_id, head.gen};
+        entry_first[k] <= head.address[1:0];
+        entry_last[k] <= 2'(head.address[1:0] + head.count - 3'd1);
+        entry_seq[k] <= head.seq;
+        entry_wrap[k] <= head.wrap;
+      end else if (issue & head_same_queue[k]) begin
+        entry_stale[k] <= 1'b1;
+      end
+    end
+  end
+
+  // Skid register, loaded whenever it is empty
+  logic [59:0] skid_address;
+  logic [2:0]  skid_count;
+  logic [9:0]  skid_tag;
+  logic        port_taking;
+
+  assign port_taking = dmar_req_ready | ~dmar_req_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid | issue) & ~port_taking;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~skid_valid) begin
+      skid_address <= head.address;
+      skid_count <= head.count;
+      skid_tag <= {head.queue_id, head.gen};
+    end
+  end
+
+  // Request port register
+  logic       request_clk;
+  logic [2:0] port_count;
+
+  vrx_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (port_taking | reset),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    dmar_req_valid <= ~reset & (skid_valid | issue);
+    if (skid_valid) begin
+      dmar_req_addr <= skid_address;
+      port_count <= skid_count;
+      dmar_req_tag <= skid_tag;
+    end else begin
+      dmar_req_addr <= head.address;
+      port_count <= head.count;
+      dmar_req_tag <= {head.queue_id, head.gen};
+    end
+  end
+
+  assign dmar_req_len = {port_count, 4'b0000};
+
+  // Window SRAMs, slot j in SRAM j
+  for (genvar j = 0; j < 4; j++) begin : g_slot
+    logic [3:0]   select;
+    logic [111:0] lane;
+    logic         saturate;
+    logic [1:0]   offset;
+    logic [7:0]   seq;
+    logic         write;
+    logic [127:0] word;
+
+    always_comb begin
+      lane = 112'd0;
+      saturate = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        select[l] = write_rotation[2'(l - j)];
+        lane = lane | (completion_data[128*l +: 112] & {112{select[l]}});
+        saturate = saturate | (lane_long[l] & select[l]);
+      end
+    end
+
+    assign offset = 2'(j) - write_seq[1:0];
+    assign seq = write_seq + {6'd0, offset};
+    assign word = {24'd0, seq, lane[111:96], saturate ? 16'hffff : lane[79:64], lane[63:0]};
+    assign write = write_now & (|(select & write_taken));
+
+    vrx_sram_256x128 u_window (
+      .clk        (clk),
+      .enable     (window_read | write),
+      .write      (write),
+      .address    (window_read ? window_read_queue : fetched_queue),
+      .write_data (word),
+      .read_data  (window_read_data[128*j +: 128])
+    );
+  end
+
+endmodule
