@@ -1,0 +1,9 @@
+# The small tree with a chain of buffers in front of one register
+set netlist tests/cases/checks/clock_tree_chain.v
+set top clock_case
+set die {0 0 60 60}
+set core {2 2 58 58}
+set placements {
+  u_sram   {30 4}
+  u_memory {26 45.9}
+}
