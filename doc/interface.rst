@@ -452,7 +452,9 @@ Device Operation, Receiving Packets. The header is all zero but for
 ``num_buffers`` (bytes 10 and 11), which gives the number of buffers that the
 packet used. When that count is not known at the packet's first beat, the
 header goes out with the count known then, and bytes 10 and 11 are written
-again, alone, before the used descriptor.
+again, alone, before the used descriptor. That rewrite is one beat, or two
+beats of one byte each where the two bytes fall in different 64-byte blocks or
+different buffers.
 
 Ordering where requests meet
 ----------------------------
