@@ -10,6 +10,11 @@ module vrx_desc_fetch #(
   input  logic         reset,
   input  logic         scan_en,
 
+  input  logic         sweep_write,
+  input  logic [7:0]   sweep_address,
+  input  logic         flush_valid,
+  input  logic [7:0]   flush_queue,
+
   input  logic         refill_valid,
   output logic         refill_ready,
   input  logic [7:0]   refill_queue,
@@ -303,7 +308,8 @@ module vrx_desc_fetch #(
   // Every free entry takes the head's fields in every cycle, so issue sets
   // only a valid bit and stays off the table's enables. Issue also marks the
   // queue's other reads stale. All of them are older, because no read with
-  // the same tag is out.
+  // the same tag is out. A flush (rollback or queue reset) marks every read
+  // of its queue stale, so no generation can alias an outstanding read.
   always_ff @(posedge clk) begin
     for (int k = 0; k < OUTSTANDING_READS; k++) begin
       if (~entry_valid[k]) begin
@@ -313,7 +319,7 @@ module vrx_desc_fetch #(
         entry_last[k] <= 2'(head.address[1:0] + head.count - 3'd1);
         entry_seq[k] <= head.seq;
         entry_wrap[k] <= head.wrap;
-      end else if (issue & head_same_queue[k]) begin
+      end else if ((issue & head_same_queue[k]) | (flush_valid & (entry_tag[k][9:2] == flush_queue))) begin
         entry_stale[k] <= 1'b1;
       end
     end
@@ -394,12 +400,14 @@ module vrx_desc_fetch #(
     assign word = {24'd0, seq, lane[111:96], saturate ? 16'hffff : lane[79:64], lane[63:0]};
     assign write = write_now & (|(select & write_taken));
 
+    // The sweep stores a sequence number whose low bits are not the slot's,
+    // so a slot never written since reset can never match.
     vrx_sram_256x128 u_window (
       .clk        (clk),
-      .enable     (window_read | write),
-      .write      (write),
-      .address    (window_read ? window_read_queue : fetched_queue),
-      .write_data (word),
+      .enable     (sweep_write | window_read | write),
+      .write      (sweep_write | write),
+      .address    (sweep_write ? sweep_address : (window_read ? window_read_queue : fetched_queue)),
+      .write_data (sweep_write ? {30'd0, ~2'(j), 96'd0} : word),
       .read_data  (window_read_data[128*j +: 128])
     );
   end

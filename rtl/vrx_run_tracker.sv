@@ -1,0 +1,1096 @@
+// Per-queue state of the block. Every operation on a queue (packet, more
+// buffers, rollback, completion, doorbell, register access) passes one
+// pipeline, and the queue's ring state changes in one stage only, the loop,
+// where the context cache is matched, buffers are taken from the window and
+// the run is opened or closed. Configuration and evicted ring state live in
+// two single-port SRAMs that every operation reads when it issues.
+module vrx_run_tracker #(
+  parameter int CACHE_ENTRIES = 12
+) (
+  input  logic         clk,
+  input  logic         reset,
+
+  output logic         init_done,
+  output logic         sweep_write,
+  output logic [7:0]   sweep_address,
+  output logic         flush_valid,
+  output logic [7:0]   flush_queue,
+
+  input  logic         pkt_valid,
+  output logic         pkt_ready,
+  input  logic [7:0]   pkt_queue,
+  input  logic [13:0]  pkt_length,
+
+  output logic         cmd_valid,
+  input  logic         cmd_ready,
+  output logic [7:0]   cmd_queue,
+  output logic [13:0]  cmd_length,
+  output logic         cmd_drop,
+  output logic [2:0]   cmd_count,
+  output logic         cmd_complete,
+  output logic [255:0] cmd_buffer_address,
+  output logic [63:0]  cmd_buffer_length,
+  output logic [63:0]  cmd_buffer_id,
+  output logic [59:0]  cmd_used_address,
+  output logic         cmd_used_wrap,
+  output logic [10:0]  cmd_vector,
+  output logic [7:0]   cmd_coal_count,
+  output logic [15:0]  cmd_coal_timeout,
+  output logic [15:0]  cmd_wait_timeout,
+
+  input  logic         more_valid,
+  output logic         more_ready,
+  input  logic [7:0]   more_queue,
+  input  logic [13:0]  more_need,
+  output logic         more_reply_valid,
+  output logic [2:0]   more_reply_count,
+  output logic         more_reply_complete,
+  output logic [255:0] more_reply_address,
+  output logic [63:0]  more_reply_length,
+  output logic [63:0]  more_reply_id,
+
+  input  logic         rollback_valid,
+  output logic         rollback_ready,
+  input  logic [7:0]   rollback_queue,
+
+  output logic         refill_valid,
+  input  logic         refill_ready,
+  output logic [7:0]   refill_queue,
+  output logic [1:0]   refill_gen,
+  output logic [59:0]  refill_address,
+  output logic [2:0]   refill_count,
+  output logic [7:0]   refill_seq,
+  output logic         refill_wrap,
+
+  input  logic         fetched_valid,
+  output logic         fetched_ready,
+  input  logic [7:0]   fetched_queue,
+  input  logic [1:0]   fetched_gen,
+  input  logic [2:0]   fetched_asked,
+  input  logic [2:0]   fetched_available,
+  input  logic         fetched_error,
+
+  output logic         window_read,
+  output logic [7:0]   window_read_queue,
+  input  logic [511:0] window_read_data,
+
+  input  logic         doorbell_valid,
+  output logic         doorbell_ready,
+  input  logic [7:0]   doorbell_queue,
+
+  input  logic         qreg_valid,
+  output logic         qreg_ready,
+  input  logic         qreg_write,
+  input  logic [7:0]   qreg_queue,
+  input  logic [2:0]   qreg_offset,
+  input  logic [31:0]  qreg_write_data,
+  input  logic [3:0]   qreg_strobe,
+  output logic         qreg_done,
+  output logic [31:0]  qreg_read_data,
+
+  output logic         count_rx_packet,
+  output logic         count_drop_disabled,
+  output logic         count_drop_empty
+);
+
+  localparam int VICTIMS = 8;
+  localparam int COMMANDS = 4;
+  localparam int REFILLS = 8;
+
+  localparam logic [2:0] OP_PACKET = 3'd0;
+  localparam logic [2:0] OP_MORE = 3'd1;
+  localparam logic [2:0] OP_ROLLBACK = 3'd2;
+  localparam logic [2:0] OP_FETCHED = 3'd3;
+  localparam logic [2:0] OP_DOORBELL = 3'd4;
+  localparam logic [2:0] OP_QREG = 3'd5;
+
+  localparam logic [2:0] NOT_COVERED = 3'd7;
+
+  typedef struct packed {
+    logic        error;
+    logic        empty;
+    logic        doorbell;
+    logic [1:0]  gen;
+    logic        inflight;
+    logic        wrap;
+    logic [14:0] pos;
+    logic [2:0]  fill;
+    logic [7:0]  seq;
+  } ring_t;
+
+  typedef struct packed {
+    logic [15:0] wait_timeout;
+    logic [15:0] coal_timeout;
+    logic [7:0]  coal_count;
+    logic [10:0] vector;
+    logic        enable;
+    logic [15:0] size;
+    logic [59:0] base;
+  } config_t;
+
+  typedef struct packed {
+    logic        open;
+    logic [7:0]  run_seq;
+    logic [14:0] run_pos;
+    logic        run_wrap;
+    ring_t       ring;
+  } entry_t;
+
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [7:0]  queue_id;
+    logic [13:0] length;
+    logic [1:0]  gen;
+    logic [2:0]  asked;
+    logic [2:0]  available;
+    logic        error;
+    logic        write;
+    logic [2:0]  offset;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } op_t;
+
+  typedef struct packed {
+    logic [63:0] address;
+    logic [15:0] length;
+    logic [15:0] id;
+  } buffer_t;
+
+  localparam ring_t RING_INITIAL = '{error: 1'b0, empty: 1'b1, doorbell: 1'b0, gen: 2'd0, inflight: 1'b0,
+                                     wrap: 1'b1, pos: 15'd0, fill: 3'd0, seq: 8'd0};
+
+  // Context sweep
+  logic [8:0] sweep_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_count <= 9'd0;
+    end else if (~sweep_count[8]) begin
+      sweep_count <= sweep_count + 9'd1;
+    end
+  end
+
+  assign init_done = sweep_count[8];
+  assign sweep_write = ~sweep_count[8] & ~reset;
+  assign sweep_address = sweep_count[7:0];
+
+  // Packet queue
+  // Entries stay until their packet commits at the loop, so a replay can
+  // rewind the issue pointer to the oldest uncommitted packet.
+  logic [7:0]  packet_queue_id [4];
+  logic [13:0] packet_length [4];
+  logic [2:0]  packet_write_pointer;
+  logic [2:0]  packet_issue_pointer;
+  logic [2:0]  packet_commit_pointer;
+  logic        packet_commit;
+  logic        packet_replay;
+  logic        packet_pending;
+
+  logic        packet_bypass;
+
+  // A packet arriving at an empty queue issues in the same cycle, which the
+  // latency budget needs; its entry is still written for a replay.
+  assign pkt_ready = (packet_write_pointer - packet_commit_pointer) != 3'd4;
+  assign packet_bypass = (packet_issue_pointer == packet_write_pointer) & pkt_valid & pkt_ready;
+  assign packet_pending = (packet_issue_pointer != packet_write_pointer) | packet_bypass;
+
+  always_ff @(posedge clk) begin
+    if (pkt_valid & pkt_ready) begin
+      packet_queue_id[packet_write_pointer[1:0]] <= pkt_queue;
+      packet_length[packet_write_pointer[1:0]] <= pkt_length;
+    end
+  end
+
+  // Stage registers
+  logic   d_valid;
+  op_t    d_op;
+  logic   p_valid;
+  op_t    p_op;
+  logic   l_valid;
+  op_t    l_op;
+
+  // Issue
+  logic   issue_stall;
+  logic   issue_packet;
+  logic   issue_any;
+  logic   packet_spacing;
+  logic   packet_allowed;
+  logic [2:0] packets_in_flight;
+  logic [2:0] command_occupancy;
+  logic [3:0] refill_occupancy;
+  logic [3:0] victims_live;
+  logic   victim_write_now;
+  logic   config_write_now;
+  op_t    issue_op;
+  logic   grant_rollback;
+  logic   grant_more;
+  logic   grant_fetched;
+  logic   grant_qreg;
+  logic   grant_doorbell;
+
+  logic   sram_write_wanted;
+  logic   packet_first;
+
+  assign packets_in_flight = 3'((d_valid & (d_op.kind == OP_PACKET))) + 3'((p_valid & (p_op.kind == OP_PACKET)))
+                           + 3'((l_valid & (l_op.kind == OP_PACKET)));
+
+  // A packet takes the SRAM cycle ahead of a pending victim or configuration
+  // write; packets come at most every other cycle, so the writes still drain.
+  assign sram_write_wanted = victim_write_pending | config_pending;
+  assign packet_first = packet_allowed & ~issue_stall;
+  assign issue_stall = ~init_done | (refill_occupancy >= 4'd3)
+                     | (victims_live > 4'(VICTIMS - 4));
+  assign packet_allowed = packet_pending & ~packet_spacing & ~packet_replay
+                        & ((command_occupancy + packets_in_flight) < 3'(COMMANDS));
+
+  always_comb begin
+    grant_rollback = 1'b0;
+    grant_more = 1'b0;
+    grant_fetched = 1'b0;
+    grant_qreg = 1'b0;
+    grant_doorbell = 1'b0;
+    issue_packet = 1'b0;
+    if (~issue_stall & packet_allowed) begin
+      issue_packet = 1'b1;
+    end else if (~issue_stall & ~sram_write_wanted) begin
+      if (rollback_valid) begin
+        grant_rollback = 1'b1;
+      end else if (more_valid) begin
+        grant_more = 1'b1;
+      end else if (fetched_valid) begin
+        grant_fetched = 1'b1;
+      end else if (qreg_valid) begin
+        grant_qreg = 1'b1;
+      end else if (doorbell_valid) begin
+        grant_doorbell = 1'b1;
+      end
+    end
+  end
+
+  assign issue_any = issue_packet | grant_rollback | grant_more | grant_fetched | grant_qreg | grant_doorbell;
+  assign rollback_ready = grant_rollback;
+  assign more_ready = grant_more;
+  assign fetched_ready = grant_fetched;
+  assign qreg_ready = grant_qreg;
+  assign doorbell_ready = grant_doorbell;
+
+  always_comb begin
+    issue_op = '0;
+    issue_op.kind = OP_PACKET;
+    issue_op.queue_id = packet_bypass ? pkt_queue : packet_queue_id[packet_issue_pointer[1:0]];
+    issue_op.length = packet_bypass ? pkt_length : packet_length[packet_issue_pointer[1:0]];
+    if (grant_rollback) begin
+      issue_op.kind = OP_ROLLBACK;
+      issue_op.queue_id = rollback_queue;
+    end else if (grant_more) begin
+      issue_op.kind = OP_MORE;
+      issue_op.queue_id = more_queue;
+      issue_op.length = more_need;
+    end else if (grant_fetched) begin
+      issue_op.kind = OP_FETCHED;
+      issue_op.queue_id = fetched_queue;
+      issue_op.gen = fetched_gen;
+      issue_op.asked = fetched_asked;
+      issue_op.available = fetched_available;
+      issue_op.error = fetched_error;
+    end else if (grant_qreg) begin
+      issue_op.kind = OP_QREG;
+      issue_op.queue_id = qreg_queue;
+      issue_op.write = qreg_write;
+      issue_op.offset = qreg_offset;
+      issue_op.data = qreg_write_data;
+      issue_op.strobe = qreg_strobe;
+    end else if (grant_doorbell) begin
+      issue_op.kind = OP_DOORBELL;
+      issue_op.queue_id = doorbell_queue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      packet_write_pointer <= 3'd0;
+      packet_issue_pointer <= 3'd0;
+      packet_commit_pointer <= 3'd0;
+      packet_spacing <= 1'b0;
+    end else begin
+      if (pkt_valid & pkt_ready) begin
+        packet_write_pointer <= packet_write_pointer + 3'd1;
+      end
+      if (packet_replay) begin
+        packet_issue_pointer <= packet_commit_pointer;
+      end else if (issue_packet) begin
+        packet_issue_pointer <= packet_issue_pointer + 3'd1;
+      end
+      if (packet_commit) begin
+        packet_commit_pointer <= packet_commit_pointer + 3'd1;
+      end
+      packet_spacing <= issue_packet;
+    end
+  end
+
+  // Context SRAMs
+  // Single port: the sweep, a victim write or a configuration write takes the
+  // cycle, and no operation issues in it.
+  config_t     config_read;
+  logic [63:0] ring_read_word;
+  logic        victim_write_pending;
+  logic [7:0]  victim_write_queue;
+  ring_t       victim_write_ring;
+  logic        config_pending;
+  logic [7:0]  config_pending_queue;
+  config_t     config_pending_word;
+
+  assign victim_write_now = init_done & ~packet_first & victim_write_pending;
+  assign config_write_now = init_done & ~packet_first & ~victim_write_pending & config_pending;
+
+  vrx_sram_256x128 u_config (
+    .clk        (clk),
+    .enable     (sweep_write | config_write_now | issue_any),
+    .write      (sweep_write | config_write_now),
+    .address    (sweep_write ? sweep_address : (config_write_now ? config_pending_queue : issue_op.queue_id)),
+    .write_data (sweep_write ? 128'd0 : config_pending_word),
+    .read_data  (config_read)
+  );
+
+  vrx_sram_256x64 u_ring (
+    .clk        (clk),
+    .enable     (sweep_write | victim_write_now | issue_any),
+    .write      (sweep_write | victim_write_now),
+    .address    (sweep_write ? sweep_address : (victim_write_now ? victim_write_queue : issue_op.queue_id)),
+    .write_data (sweep_write ? {31'd0, RING_INITIAL} : {31'd0, victim_write_ring}),
+    .read_data  (ring_read_word)
+  );
+
+  assign window_read = issue_packet | grant_more;
+  assign window_read_queue = issue_op.queue_id;
+
+  // Stage D: SRAM data out
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= issue_any;
+    end
+    d_op <= issue_op;
+  end
+
+  // Stage P: precompute for each head slot
+  config_t   p_config;
+  ring_t     p_ring;
+  buffer_t   p_slot [4];
+  logic [7:0] p_tag [4];
+  logic      p_packet_squash;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      p_valid <= 1'b0;
+    end else begin
+      p_valid <= d_valid & ~(packet_replay & (d_op.kind == OP_PACKET));
+    end
+    p_op <= d_op;
+    p_config <= config_read;
+    p_ring <= ring_t'(ring_read_word[32:0]);
+    for (int s = 0; s < 4; s++) begin
+      p_slot[s].address <= window_read_data[128*s +: 64];
+      p_slot[s].length <= window_read_data[128*s + 64 +: 16];
+      p_slot[s].id <= window_read_data[128*s + 80 +: 16];
+      p_tag[s] <= window_read_data[128*s + 96 +: 8];
+    end
+  end
+
+  assign p_packet_squash = packet_replay & (p_op.kind == OP_PACKET);
+
+  logic [14:0] p_need;
+  logic [17:0] p_sum [4][4];
+  logic [2:0]  p_cover [4];
+  logic [7:0]  p_expect [4][4];
+  logic        p_config_ok;
+
+  assign p_need = (p_op.kind == OP_PACKET) ? (15'(p_op.length) + 15'd12) : 15'(p_op.length);
+  assign p_config_ok = p_config.enable & (p_config.size != 16'd0);
+
+  // p_sum[h][k]: bytes in the k + 1 buffers from head slot h
+  // p_expect[h][i]: the sequence number that the head must have for slot
+  // h + i to be its i-th buffer
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      p_sum[h][0] = 18'(p_slot[h].length);
+      for (int k = 1; k < 4; k++) begin
+        p_sum[h][k] = p_sum[h][k-1] + 18'(p_slot[(h + k) % 4].length);
+      end
+      p_cover[h] = NOT_COVERED;
+      for (int k = 3; k >= 0; k--) begin
+        if (p_sum[h][k] >= 18'(p_need)) begin
+          p_cover[h] = 3'(k + 1);
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        p_expect[h][i] = p_tag[(h + i) % 4] - 8'(i);
+      end
+    end
+  end
+
+  // Stage L: the loop
+  config_t   l_config;
+  ring_t     l_sram_ring;
+  buffer_t   l_slot [4];
+  logic [2:0] l_cover [4];
+  logic [7:0] l_expect [4][4];
+  logic      l_config_ok;
+  logic [15:0] l_size_less [5];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      l_valid <= 1'b0;
+    end else begin
+      l_valid <= p_valid & ~p_packet_squash;
+    end
+    l_op <= p_op;
+    l_config <= p_config;
+    l_sram_ring <= p_ring;
+    l_slot <= p_slot;
+    l_cover <= p_cover;
+    l_expect <= p_expect;
+    l_config_ok <= p_config_ok;
+    for (int k = 0; k < 5; k++) begin
+      l_size_less[k] <= p_config.size - 16'(k);
+    end
+  end
+
+  // Context cache
+  logic                     entry_valid [CACHE_ENTRIES];
+  logic [7:0]               entry_queue [CACHE_ENTRIES];
+  entry_t                   entry_state [CACHE_ENTRIES];
+  logic [CACHE_ENTRIES-1:0] hit_vector;
+  logic                     hit;
+  entry_t                   hit_state;
+  logic [$clog2(CACHE_ENTRIES)-1:0] hit_index;
+
+  // Victim buffer: evicted and written-through ring states, in SRAM write
+  // order. An entry stays visible to the loop for three cycles after its
+  // write, which covers every operation that read the SRAM before it.
+  logic           victim_valid [VICTIMS];
+  logic           victim_written [VICTIMS];
+  logic           victim_current [VICTIMS];
+  logic [1:0]     victim_age [VICTIMS];
+  logic [7:0]     victim_queue [VICTIMS];
+  ring_t          victim_ring [VICTIMS];
+  logic [VICTIMS-1:0] victim_hit_vector;
+  logic           victim_hit;
+  ring_t          victim_hit_ring;
+
+  always_comb begin
+    hit_state = '0;
+    hit_index = '0;
+    for (int k = 0; k < CACHE_ENTRIES; k++) begin
+      hit_vector[k] = entry_valid[k] & (entry_queue[k] == l_op.queue_id);
+      if (hit_vector[k]) begin
+        hit_state = hit_state | entry_state[k];
+        hit_index = hit_index | $clog2(CACHE_ENTRIES)'(k);
+      end
+    end
+    hit = |hit_vector;
+    victim_hit_ring = '0;
+    for (int v = 0; v < VICTIMS; v++) begin
+      victim_hit_vector[v] = victim_valid[v] & victim_current[v] & (victim_queue[v] == l_op.queue_id);
+      if (victim_hit_vector[v]) begin
+        victim_hit_ring = victim_hit_ring | victim_ring[v];
+      end
+    end
+    victim_hit = |victim_hit_vector;
+  end
+
+  // State of the operation's queue
+  entry_t state;
+
+  always_comb begin
+    if (hit) begin
+      state = hit_state;
+    end else begin
+      state = '0;
+      state.ring = victim_hit ? victim_hit_ring : l_sram_ring;
+    end
+  end
+
+  // Usable buffers: valid slots from the head whose sequence numbers match
+  logic [1:0] head;
+  logic [3:0] slot_usable;
+  logic [2:0] usable;
+  logic [2:0] cover_count;
+  logic [2:0] take;
+  logic       covered;
+
+  assign head = state.ring.seq[1:0];
+  assign cover_count = l_cover[head];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot_usable[i] = (3'(i) < state.ring.fill) & (l_expect[head][i] == state.ring.seq);
+    end
+    usable = 3'd0;
+    if (slot_usable[0]) begin
+      usable = 3'd1;
+      if (slot_usable[1]) begin
+        usable = 3'd2;
+        if (slot_usable[2]) begin
+          usable = 3'd3;
+          if (slot_usable[3]) begin
+            usable = 3'd4;
+          end
+        end
+      end
+    end
+  end
+
+  assign covered = cover_count <= usable;
+  assign take = covered ? cover_count : usable;
+
+  // Ring position after the taken buffers
+  logic        pos_over;
+  logic [14:0] pos_after;
+  logic        wrap_after;
+
+  assign pos_over = {1'b0, state.ring.pos} >= l_size_less[take];
+  assign pos_after = pos_over ? 15'({1'b0, state.ring.pos} - l_size_less[take]) : state.ring.pos + 15'(take);
+  assign wrap_after = state.ring.wrap ^ pos_over;
+
+  // Operation effects
+  logic   is_packet;
+  logic   is_more;
+  logic   queue_usable;
+  logic   packet_drop_disabled;
+  logic   packet_drop_empty;
+  logic   packet_admit;
+  logic   packet_wait;
+  logic   allocate;
+  logic   no_victim;
+  logic   take_buffers;
+  entry_t next;
+  logic   want_refill;
+  logic [31:0] register_view;
+  logic [31:0] register_mask;
+  logic [31:0] register_new;
+  config_t config_next;
+  logic   config_changed;
+
+  assign is_packet = l_valid & (l_op.kind == OP_PACKET);
+  assign is_more = l_valid & (l_op.kind == OP_MORE);
+  assign queue_usable = l_config_ok & ~state.ring.error;
+  assign packet_drop_disabled = is_packet & ~queue_usable;
+  assign packet_wait = is_packet & queue_usable & (state.open | ((usable == 3'd0) & ~state.ring.empty)
+                                                   | (~hit & no_victim));
+  assign packet_drop_empty = is_packet & queue_usable & ~state.open & (usable == 3'd0) & state.ring.empty;
+  assign packet_admit = is_packet & queue_usable & ~packet_wait & ~packet_drop_empty;
+  assign allocate = packet_admit & ~hit;
+  assign take_buffers = packet_admit | (is_more & hit & state.open);
+
+  always_comb begin
+    register_mask = {{8{l_op.strobe[3]}}, {8{l_op.strobe[2]}}, {8{l_op.strobe[1]}}, {8{l_op.strobe[0]}}};
+    case (l_op.offset)
+      3'd0:    register_view = {l_config.base[27:0], 4'd0};
+      3'd1:    register_view = l_config.base[59:28];
+      3'd2:    register_view = {16'd0, l_config.size};
+      3'd3:    register_view = {5'd0, l_config.vector, 15'd0, l_config.enable};
+      3'd4:    register_view = {l_config.coal_timeout, 8'd0, l_config.coal_count};
+      3'd5:    register_view = {16'd0, l_config.wait_timeout};
+      3'd6:    register_view = {8'd0, hit, state.ring.error, state.open, state.ring.empty, state.ring.inflight,
+                                state.ring.fill, state.ring.wrap, state.ring.pos};
+      default: register_view = 32'd0;
+    endcase
+    register_new = (register_view & ~register_mask) | (l_op.data & register_mask);
+    config_next = l_config;
+    case (l_op.offset)
+      3'd0: config_next.base[27:0] = register_new[31:4];
+      3'd1: config_next.base[59:28] = register_new;
+      3'd2: config_next.size = register_new[15:0];
+      3'd3: begin
+        config_next.enable = register_new[0];
+        config_next.vector = register_new[26:16];
+      end
+      3'd4: begin
+        config_next.coal_count = register_new[7:0];
+        config_next.coal_timeout = register_new[31:16];
+      end
+      3'd5: config_next.wait_timeout = register_new[15:0];
+      default: config_next = l_config;
+    endcase
+    config_changed = l_valid & (l_op.kind == OP_QREG) & l_op.write & (l_op.offset <= 3'd5);
+  end
+
+  always_comb begin
+    next = state;
+    if (take_buffers) begin
+      next.ring.seq = state.ring.seq + 8'(take);
+      next.ring.fill = state.ring.fill - take;
+      next.ring.pos = pos_after;
+      next.ring.wrap = wrap_after;
+      if (is_packet) begin
+        next.open = ~covered;
+        next.run_seq = state.ring.seq;
+        next.run_pos = state.ring.pos;
+        next.run_wrap = state.ring.wrap;
+      end else begin
+        next.open = ~covered;
+      end
+    end
+    case (l_op.kind)
+      OP_ROLLBACK: begin
+        if (state.open) begin
+          next.ring.seq = state.run_seq;
+          next.ring.pos = state.run_pos;
+          next.ring.wrap = state.run_wrap;
+        end
+        next.open = 1'b0;
+        next.ring.fill = 3'd0;
+        next.ring.gen = state.ring.gen + 2'd1;
+        next.ring.inflight = 1'b0;
+        next.ring.doorbell = 1'b0;
+        next.ring.empty = 1'b0;
+      end
+      OP_FETCHED: begin
+        if (state.ring.inflight & (l_op.gen == state.ring.gen)) begin
+          next.ring.inflight = 1'b0;
+          next.ring.fill = state.ring.fill + l_op.available;
+          next.ring.error = state.ring.error | l_op.error;
+          if (~l_op.error & (l_op.available < l_op.asked)) begin
+            next.ring.doorbell = 1'b0;
+            next.ring.empty = ~state.ring.doorbell;
+          end
+        end
+      end
+      OP_DOORBELL: begin
+        next.ring.empty = 1'b0;
+        next.ring.doorbell = state.ring.inflight;
+      end
+      OP_QREG: begin
+        if (l_op.write & (l_op.offset == 3'd7) & l_op.strobe[0]) begin
+          if (l_op.data[0]) begin
+            next.open = 1'b0;
+            next.ring.fill = 3'd0;
+            next.ring.pos = 15'd0;
+            next.ring.wrap = 1'b1;
+            next.ring.inflight = 1'b0;
+            next.ring.gen = state.ring.gen + 2'd1;
+            next.ring.doorbell = 1'b0;
+            next.ring.empty = 1'b1;
+            next.ring.error = 1'b0;
+          end
+          if (l_op.data[1]) begin
+            next.ring.error = 1'b0;
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+    want_refill = l_config_ok & ~next.ring.error & ~next.ring.empty & ~next.ring.inflight
+                & (next.ring.fill != 3'd4);
+    if (want_refill) begin
+      next.ring.inflight = 1'b1;
+    end
+  end
+
+  // Victim choice: a free entry first, else the next entry round robin that
+  // holds no open packet
+  logic [$clog2(CACHE_ENTRIES)-1:0] round_robin;
+  logic [$clog2(CACHE_ENTRIES)-1:0] victim_index;
+  logic                             free_found;
+
+  always_comb begin
+    victim_index = '0;
+    free_found = 1'b0;
+    no_victim = 1'b1;
+    for (int k = CACHE_ENTRIES - 1; k >= 0; k--) begin
+      if (~entry_valid[k]) begin
+        victim_index = $clog2(CACHE_ENTRIES)'(k);
+        free_found = 1'b1;
+        no_victim = 1'b0;
+      end
+    end
+    if (~free_found) begin
+      for (int j = 2 * CACHE_ENTRIES - 1; j >= 0; j--) begin
+        if ((j >= int'(round_robin)) & (j < int'(round_robin) + CACHE_ENTRIES)
+            & ~entry_state[j % CACHE_ENTRIES].open) begin
+          victim_index = $clog2(CACHE_ENTRIES)'(j % CACHE_ENTRIES);
+          no_victim = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Cache and victim buffer updates
+  logic  write_through;
+  logic  victim_push;
+  logic [7:0] victim_push_queue;
+  ring_t victim_push_ring;
+  logic [$clog2(VICTIMS)-1:0] victim_head;
+  logic [$clog2(VICTIMS)-1:0] victim_tail;
+  logic [$clog2(VICTIMS)-1:0] victim_write_index;
+  logic  evict;
+
+  assign evict = allocate & entry_valid[victim_index];
+  assign write_through = l_valid & ~hit & ~allocate & (next.ring != state.ring);
+  assign victim_push = evict | write_through;
+  assign victim_push_queue = evict ? entry_queue[victim_index] : l_op.queue_id;
+  assign victim_push_ring = evict ? entry_state[victim_index].ring : next.ring;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int k = 0; k < CACHE_ENTRIES; k++) begin
+        entry_valid[k] <= 1'b0;
+      end
+      round_robin <= '0;
+    end else begin
+      if (l_valid & hit) begin
+        entry_state[hit_index] <= next;
+      end
+      if (allocate) begin
+        entry_valid[victim_index] <= 1'b1;
+        entry_queue[victim_index] <= l_op.queue_id;
+        entry_state[victim_index] <= next;
+        round_robin <= (victim_index == $clog2(CACHE_ENTRIES)'(CACHE_ENTRIES - 1)) ? '0 : victim_index + 1'b1;
+      end
+    end
+  end
+
+  // Victim entries are written to the SRAM in order, then age out
+  always_comb begin
+    victims_live = '0;
+    for (int v = 0; v < VICTIMS; v++) begin
+      victims_live = victims_live + 4'(victim_valid[v]);
+    end
+    victim_write_pending = 1'b0;
+    victim_write_index = victim_head;
+    for (int v = VICTIMS - 1; v >= 0; v--) begin
+      if (victim_valid[v] & ~victim_written[v]) begin
+        victim_write_pending = 1'b1;
+      end
+    end
+    for (int o = VICTIMS - 1; o >= 0; o--) begin
+      if (victim_valid[(int'(victim_head) + o) % VICTIMS] & ~victim_written[(int'(victim_head) + o) % VICTIMS]) begin
+        victim_write_index = $clog2(VICTIMS)'((int'(victim_head) + o) % VICTIMS);
+      end
+    end
+    victim_write_queue = victim_queue[victim_write_index];
+    victim_write_ring = victim_ring[victim_write_index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int v = 0; v < VICTIMS; v++) begin
+        victim_valid[v] <= 1'b0;
+      end
+      victim_head <= '0;
+      victim_tail <= '0;
+    end else begin
+      for (int v = 0; v < VICTIMS; v++) begin
+        if (victim_valid[v] & victim_written[v] & (victim_age[v] != 2'd0)) begin
+          victim_age[v] <= victim_age[v] - 2'd1;
+        end
+        if (victim_push & victim_valid[v] & (victim_queue[v] == victim_push_queue)) begin
+          victim_current[v] <= 1'b0;
+        end
+      end
+      if (victim_write_now) begin
+        victim_written[victim_write_index] <= 1'b1;
+        victim_age[victim_write_index] <= 2'd3;
+      end
+      if (victim_valid[victim_head] & victim_written[victim_head] & (victim_age[victim_head] == 2'd0)) begin
+        victim_valid[victim_head] <= 1'b0;
+        victim_head <= (victim_head == $clog2(VICTIMS)'(VICTIMS - 1)) ? '0 : victim_head + 1'b1;
+      end
+      if (victim_push) begin
+        victim_valid[victim_tail] <= 1'b1;
+        victim_written[victim_tail] <= 1'b0;
+        victim_current[victim_tail] <= 1'b1;
+        victim_age[victim_tail] <= 2'd3;
+        victim_queue[victim_tail] <= victim_push_queue;
+        victim_ring[victim_tail] <= victim_push_ring;
+        victim_tail <= (victim_tail == $clog2(VICTIMS)'(VICTIMS - 1)) ? '0 : victim_tail + 1'b1;
+      end
+    end
+  end
+
+  // Packet commit and replay
+  assign packet_commit = is_packet & ~packet_wait;
+  assign packet_replay = is_packet & packet_wait;
+
+  // Buffers taken, in ring order from the head
+  logic [255:0] taken_address;
+  logic [63:0]  taken_length;
+  logic [63:0]  taken_id;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      taken_address[64*i +: 64] = l_slot[(int'(head) + i) % 4].address;
+      taken_length[16*i +: 16] = l_slot[(int'(head) + i) % 4].length;
+      taken_id[16*i +: 16] = l_slot[(int'(head) + i) % 4].id;
+    end
+  end
+
+  // Command queue
+  typedef struct packed {
+    logic [7:0]   queue_id;
+    logic [13:0]  length;
+    logic         drop;
+    logic [2:0]   count;
+    logic         complete;
+    logic [255:0] address;
+    logic [63:0]  buffer_length;
+    logic [63:0]  id;
+    logic [59:0]  used_address;
+    logic         used_wrap;
+    logic [10:0]  vector;
+    logic [7:0]   coal_count;
+    logic [15:0]  coal_timeout;
+    logic [15:0]  wait_timeout;
+  } command_t;
+
+  command_t   command [COMMANDS];
+  command_t   command_new;
+  logic [2:0] command_write_pointer;
+  logic [2:0] command_read_pointer;
+  logic       command_push;
+
+  assign command_push = packet_commit;
+  assign command_occupancy = command_write_pointer - command_read_pointer;
+
+  always_comb begin
+    command_new.queue_id = l_op.queue_id;
+    command_new.length = l_op.length;
+    command_new.drop = ~packet_admit;
+    command_new.count = packet_admit ? take : 3'd0;
+    command_new.complete = ~packet_admit | covered;
+    command_new.address = taken_address;
+    command_new.buffer_length = taken_length;
+    command_new.id = taken_id;
+    command_new.used_address = l_config.base + 60'(state.ring.pos);
+    command_new.used_wrap = state.ring.wrap;
+    command_new.vector = l_config.vector;
+    command_new.coal_count = l_config.coal_count;
+    command_new.coal_timeout = l_config.coal_timeout;
+    command_new.wait_timeout = l_config.wait_timeout;
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_push) begin
+      command[command_write_pointer[1:0]] <= command_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_write_pointer <= 3'd0;
+      command_read_pointer <= 3'd0;
+    end else begin
+      if (command_push) begin
+        command_write_pointer <= command_write_pointer + 3'd1;
+      end
+      if (cmd_valid & cmd_ready) begin
+        command_read_pointer <= command_read_pointer + 3'd1;
+      end
+    end
+  end
+
+  assign cmd_valid = command_occupancy != 3'd0;
+  assign cmd_queue = command[command_read_pointer[1:0]].queue_id;
+  assign cmd_length = command[command_read_pointer[1:0]].length;
+  assign cmd_drop = command[command_read_pointer[1:0]].drop;
+  assign cmd_count = command[command_read_pointer[1:0]].count;
+  assign cmd_complete = command[command_read_pointer[1:0]].complete;
+  assign cmd_buffer_address = command[command_read_pointer[1:0]].address;
+  assign cmd_buffer_length = command[command_read_pointer[1:0]].buffer_length;
+  assign cmd_buffer_id = command[command_read_pointer[1:0]].id;
+  assign cmd_used_address = command[command_read_pointer[1:0]].used_address;
+  assign cmd_used_wrap = command[command_read_pointer[1:0]].used_wrap;
+  assign cmd_vector = command[command_read_pointer[1:0]].vector;
+  assign cmd_coal_count = command[command_read_pointer[1:0]].coal_count;
+  assign cmd_coal_timeout = command[command_read_pointer[1:0]].coal_timeout;
+  assign cmd_wait_timeout = command[command_read_pointer[1:0]].wait_timeout;
+
+  // Reads in flight of a rolled-back or reset queue are dropped by the
+  // descriptor fetch
+  logic queue_reset;
+
+  assign queue_reset = l_valid & (l_op.kind == OP_QREG) & l_op.write & (l_op.offset == 3'd7) & l_op.strobe[0]
+                     & l_op.data[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_valid <= 1'b0;
+    end else begin
+      flush_valid <= (l_valid & (l_op.kind == OP_ROLLBACK)) | queue_reset;
+    end
+    flush_queue <= l_op.queue_id;
+  end
+
+  // More-buffers reply, register answer, event pulses
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      more_reply_valid <= 1'b0;
+      count_rx_packet <= 1'b0;
+      count_drop_disabled <= 1'b0;
+      count_drop_empty <= 1'b0;
+    end else begin
+      more_reply_valid <= is_more;
+      count_rx_packet <= packet_admit;
+      count_drop_disabled <= packet_drop_disabled;
+      count_drop_empty <= packet_drop_empty;
+    end
+    more_reply_count <= (hit & state.open) ? take : 3'd0;
+    more_reply_complete <= (hit & state.open) ? covered : 1'b1;
+    more_reply_address <= taken_address;
+    more_reply_length <= taken_length;
+    more_reply_id <= taken_id;
+  end
+
+  logic answer_now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_pending <= 1'b0;
+      answer_now <= 1'b0;
+      qreg_done <= 1'b0;
+    end else begin
+      if (config_changed) begin
+        config_pending <= 1'b1;
+      end else if (config_write_now) begin
+        config_pending <= 1'b0;
+      end
+      answer_now <= l_valid & (l_op.kind == OP_QREG) & ~config_changed;
+      qreg_done <= answer_now | config_write_now;
+    end
+    if (config_changed) begin
+      config_pending_queue <= l_op.queue_id;
+      config_pending_word <= config_next;
+    end
+    if (l_valid & (l_op.kind == OP_QREG)) begin
+      qreg_read_data <= (l_op.offset <= 3'd6) ? register_view : 32'd0;
+    end
+  end
+
+  // Stage S: next read position
+  logic        s_refill;
+  logic [7:0]  s_queue;
+  logic [1:0]  s_gen;
+  logic [7:0]  s_seq;
+  logic [2:0]  s_room;
+  logic [15:0] s_position_sum;
+  logic [15:0] s_size;
+  logic [59:0] s_base;
+  logic        s_wrap;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s_refill <= 1'b0;
+    end else begin
+      s_refill <= l_valid & want_refill;
+    end
+    s_queue <= l_op.queue_id;
+    s_gen <= next.ring.gen;
+    s_seq <= next.ring.seq + 8'(next.ring.fill);
+    s_room <= 3'd4 - next.ring.fill;
+    s_position_sum <= {1'b0, next.ring.pos} + 16'(next.ring.fill);
+    s_size <= l_config.size;
+    s_base <= l_config.base;
+    s_wrap <= next.ring.wrap;
+  end
+
+  logic        s_over;
+  logic [15:0] s_position;
+
+  assign s_over = s_position_sum >= s_size;
+  assign s_position = s_over ? s_position_sum - s_size : s_position_sum;
+
+  // Stage S2: address and count, cut at the 64-byte block and the ring end
+  logic        t_refill;
+  logic [7:0]  t_queue;
+  logic [1:0]  t_gen;
+  logic [7:0]  t_seq;
+  logic [2:0]  t_room;
+  logic [15:0] t_position;
+  logic [15:0] t_size;
+  logic [59:0] t_base;
+  logic        t_wrap;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      t_refill <= 1'b0;
+    end else begin
+      t_refill <= s_refill;
+    end
+    t_queue <= s_queue;
+    t_gen <= s_gen;
+    t_seq <= s_seq;
+    t_room <= s_room;
+    t_position <= s_position;
+    t_size <= s_size;
+    t_base <= s_base;
+    t_wrap <= s_wrap ^ s_over;
+  end
+
+  logic [59:0] t_address;
+  logic [15:0] t_to_end;
+  logic [2:0]  t_to_block;
+  logic [2:0]  t_count;
+
+  assign t_address = t_base + 60'(t_position);
+  assign t_to_end = t_size - t_position;
+  assign t_to_block = 3'd4 - 3'(t_address[1:0]);
+
+  always_comb begin
+    t_count = t_room;
+    if (t_to_block < t_count) begin
+      t_count = t_to_block;
+    end
+    if (t_to_end < 16'(t_count)) begin
+      t_count = 3'(t_to_end);
+    end
+  end
+
+  // Refill queue
+  typedef struct packed {
+    logic [7:0]  queue_id;
+    logic [1:0]  gen;
+    logic [59:0] address;
+    logic [2:0]  count;
+    logic [7:0]  seq;
+    logic        wrap;
+  } refill_t;
+
+  refill_t    refill_entry [REFILLS];
+  logic [3:0] refill_write_pointer;
+  logic [3:0] refill_read_pointer;
+
+  assign refill_occupancy = refill_write_pointer - refill_read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (t_refill) begin
+      refill_entry[refill_write_pointer[2:0]] <= '{queue_id: t_queue, gen: t_gen, address: t_address, count: t_count,
+                                                   seq: t_seq, wrap: t_wrap};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refill_write_pointer <= 4'd0;
+      refill_read_pointer <= 4'd0;
+    end else begin
+      if (t_refill) begin
+        refill_write_pointer <= refill_write_pointer + 4'd1;
+      end
+      if (refill_valid & refill_ready) begin
+        refill_read_pointer <= refill_read_pointer + 4'd1;
+      end
+    end
+  end
+
+  assign refill_valid = refill_occupancy != 4'd0;
+  assign refill_queue = refill_entry[refill_read_pointer[2:0]].queue_id;
+  assign refill_gen = refill_entry[refill_read_pointer[2:0]].gen;
+  assign refill_address = refill_entry[refill_read_pointer[2:0]].address;
+  assign refill_count = refill_entry[refill_read_pointer[2:0]].count;
+  assign refill_seq = refill_entry[refill_read_pointer[2:0]].seq;
+  assign refill_wrap = refill_entry[refill_read_pointer[2:0]].wrap;
+
+endmodule
