@@ -485,8 +485,10 @@ Ordering where requests meet
      - the later packet waits before its run update until the earlier one has
        taken its last buffer or has been dropped
    * - ``QCMD.RESET`` and packets of that queue in flight
-     - not defined: software must clear ``QCTRL.ENABLE`` and wait until
-       ``QSTATE`` shows no packet waiting and no read in flight first
+     - not defined: software must clear ``QCTRL.ENABLE`` and wait until no
+       packet of the queue is left in the block and ``QSTATE`` shows no read
+       in flight. The block has no indication yet of packets still in the
+       scatter.
    * - a register access and ``rst_n``
      - held until the sweep ends, then carried out on the swept state
    * - a DMA write or read and ``rst_n``

@@ -119,6 +119,7 @@ by register writes and is read by every operation, so it is never cached.
      - ``error``
      - queue in error
    * - [63:33]
+     -
      - reserved, 0
 
 A queue in the cache also holds its run, the packet that is still waiting for
@@ -154,7 +155,9 @@ was fetched:
      - 0
 
 The slot of a descriptor is its sequence number modulo four, not its ring
-position, so a ring of any size works (review row R10). A slot's data is used
+position, so a ring of any size works (review row R10). After reset the sweep
+writes every slot with a sequence number whose two low bits differ from the
+slot's index, so a slot that was never filled can never match. A slot's data is used
 only when the queue's state says that the slot is valid and the stored
 sequence number is the one expected there. That second test is what keeps a
 packet from using a descriptor that changed after its speculative read
@@ -228,9 +231,18 @@ the SRAM in the next free SRAM cycle, and stays visible to the loop for three
 more cycles, so no operation whose speculative read came before that write
 can take the older SRAM copy.
 
-The victim is the next entry, round robin, that is neither open nor the one
-being hit. If all entries are open, the operation is not admitted and is
-replayed.
+The victim is a free entry, else the next entry, round robin, that is not
+open. Only an admitted packet allocates. Every other operation on a queue
+that is not cached changes the state in place and writes it through the
+victim buffer, so doorbells and completions do not churn the cache. If all
+entries are open, a packet that misses is replayed.
+
+The issue stage gives a packet the cycle whenever one may go (at most every
+other cycle, with room in the command queue). Otherwise a pending victim or
+configuration write takes the SRAM cycle, and otherwise one other operation
+issues, in the order rollback, more buffers, completion, register access,
+doorbell. A packet that arrives while the packet queue is empty issues in the
+cycle that it arrives, which the latency table needs.
 
 Packet admission
 ----------------
@@ -265,9 +277,10 @@ completion is dropped (second review case 5).
 Refill
 ------
 
-After any operation, at the post stage, a queue that is enabled, not in
-error, not ``empty``, with no read in flight and fewer than four buffers, gets
-a read. It starts at ``pos + fill``, asks for ``4 - fill`` descriptors, and is
+At most one read of a queue's current generation is in flight, tagged with
+the queue ID and the generation. After any operation, at the post stage, a
+queue that is enabled, not in error, not ``empty``, with no read in flight and
+fewer than four buffers, gets a read. It starts at ``pos + fill``, asks for ``4 - fill`` descriptors, and is
 cut at the 64-byte block and at the ring end. ``inflight`` is set in the loop,
 so the next operation on the queue sees it.
 
@@ -279,6 +292,13 @@ doorbell came during the read; then ``doorbell`` is cleared and a new read
 goes out instead. Descriptors are therefore accepted strictly in ring order
 (second review case 4). A failed read (``dmar_cpl_error``) or a faulty
 descriptor puts the queue in error.
+
+A rollback or a queue reset raises the generation and flushes the queue's
+outstanding reads in the descriptor fetch, which drops their completions
+before any window write and keeps their tags busy until they return. A
+completion whose generation is not the queue's current one changes nothing.
+``QCMD.RESET`` sets the ring state to its initial value except ``seq``, which
+keeps counting, so no slot written before the reset can match afterwards.
 
 Scatter
 -------
@@ -376,7 +396,15 @@ cycles.
 A 64-byte packet with its header needs two DMA write beats, and its used
 descriptor a quarter of a beat at best (four ring-adjacent descriptors in one
 beat), so on one write channel the sustained rate is at most 100 / 2.25 = 44.4
-packets per 100 cycles. The target of 50 cannot be met on this interface. For
+packets per 100 cycles. The target of 50 cannot be met on this interface.
+Used descriptors merge only within one queue, so with eight queues taking
+turns every used descriptor takes a beat of its own and the bound is
+100 / 3 = 33.3.
+
+With one read in flight per queue, a read asks only for the slots that are
+free when it issues, so a queue whose window drains during a read refills in
+two round trips rather than one. At D = 48 with eight queues of 64-byte
+packets this, and not the write channel, sets the rate. For
 1,500-byte packets the header and used descriptor add 1.25 beats to the 23.4
 payload beats, so the ingress rate trails the write channel by about 1%.
 
@@ -399,6 +427,183 @@ used only where the loop needs it, at most 25% of cells.
 The SRAMs have typical-only Liberty (read 218 ps after the clock, setup and
 hold 50 ps). Their timing is taken with a 10% derate, and every figure that
 depends on it is an estimate.
+
+Ring protocol model
+-------------------
+
+The ring protocol of one queue is model-checked in Murphi (rumur) before the
+run tracker's RTL is written. ``make model`` runs it together with the
+pipeline model and fails when either finds an error, a deadlock or a state
+from which progress is lost. The model holds the driver, its ring and buffers
+in host memory, the DMA engine, the tile's MSI-X path and the block's units,
+and they talk only through messages:
+
+* the driver posts descriptors on the packed ring (AVAIL and USED against its
+  wrap counter), rings the doorbell, takes used descriptors, and disables,
+  resets and enables the queue;
+* the run tracker admits packets, hands out buffers and requests refills;
+* the descriptor fetch issues reads tagged with queue and generation, and the
+  DMA engine returns them in any order;
+* the scatter writes payload, the ``num_buffers`` rewrite and the used
+  descriptor, asks for more buffers and times out;
+* the DMA engine makes writes visible in the order it took them, some time
+  after taking them, and the tile delivers MSI-X behind every earlier write.
+
+Every operation of the loop is one step of the model. The loop's cycle
+timing, the speculative window read and the context cache are in the pipeline
+model.
+
+.. list-table:: Model size
+   :header-rows: 1
+
+   * - item
+     - model
+     - block
+   * - queues
+     - 1
+     - 256
+   * - ring size
+     - 2 (fewer than the window)
+     - 1 to 32,768
+   * - window slots
+     - 4
+     - 4
+   * - sequence numbers
+     - 8
+     - 256
+   * - read generations
+     - 2
+     - 4
+   * - packets in the block
+     - 2, of 1 to 3 buffers
+     - as many as staging holds
+   * - DMA writes taken but not yet visible
+     - 2
+     - any number
+   * - MSI-X requests on their way
+     - 1
+     - any number
+
+A run reaches 9,856,485 states in about two minutes on two threads.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - ownership
+     - A payload or ``num_buffers`` write lands only in a buffer that the
+       driver posted at that ring position and has not taken back, and a used
+       descriptor returns only buffers that the device holds.
+   * - data
+     - Every buffer that a packet takes is the driver's buffer at its ring
+       position in the current lap. The driver finds the used descriptor's ID
+       at the last of the returned buffers, ``num_buffers`` equal to their
+       count, and the packet's parts in ring order.
+   * - order
+     - Used descriptors land at the next used position, in ring order, with
+       the wrap counter of that position. When an MSI-X request reaches the
+       guest, every used descriptor that it announces is visible.
+   * - messages
+     - A completion of the current generation with no read in flight, a
+       request for more buffers or a rollback with no open packet, and a tag
+       issued while its read is outstanding are errors.
+   * - progress
+     - From every state a used descriptor can still reach the driver, and no
+       state is left without a move. After its first reset the driver keeps
+       the queue enabled, so a queue that only a reset would bring back fails.
+
+The model leaves out a second queue, failed reads and faulty descriptors,
+byte lengths (every buffer holds one unit, so a packet of n units needs n
+buffers), the merging of used descriptors into one beat, the coalescing count
+and timer (an interrupt may be raised at any time after a used descriptor),
+and packets that the loop drops, which change no queue state.
+
+Findings
+~~~~~~~~
+
+The model found four faults in the rules as first written. The rules below
+are now part of this specification, and each case is a testbench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - rule
+     - testbench case
+   * - M1
+     - The wait timeout expires after the scatter has asked for more buffers.
+       The answer, which may already have taken buffers and closed the run,
+       reaches a scatter that has dropped the packet, and the rollback
+       reaches a queue with no open packet.
+     - The scatter times out only when no request is unanswered. It takes the
+       answer first, and a packet that the answer completes is not dropped.
+     - wait timeout set to expire while a completion that lets the answer
+       finish the packet is on its way
+   * - M2
+     - Software resets a queue once ``QSTATE`` shows no packet waiting and no
+       read in flight. A packet admitted with all its buffers is still in the
+       scatter, and it writes into a buffer that the driver has laid out
+       again. A read left over from a rollback also stays outstanding.
+     - ``QSTATE.BUSY`` is 1 while a packet of the queue is between admission
+       and its last DMA write beat, or a read of any generation is
+       outstanding or waiting for its tag. Software clears ``QCTRL.ENABLE``
+       and writes ``QCMD.RESET`` only after ``BUSY`` reads 0. The tile
+       delivers a register read response behind every DMA write that the
+       block issued before it. ``BUSY`` is not built yet, so this finding is
+       open.
+     - queue disabled and reset while one of its packets waits in the
+       scatter with ``dmaw_ready`` low; no write may reach the old ring
+       after ``BUSY`` reads 0
+   * - M3
+     - A read stays outstanding while the queue rolls back as many times as
+       there are generations. The new read of the same generation waits for
+       the tag, and the old completion arrives first and is taken as the
+       current read, so the window holds the same buffers twice.
+     - The descriptor fetch drops a stale completion before its window
+       writes, uncounted. The model keeps the generation of each queue's last
+       issued read for this; the RTL flushes the queue's outstanding reads at
+       every rollback and queue reset, which drops the same completions.
+     - one completion held back over four rollbacks of its queue
+   * - M4
+     - A packet larger than the ring takes every buffer, the read beyond them
+       finds none and marks the ring empty, and the timeout rolls back. The
+       queue stays marked empty, so no read goes out, and the driver has no
+       free position to post into or reason to ring.
+     - The rollback clears ``empty`` and ``doorbell``, so a read from the
+       packet's first buffer goes out at once.
+     - ring of 4, a 5-buffer packet, then a small packet that must be
+       delivered with no new doorbell
+
+Undoing any one of these rules in a copy of the model brings its
+counterexample back within a few seconds, and so does undoing the rules of
+the second review's cases 3, 4 and 6 and the re-read after a doorbell during
+a read. The sequence number check on window slots never fires in this model
+once stale completions are dropped in the descriptor fetch. It guards the
+speculative window read, which the pipeline model checks.
+
+Decisions of the model
+~~~~~~~~~~~~~~~~~~~~~~
+
+Where this specification was silent, the model takes these rules, and the
+RTL follows them:
+
+* A request for more buffers that finds no usable buffer is answered with a
+  count of 0 and changes no state.
+* A refill may go out at the post stage of any operation. While its tag is
+  still busy with an older read, the request waits in the descriptor fetch.
+* ``QCMD.RESET`` sets the generation to 0 with the rest of the ring state.
+  This is safe only with ``BUSY``. The RTL raises the generation instead and
+  flushes the queue's reads, since ``BUSY`` is not built yet.
+* The DMA engine may sample the ring at any time between taking a read and
+  returning it. The model samples at the request, since a later sample can
+  only find more descriptors available.
+* The driver gives buffer IDs in ring order, so the ID in a used descriptor
+  tells it where the packet's buffers end, and it rings after posting.
 
 Unit interfaces
 ---------------

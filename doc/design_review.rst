@@ -1,0 +1,216 @@
+Design review
+=============
+
+Each row is a fault with its failing case, its fix and the test or run that
+covers it. Rows R1 to R13 come from the review of the plan and rows S1 to S6
+from the second review of the plan. Rows M1 to M4 are counterexamples that the
+ring protocol model found in the specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The cache was matched at cycle 1 and the run updated at cycle 4. Two
+       packets to one queue two cycles apart both missed, both allocated an
+       entry and both used the same ring position.
+     - high
+     - One loop stage (cycle 4) matches, selects the head, updates the run
+       and window and allocates on a miss. It also sees the entry that the
+       packet one cycle ahead is allocating.
+     - testbench: back-to-back packets to one queue, hit and miss; pipeline
+       model
+   * - R2
+     - A refill completion landing between a packet's speculative window read
+       and its loop cycle let the packet use a descriptor of a buffer that the
+       driver owned again.
+     - high
+     - A packet uses only slots that were valid at its speculative read and
+       in the entry at the loop, with the expected sequence number.
+     - pipeline model; testbench: completion timed into that gap
+   * - R3
+     - A queue without buffers stalled the whole port. Waiting packets filled
+       the shared staging, and a ring of 4 with a 5-buffer packet deadlocked.
+     - high
+     - Admission needs one buffer. Packets to a disabled, errored or empty
+       queue are dropped at the first beat, and a packet that waits longer
+       than the queue's timeout is dropped in mid-packet with a rollback.
+     - testbench: empty ring, ring of 4 with a 5-buffer packet, driver that
+       stops posting, recovery after a drop; ring protocol model
+   * - R4
+     - Four window slots bound each queue by the DMA read round trip D, and no
+       D was stated, so the throughput figures depended on the bench alone.
+     - high
+     - The workload uses D = 48 and 8 active queues, a refill is requested at
+       the run update, up to four reads per queue may be in flight, and the
+       specification derives the envelope.
+     - workload run at D = 48; run with one busy queue of small packets,
+       figure listed
+   * - R5
+     - The throughput windows could pass while the sustained rate missed,
+       because staging absorbs the surplus for about 2,300 cycles and the
+       write figure hides the ingress overhead.
+     - medium
+     - Windows start at least 3,000 cycles into saturation, the 64-byte
+       figure counts accepted used descriptors, and the ingress figure is
+       printed beside it. The 64-byte target stays listed as missed.
+     - workload run figures; README targets table
+   * - R6
+     - ``dmaw_ready`` had to steer about 635 port flops in one cycle, which
+       leaves about 280 ps at the ECO's 489 ps budget, and the ECO cannot add
+       flops.
+     - medium
+     - Each sending port register has its own clock gate (ready or not
+       valid) and a one-beat skid, and the base SDC holds the ``dmaw_`` and
+       ``dmar_cpl_`` ports to 489 ps.
+     - base timing at 489 ps on those ports; testbench with random ready on
+       every channel
+   * - R7
+     - Active queues were counted as packets in flight, which promised full
+       rate to traffic that misses on every packet.
+     - medium
+     - Active queues are the working set over the measured interval, and the
+       specification states the cost of a miss.
+     - workload with 8 queues; run with more queues than entries, figure
+       listed
+   * - R8
+     - A core reset with reads outstanding let a stale completion with a
+       reused tag land in another queue's window. The same held for an
+       AXI4-Lite access across ``ctl_rst_n``.
+     - high
+     - Each reset is asserted only with its channels idle or reset with it
+       (integration rule). A completion with no outstanding tag is dropped and
+       counted.
+     - testbench: completion held across ``rst_n``; integration notes
+   * - R9
+     - A register write or doorbell in the first cycle after ``rst_n`` was
+       overwritten by the context sweep, or fetched from an unset ring base,
+       while the write response said OKAY.
+     - medium
+     - No per-queue access or doorbell is acknowledged and ``dmar_req_valid``
+       stays low until the sweep ends. A status bit shows its end.
+     - testbench: access in the first cycle after each reset
+   * - R10
+     - Slots chosen by address bits [5:4] collide when the ring size is not a
+       multiple of four, which loses a descriptor or deadlocks.
+     - medium
+     - A per-queue head and fill count pick the slot, completion lanes are
+       rotated into slots, and no request crosses the ring end or a 64-byte
+       block.
+     - testbench: ring sizes 6 and 1,022 across the wrap; ring protocol
+       model (ring of two)
+   * - R11
+     - Clock gates left to the tree builder, and all 14 SRAM clock pins on one
+       macro tree, gave skew above 80 ps.
+     - high
+     - Gates sit at the trunk taps with every gated net listed to the tree
+       builder. The SRAM clock pins join the register tree after it is built.
+     - skew and insertion script on the routed base at every corner
+   * - R12
+     - With RVT cells the clock from the south-west corner to the far
+       north-east sinks took 362 to 399 ps with derate, over the 350 ps limit.
+     - high
+     - Flops and clock buffers are LVT, clock wires take the trunk layer's
+       RC, and the budget is 130 ps of trunk and 180 ps below a tap.
+     - insertion script on the routed base; SLVT share script
+   * - R13
+     - A core sized from the synthesized area at 48% ended at 52 to 55% after
+       scan, the tree, repair, SRAM hold buffers and taps.
+     - medium
+     - The core is (macros + 1.16 x scan netlist area + hold buffers + taps)
+       / 0.48, and the staging write masks are tied high. It is fixed at RTL
+       freeze from placed figures.
+     - utilization script on the placed and routed base; die-area goal at
+       RTL freeze
+   * - S1
+     - A sending port register that wakes up with valid 1 while its receiver
+       holds ready 0 could not be cleared by reset, because its clock gate was
+       enabled only by ready or not valid.
+     - high
+     - Reset joins the clock gate's enable.
+     - testbench: reset while each sending channel holds valid with ready
+       low; four-state reset simulation
+   * - S2
+     - A packet could load a stale queue context when its queue was evicted
+       after the packet's speculative read.
+     - high
+     - The evicted entry stays in the victim buffer, visible to the loop,
+       until its SRAM write is past every read that came before it.
+     - pipeline model; testbench: eviction followed by a packet to the
+       evicted queue
+   * - S3
+     - A later packet could take buffers that an unfinished packet of the
+       same queue still needs.
+     - high
+     - The later packet is replayed until the earlier one has its last buffer
+       or is dropped.
+     - ring protocol and pipeline models; testbench: second packet while the
+       first waits for buffers
+   * - S4
+     - A younger descriptor read could succeed after an older one found no
+       buffer, which skips a buffer.
+     - high
+     - One read of the current generation is in flight per queue, and
+       descriptors are accepted in ring order.
+     - ring protocol model; testbench: reordered completions on a ring that
+       the driver fills slowly
+   * - S5
+     - Reads in flight across a rollback could put old descriptors into the
+       flushed window.
+     - high
+     - The tag carries the generation, a tag stays busy until its completion
+       returns, and stale completions are dropped (see also M3).
+     - ring protocol model; testbench: completion held across a rollback
+   * - S6
+     - An MSI-X request could reach the guest before the used descriptor that
+       it announces was visible.
+     - high
+     - Integration rule: the tile delivers each MSI-X request behind every
+       DMA write that the block issued before it.
+     - ring protocol model; testbench DMA model with delayed write
+       visibility
+   * - M1
+     - The wait timeout expired while a request for more buffers was
+       unanswered. The answer then met a dropped packet, and the rollback a
+       queue whose run the answer had already closed.
+     - high
+     - The scatter times out only with no request unanswered. It takes the
+       answer first, and a packet that the answer completes is not dropped.
+     - ring protocol model; testbench: timeout expiring while an answer is on
+       its way
+   * - M2
+     - Software reset a queue once ``QSTATE`` showed no packet waiting and no
+       read in flight. A packet already admitted with all its buffers then
+       wrote into a buffer that the driver had taken back.
+     - high
+     - Open. The fix is a ``QSTATE.BUSY`` bit covering packets between
+       admission and their last DMA write and reads of any generation, with
+       software waiting for it to clear and the tile answering a register
+       read behind earlier DMA writes. It is not built yet.
+     - ring protocol model; testbench case still to be written
+   * - M3
+     - A read outstanding across four rollbacks came back with the current
+       generation while the new read of that generation waited for its tag,
+       and was taken as the current read. The window then held the same
+       buffers twice.
+     - high
+     - A rollback or queue reset flushes the queue's outstanding reads in the
+       descriptor fetch, which then drops their completions before any
+       window write. The model keeps the last issued generation per queue
+       instead, which drops the same completions.
+     - ring protocol model (two generations); testbench: one completion held
+       over four rollbacks
+   * - M4
+     - A packet larger than the ring took every buffer, the read beyond them
+       marked the ring empty, and the rollback left it marked. No read went
+       out again and the driver had nothing left to post.
+     - high
+     - The rollback clears the queue's ``empty`` and ``doorbell`` flags, so
+       the rolled-back buffers are fetched again at once.
+     - ring protocol model; testbench: ring of 4, 5-buffer packet, then a
+       small packet delivered with no new doorbell
