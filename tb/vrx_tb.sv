@@ -1,0 +1,2325 @@
+// Self-checking testbench of vrx: the host around the block
+module vrx_tb;
+  import vrx_ref_pkg::*;
+  import vrx_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Clocks and resets
+  logic         clk;
+  logic         ctl_clk;
+  logic         rst_n;
+  logic         ctl_rst_n;
+
+  // Ports
+  logic         rx_tvalid;
+  logic         rx_tready;
+  logic [511:0] rx_tdata;
+  logic [63:0]  rx_tkeep;
+  logic         rx_tlast;
+  logic [21:0]  rx_tuser;
+  logic         dmar_req_valid;
+  logic         dmar_req_ready;
+  logic [59:0]  dmar_req_addr;
+  logic [6:0]   dmar_req_len;
+  logic [9:0]   dmar_req_tag;
+  logic         dmar_cpl_valid;
+  logic         dmar_cpl_ready;
+  logic [511:0] dmar_cpl_data;
+  logic [9:0]   dmar_cpl_tag;
+  logic         dmar_cpl_error;
+  logic         dmaw_valid;
+  logic         dmaw_ready;
+  logic [57:0]  dmaw_addr;
+  logic [511:0] dmaw_data;
+  logic [63:0]  dmaw_strb;
+  logic         msix_valid;
+  logic         msix_ready;
+  logic [10:0]  msix_vector;
+  logic         csr_awvalid;
+  logic         csr_awready;
+  logic [15:0]  csr_awaddr;
+  logic         csr_wvalid;
+  logic         csr_wready;
+  logic [31:0]  csr_wdata;
+  logic [3:0]   csr_wstrb;
+  logic         csr_bvalid;
+  logic         csr_bready;
+  logic [1:0]   csr_bresp;
+  logic         csr_arvalid;
+  logic         csr_arready;
+  logic [15:0]  csr_araddr;
+  logic         csr_rvalid;
+  logic         csr_rready;
+  logic [31:0]  csr_rdata;
+  logic [1:0]   csr_rresp;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  vrx dut (
+    .clk            (clk),
+    .ctl_clk        (ctl_clk),
+    .rst_n          (rst_n),
+    .ctl_rst_n      (ctl_rst_n),
+    .rx_tvalid      (rx_tvalid),
+    .rx_tready      (rx_tready),
+    .rx_tdata       (rx_tdata),
+    .rx_tkeep       (rx_tkeep),
+    .rx_tlast       (rx_tlast),
+    .rx_tuser       (rx_tuser),
+    .dmar_req_valid (dmar_req_valid),
+    .dmar_req_ready (dmar_req_ready),
+    .dmar_req_addr  (dmar_req_addr),
+    .dmar_req_len   (dmar_req_len),
+    .dmar_req_tag   (dmar_req_tag),
+    .dmar_cpl_valid (dmar_cpl_valid),
+    .dmar_cpl_ready (dmar_cpl_ready),
+    .dmar_cpl_data  (dmar_cpl_data),
+    .dmar_cpl_tag   (dmar_cpl_tag),
+    .dmar_cpl_error (dmar_cpl_error),
+    .dmaw_valid     (dmaw_valid),
+    .dmaw_ready     (dmaw_ready),
+    .dmaw_addr      (dmaw_addr),
+    .dmaw_data      (dmaw_data),
+    .dmaw_strb      (dmaw_strb),
+    .msix_valid     (msix_valid),
+    .msix_ready     (msix_ready),
+    .msix_vector    (msix_vector),
+    .csr_awvalid    (csr_awvalid),
+    .csr_awready    (csr_awready),
+    .csr_awaddr     (csr_awaddr),
+    .csr_wvalid     (csr_wvalid),
+    .csr_wready     (csr_wready),
+    .csr_wdata      (csr_wdata),
+    .csr_wstrb      (csr_wstrb),
+    .csr_bvalid     (csr_bvalid),
+    .csr_bready     (csr_bready),
+    .csr_bresp      (csr_bresp),
+    .csr_arvalid    (csr_arvalid),
+    .csr_arready    (csr_arready),
+    .csr_araddr     (csr_araddr),
+    .csr_rvalid     (csr_rvalid),
+    .csr_rready     (csr_rready),
+    .csr_rdata      (csr_rdata),
+    .csr_rresp      (csr_rresp),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Run settings
+  string        test_name;
+  int           seed;
+  real          period_ns;
+  longint       max_cycles;
+  vrx_random    random;
+  vrx_ref_model model;
+  longint       cycle;
+  longint       ctl_cycle;
+  bit           ctl_phase;
+  event         tick_done;
+  int           cache_entries;
+
+  // Agent behaviour
+  int           rx_gap_percent;
+  bit           rx_random_sideband;
+  int           dmaw_ready_percent;
+  int           msix_ready_percent;
+  int           req_ready_percent;
+  int           cpl_gap_percent;
+  int           csr_delay_percent;
+  bit           dmaw_ready_hold_low;
+  bit           msix_ready_hold_low;
+  bit           req_ready_hold_low;
+  bit           bready_hold_low;
+  int           dma_latency;
+  int           dma_jitter;
+  int           visible_delay_max;
+  bit           trace;
+
+  // Reset bookkeeping, in cycles of the own clock
+  longint       core_fall;
+  longint       core_rise;
+  longint       ctl_fall;
+  longint       ctl_rise;
+  int           core_epoch;
+
+  // Samples of the block's outputs, taken just after each drive point
+  logic         seen_rx_tready;
+  logic         seen_dmar_req_valid;
+  logic [59:0]  seen_dmar_req_addr;
+  logic [6:0]   seen_dmar_req_len;
+  logic [9:0]   seen_dmar_req_tag;
+  logic         seen_dmar_cpl_ready;
+  logic         seen_dmaw_valid;
+  logic [57:0]  seen_dmaw_addr;
+  logic [511:0] seen_dmaw_data;
+  logic [63:0]  seen_dmaw_strb;
+  logic         seen_msix_valid;
+  logic [10:0]  seen_msix_vector;
+  logic         seen_awready;
+  logic         seen_wready;
+  logic         seen_bvalid;
+  logic [1:0]   seen_bresp;
+  logic         seen_arready;
+  logic         seen_rvalid;
+  logic [31:0]  seen_rdata;
+  logic [1:0]   seen_rresp;
+
+  // Handshakes at the last edge, for the hold checks
+  bit           taken_req;
+  bit           taken_dmaw;
+  bit           taken_msix;
+  bit           taken_b;
+  bit           taken_r;
+
+  // Ingress source
+  tx_item       tx_queue[$];
+  tx_item       tx_current;
+  bit           tx_busy;
+  int           tx_beat;
+  longint       ingress_beats;
+  longint       ingress_idle;
+  longint       ingress_stalled;
+
+  // DMA read engine
+  read_item     reads[$];
+  read_item     cpl_current;
+  bit           cpl_busy;
+  int           hold_reads[QUEUES];
+  bit           hold_queue[QUEUES];
+  bit           error_next[QUEUES];
+  int           hide_next[QUEUES];
+
+  // Driver
+  bit           driver_on[QUEUES];
+  int           driver_queues[$];
+  int           post_target[QUEUES];
+  int           buffer_min[QUEUES];
+  int           buffer_max[QUEUES];
+  bit           buffer_unaligned[QUEUES];
+  bit           doorbell_wanted[QUEUES];
+
+  // AXI4-Lite master
+  csr_request   csr_current;
+  bit           csr_busy;
+  bit           aw_done;
+  bit           w_done;
+  bit           ar_done;
+  int           aw_delay;
+  int           w_delay;
+
+  // Bench errors go through the model so that one list is printed
+  function automatic void fail(string text);
+    model.error(text);
+  endfunction
+
+  function automatic int vector_of(int queue);
+    return (queue * 7 + 291) % 2048;
+  endfunction
+
+  function automatic logic [15:0] qreg(int queue, int offset);
+    return csr_port::qreg(queue, offset);
+  endfunction
+
+  function automatic bit core_in_reset();
+    return (!rst_n && cycle >= core_fall + 5) || (rst_n && cycle <= core_rise + 2);
+  endfunction
+
+  function automatic bit core_in_sweep();
+    return rst_n && cycle > core_rise + 2 && cycle <= core_rise + 250;
+  endfunction
+
+  function automatic bit core_ignore();
+    return !rst_n || cycle <= core_rise + 4;
+  endfunction
+
+  function automatic bit ctl_in_reset();
+    return (!ctl_rst_n && ctl_cycle >= ctl_fall + 5) || (ctl_rst_n && ctl_cycle <= ctl_rise + 2);
+  endfunction
+
+  function automatic bit ready_policy(int percent, bit hold_low);
+    if (hold_low)
+      return 0;
+    return random.chance(percent);
+  endfunction
+
+  // Core clock agents
+
+  function automatic void monitor_core();
+    bit rx_taken = rx_tvalid && seen_rx_tready;
+    bit req_taken = seen_dmar_req_valid && dmar_req_ready;
+    bit cpl_taken = dmar_cpl_valid && seen_dmar_cpl_ready;
+    bit dmaw_taken = seen_dmaw_valid && dmaw_ready;
+    bit msix_taken = seen_msix_valid && msix_ready;
+    taken_req  = req_taken;
+    taken_dmaw = dmaw_taken;
+    taken_msix = msix_taken;
+
+    if (core_in_reset()) begin
+      if (seen_rx_tready || seen_dmar_cpl_ready || seen_dmar_req_valid || seen_dmaw_valid || seen_msix_valid)
+        fail($sformatf("in core reset: rx_tready %0b dmar_cpl_ready %0b dmar_req_valid %0b dmaw_valid %0b msix_valid %0b",
+                       seen_rx_tready, seen_dmar_cpl_ready, seen_dmar_req_valid, seen_dmaw_valid, seen_msix_valid));
+    end
+    if (core_in_sweep() && (seen_rx_tready || seen_dmar_req_valid))
+      fail($sformatf("during the context sweep: rx_tready %0b dmar_req_valid %0b",
+                     seen_rx_tready, seen_dmar_req_valid));
+
+    // Ingress
+    if (!rx_tvalid)
+      ingress_idle = ingress_idle + 1;
+    else if (!seen_rx_tready)
+      ingress_stalled = ingress_stalled + 1;
+    if (rx_taken && tx_busy) begin
+      if (tx_beat == 0)
+        model.ingress(tx_current.packet, tx_current.kind_override);
+      ingress_beats = ingress_beats + 1;
+      tx_beat = tx_beat + 1;
+      if (tx_beat == tx_current.beats) begin
+        tx_current = null;
+        tx_busy = 0;
+        tx_beat    = 0;
+      end
+    end
+
+    // DMA read requests
+    if (req_taken && !core_ignore()) begin
+      read_item item = new();
+      logic [63:0] address = {seen_dmar_req_addr, 4'b0};
+      item.queue   = int'(seen_dmar_req_tag[9:2]);
+      item.tag     = int'(seen_dmar_req_tag);
+      item.address = address;
+      item.length  = int'(seen_dmar_req_len);
+      item.due     = cycle + dma_latency + (dma_jitter > 0 ? random.range(0, dma_jitter) : 0);
+      model.dma_read(address, item.length, item.tag);
+      foreach (reads[i])
+        if (!reads[i].unexpected && reads[i].tag == item.tag)
+          fail($sformatf("DMA read with tag %h while a read with that tag is outstanding", item.tag));
+      if (cpl_busy && !cpl_current.unexpected && cpl_current.tag == item.tag)
+        fail($sformatf("DMA read with tag %h while its completion is being returned", item.tag));
+      if (hold_reads[item.queue] > 0) begin
+        item.held = 1;
+        hold_reads[item.queue] = hold_reads[item.queue] - 1;
+      end
+      if (error_next[item.queue]) begin
+        item.error = 1;
+        error_next[item.queue] = 0;
+      end
+      reads.push_back(item);
+    end
+
+    // DMA read completions
+    if (cpl_taken && cpl_busy) begin
+      cpl_current = null;
+      cpl_busy = 0;
+    end
+
+    // MSI-X before DMA writes: a request in the same cycle as its used
+    // descriptor beat is early
+    if (msix_taken && !core_ignore())
+      model.msix(int'(seen_msix_vector));
+
+    // DMA writes
+    if (dmaw_taken && !core_ignore())
+      model.dma_write(seen_dmaw_addr, seen_dmaw_data, seen_dmaw_strb,
+                      visible_delay_max > 0 ? random.range(0, visible_delay_max) : 0);
+
+    if (!core_ignore())
+      model.step(seen_msix_valid && !msix_ready);
+  endfunction
+
+  function automatic void post_buffer(int queue);
+    vrx_queue_model queue_model = model.queues[queue];
+    int position = queue_model.position_of(queue_model.posted_total);
+    int offset = 0;
+    if (buffer_unaligned[queue]) begin
+      offset = random.range(0, 63);
+      if (offset == 53)
+        offset = 52;
+    end
+    model.post(queue, buffer_slot(queue, position) + 64'(offset),
+               32'(random.range(buffer_min[queue], buffer_max[queue])), 16'h0);
+  endfunction
+
+  function automatic void csr_push_doorbell(int queue);
+    model.doorbell_issued(queue);
+    void'(csr_port::doorbell(queue));
+  endfunction
+
+  function automatic void driver_step();
+    if (core_ignore() || core_in_sweep())
+      return;
+    foreach (driver_queues[i]) begin
+      int q = driver_queues[i];
+      int batch;
+      if (!driver_on[q])
+        continue;
+      void'(model.reclaim(q));
+      batch = post_target[q] / 4;
+      if (batch > 8)
+        batch = 8;
+      if (batch < 1)
+        batch = 1;
+      if (model.outstanding(q) <= post_target[q] - batch) begin
+        while (model.outstanding(q) < post_target[q])
+          post_buffer(q);
+        doorbell_wanted[q] = 1;
+      end
+      if (doorbell_wanted[q] && !model.queues[q].doorbell_busy) begin
+        csr_push_doorbell(q);
+        doorbell_wanted[q] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void drive_rx_beat();
+    int length = tx_current.packet.length;
+    int remaining = length - 64 * tx_beat;
+    logic [63:0] keep;
+    if (tx_beat == 0) begin
+      int index = model.next_index();
+      if (length > 0) begin
+        tx_current.beat_bytes[0] = index[7:0];
+        tx_current.packet.data[0] = index[7:0];
+      end
+      if (length > 1) begin
+        tx_current.beat_bytes[1] = index[15:8];
+        tx_current.packet.data[1] = index[15:8];
+      end
+    end
+    for (int i = 0; i < 64; i++)
+      rx_tdata[8 * i +: 8] = tx_current.beat_bytes[64 * tx_beat + i];
+    if (remaining >= 64)
+      keep = '1;
+    else if (remaining <= 0)
+      keep = '0;
+    else
+      keep = (64'd1 << remaining) - 64'd1;
+    rx_tkeep  = rx_random_sideband ? {random.next(), random.next()} : keep;
+    rx_tlast  = (tx_beat == tx_current.beats - 1);
+    rx_tuser  = {14'(length), 8'(tx_current.packet.queue)};
+    if (rx_random_sideband && tx_beat != 0)
+      rx_tuser = 22'(random.next());
+    rx_tvalid = 1;
+  endfunction
+
+  function automatic void drive_core();
+    bit rx_hold = rx_tvalid && !(rx_tvalid && seen_rx_tready);
+    driver_step();
+
+    // Ingress
+    if (!rx_hold) begin
+      rx_tvalid = 0;
+      if (!tx_busy && tx_queue.size() != 0) begin
+        tx_current = tx_queue.pop_front();
+        tx_busy    = 1;
+        tx_beat    = 0;
+      end
+      if (tx_busy && (rx_gap_percent == 0 || !random.chance(rx_gap_percent)))
+        drive_rx_beat();
+    end
+
+    // DMA read engine
+    dmar_req_ready = ready_policy(req_ready_percent, req_ready_hold_low);
+    if (!cpl_busy) begin
+      int pick = -1;
+      dmar_cpl_valid = 0;
+      foreach (reads[i]) begin
+        if (reads[i].due <= cycle && !reads[i].held && !hold_queue[reads[i].queue]) begin
+          if (pick < 0 || reads[i].due < reads[pick].due)
+            pick = i;
+        end
+      end
+      if (pick >= 0 && (cpl_gap_percent == 0 || !random.chance(cpl_gap_percent))) begin
+        read_item item = reads[pick];
+        reads.delete(pick);
+        cpl_current    = item;
+        cpl_busy       = 1;
+        dmar_cpl_valid = 1;
+        dmar_cpl_tag   = 10'(item.tag);
+        dmar_cpl_error = item.error;
+        if (item.unexpected)
+          dmar_cpl_data = {16{random.next()}};
+        else
+          dmar_cpl_data = model.read_block(item.queue, item.address, item.length, random,
+                                           hide_next[item.queue]);
+        hide_next[item.queue] = -1;
+      end
+    end
+
+    // Write and MSI-X sinks
+    dmaw_ready = ready_policy(dmaw_ready_percent, dmaw_ready_hold_low);
+    msix_ready = ready_policy(msix_ready_percent, msix_ready_hold_low);
+  endfunction
+
+  function automatic void sample_core();
+    if (!core_ignore()) begin
+      if (seen_dmar_req_valid && !taken_req
+          && (!dmar_req_valid || dmar_req_addr != seen_dmar_req_addr || dmar_req_len != seen_dmar_req_len
+              || dmar_req_tag != seen_dmar_req_tag))
+        fail("dmar_req changed while valid and not taken");
+      if (seen_dmaw_valid && !taken_dmaw
+          && (!dmaw_valid || dmaw_addr != seen_dmaw_addr || dmaw_data != seen_dmaw_data || dmaw_strb != seen_dmaw_strb))
+        fail("dmaw changed while valid and not taken");
+      if (seen_msix_valid && !taken_msix && (!msix_valid || msix_vector != seen_msix_vector))
+        fail("msix changed while valid and not taken");
+    end
+    taken_req  = 0;
+    taken_dmaw = 0;
+    taken_msix = 0;
+    seen_rx_tready      = rx_tready;
+    seen_dmar_req_valid = dmar_req_valid;
+    seen_dmar_req_addr  = dmar_req_addr;
+    seen_dmar_req_len   = dmar_req_len;
+    seen_dmar_req_tag   = dmar_req_tag;
+    seen_dmar_cpl_ready = dmar_cpl_ready;
+    seen_dmaw_valid     = dmaw_valid;
+    seen_dmaw_addr      = dmaw_addr;
+    seen_dmaw_data      = dmaw_data;
+    seen_dmaw_strb      = dmaw_strb;
+    seen_msix_valid     = msix_valid;
+    seen_msix_vector    = msix_vector;
+  endfunction
+
+  // Control clock agent
+
+  function automatic void finish_csr(csr_request request);
+    request.done      = 1;
+    request.end_cycle = cycle;
+    if (request.doorbell_queue >= 0 && request.epoch == core_epoch) begin
+      model.doorbell_acked(request.doorbell_queue, !request.aborted && request.write_resp == OKAY);
+      if (request.aborted)
+        doorbell_wanted[request.doorbell_queue] = 1;
+    end
+    if (request.aborted || request.epoch != core_epoch)
+      return;
+    if (request.write && request.check_write && request.write_resp != request.expect_write_resp)
+      fail($sformatf("write of %h to %h answered %0d, expected %0d", request.write_data,
+                     request.write_address, request.write_resp, request.expect_write_resp));
+    if (request.read && request.check_read && request.read_resp != request.expect_read_resp)
+      fail($sformatf("read of %h answered %0d, expected %0d", request.read_address,
+                     request.read_resp, request.expect_read_resp));
+    if (request.read && request.check_read
+        && (request.read_data & request.expect_mask) != (request.expect_value & request.expect_mask))
+      fail($sformatf("read of %h gave %h, expected %h (mask %h)", request.read_address,
+                     request.read_data, request.expect_value, request.expect_mask));
+  endfunction
+
+  function automatic void csr_abort();
+    if (csr_busy) begin
+      csr_current.aborted = 1;
+      finish_csr(csr_current);
+      csr_current = null;
+      csr_busy = 0;
+    end
+    csr_awvalid = 0;
+    csr_wvalid  = 0;
+    csr_arvalid = 0;
+  endfunction
+
+  function automatic void monitor_ctl();
+    bit aw_taken = csr_awvalid && seen_awready;
+    bit w_taken = csr_wvalid && seen_wready;
+    bit b_taken = seen_bvalid && csr_bready;
+    bit ar_taken = csr_arvalid && seen_arready;
+    bit r_taken = seen_rvalid && csr_rready;
+    taken_b = b_taken;
+    taken_r = r_taken;
+
+    if (ctl_in_reset()) begin
+      if (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid)
+        fail($sformatf("in control reset: awready %0b wready %0b arready %0b bvalid %0b rvalid %0b",
+                       seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid));
+      return;
+    end
+    if (!ctl_rst_n)
+      return;
+
+    if (seen_bvalid && (!csr_busy || !csr_current.write || !aw_done || !w_done
+                     || csr_current.write_done))
+      fail("csr_bvalid without an accepted write waiting for it");
+    if (seen_rvalid && (!csr_busy || !csr_current.read || !ar_done || csr_current.read_done))
+      fail("csr_rvalid without an accepted read waiting for it");
+
+    if (csr_busy) begin
+      if (aw_taken)
+        aw_done = 1;
+      if (w_taken)
+        w_done = 1;
+      if (ar_taken)
+        ar_done = 1;
+      if (b_taken && csr_current.write && !csr_current.write_done) begin
+        csr_current.write_done = 1;
+        csr_current.write_resp = seen_bresp;
+      end
+      if (r_taken && csr_current.read && !csr_current.read_done) begin
+        csr_current.read_done = 1;
+        csr_current.read_resp = seen_rresp;
+        csr_current.read_data = seen_rdata;
+        if (csr_current.write && !csr_current.write_done)
+          csr_current.read_before_write = 1;
+      end
+      if (cycle - csr_current.start_cycle > 6000)
+        fail($sformatf("AXI4-Lite access to %h not answered after 6000 cycles",
+                       csr_current.write ? csr_current.write_address : csr_current.read_address));
+    end
+  endfunction
+
+  function automatic void drive_ctl();
+    if (csr_busy) begin
+      if (aw_done)
+        csr_awvalid = 0;
+      if (w_done)
+        csr_wvalid = 0;
+      if (ar_done)
+        csr_arvalid = 0;
+      if (!aw_done && csr_current.write && !csr_awvalid) begin
+        if (aw_delay == 0)
+          csr_awvalid = 1;
+        else
+          aw_delay = aw_delay - 1;
+      end
+      if (!w_done && csr_current.write && !csr_wvalid) begin
+        if (w_delay == 0)
+          csr_wvalid = 1;
+        else
+          w_delay = w_delay - 1;
+      end
+      if ((!csr_current.write || csr_current.write_done) && (!csr_current.read || csr_current.read_done)) begin
+        finish_csr(csr_current);
+        csr_current = null;
+        csr_busy = 0;
+      end
+    end
+
+    if (!csr_busy && csr_port::queue.size() != 0 && ctl_rst_n) begin
+      csr_current = csr_port::queue.pop_front();
+      csr_busy    = 1;
+      csr_current.start_cycle = cycle;
+      aw_done  = 0;
+      w_done   = 0;
+      ar_done  = 0;
+      aw_delay = random.chance(csr_delay_percent) ? random.range(1, 3) : 0;
+      w_delay  = random.chance(csr_delay_percent) ? random.range(1, 3) : 0;
+      if (csr_current.read) begin
+        aw_delay = 0;
+        w_delay  = 0;
+      end
+      if (csr_current.write) begin
+        csr_awaddr  = csr_current.write_address;
+        csr_wdata   = csr_current.write_data;
+        csr_wstrb   = csr_current.write_strobe;
+        csr_awvalid = (aw_delay == 0);
+        csr_wvalid  = (w_delay == 0);
+      end
+      if (csr_current.read) begin
+        csr_araddr  = csr_current.read_address;
+        csr_arvalid = 1;
+      end
+    end
+
+    csr_bready = !bready_hold_low && !random.chance(csr_delay_percent);
+    csr_rready = !random.chance(csr_delay_percent);
+  endfunction
+
+  function automatic void sample_ctl();
+    if (!ctl_in_reset() && ctl_rst_n) begin
+      if (seen_bvalid && !taken_b && (!csr_bvalid || csr_bresp != seen_bresp))
+        fail("csr_b changed while valid and not taken");
+      if (seen_rvalid && !taken_r && (!csr_rvalid || csr_rdata != seen_rdata || csr_rresp != seen_rresp))
+        fail("csr_r changed while valid and not taken");
+    end
+    taken_b = 0;
+    taken_r = 0;
+    seen_awready = csr_awready;
+    seen_wready  = csr_wready;
+    seen_bvalid  = csr_bvalid;
+    seen_bresp   = csr_bresp;
+    seen_arready = csr_arready;
+    seen_rvalid  = csr_rvalid;
+    seen_rdata   = csr_rdata;
+    seen_rresp   = csr_rresp;
+  endfunction
+
+  // Progress lines for debugging a run, with +trace
+  function automatic void trace_status();
+    int held = 0;
+    foreach (reads[i])
+      if (reads[i].held || hold_queue[reads[i].queue])
+        held = held + 1;
+    $display("TRACE cycle %0d: sent %0d unresolved %0d tx %0d reads %0d held %0d csr %0d beats %0d active %0d",
+             cycle, model.next_index(), model.unresolved, tx_queue.size() + tx_busy, reads.size(), held,
+             csr_port::queue.size() + csr_busy, model.write_beats, model.active_queue);
+  endfunction
+
+  function automatic void report_errors();
+    if (trace && cycle % 1000 == 0)
+      trace_status();
+    if (cycle > max_cycles)
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, max_cycles));
+    if (model.errors.size() != 0) begin
+      foreach (model.errors[i])
+        $display("BENCH FAIL %s", model.errors[i]);
+      $finish;
+    end
+  endfunction
+
+  // Clocks: ctl_clk rises with every other rising edge of clk
+  initial begin : clocks
+    realtime high;
+    realtime low;
+    period_ns = 0.8889;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = $floor(period_ns * 500.0) / 1000.0;
+    low  = period_ns - high;
+    clk     = 0;
+    ctl_clk = 0;
+    forever begin
+      #(low);
+      clk     = 1;
+      ctl_clk = !ctl_clk;
+      #(high);
+      clk = 0;
+    end
+  end
+
+  // One drive point per clk cycle, at the falling edge
+  initial begin : bench
+    rst_n          = 0;
+    ctl_rst_n      = 0;
+    rx_tvalid      = 0;
+    rx_tdata       = '0;
+    rx_tkeep       = '0;
+    rx_tlast       = 0;
+    rx_tuser       = '0;
+    dmar_req_ready = 0;
+    dmar_cpl_valid = 0;
+    dmar_cpl_data  = '0;
+    dmar_cpl_tag   = '0;
+    dmar_cpl_error = 0;
+    dmaw_ready     = 0;
+    msix_ready     = 0;
+    csr_awvalid    = 0;
+    csr_awaddr     = '0;
+    csr_wvalid     = 0;
+    csr_wdata      = '0;
+    csr_wstrb      = '0;
+    csr_bready     = 0;
+    csr_arvalid    = 0;
+    csr_araddr     = '0;
+    csr_rready     = 0;
+    test_mode      = 0;
+    scan_en        = 0;
+    scan_in        = '0;
+
+    test_name = "workload";
+    seed      = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random     = new(longint'(seed) * 1000 + longint'(test_name.len()));
+    model      = new();
+    cycle      = 0;
+    ctl_cycle  = 0;
+    max_cycles = 40000;
+    core_fall  = 0;
+    core_rise  = -1000;
+    ctl_fall   = 0;
+    ctl_rise   = -1000;
+    core_epoch = 0;
+    cache_entries = 12;
+
+    rx_gap_percent       = 0;
+    rx_random_sideband   = 0;
+    dmaw_ready_percent   = 100;
+    msix_ready_percent   = 100;
+    req_ready_percent    = 100;
+    cpl_gap_percent      = 0;
+    csr_delay_percent    = 0;
+    dmaw_ready_hold_low  = 0;
+    msix_ready_hold_low  = 0;
+    req_ready_hold_low   = 0;
+    bready_hold_low      = 0;
+    dma_latency          = 48;
+    dma_jitter           = 0;
+    visible_delay_max    = 8;
+
+    seen_rx_tready = 0;
+    seen_dmar_req_valid = 0;
+    seen_dmar_req_addr = '0;
+    seen_dmar_req_len = '0;
+    seen_dmar_req_tag = '0;
+    seen_dmar_cpl_ready = 0;
+    seen_dmaw_valid = 0;
+    seen_dmaw_addr = '0;
+    seen_dmaw_data = '0;
+    seen_dmaw_strb = '0;
+    seen_msix_valid = 0;
+    seen_msix_vector = '0;
+    seen_awready = 0;
+    seen_wready = 0;
+    seen_bvalid = 0;
+    seen_bresp = '0;
+    seen_arready = 0;
+    seen_rvalid = 0;
+    seen_rdata = '0;
+    seen_rresp = '0;
+    taken_req = 0;
+    taken_dmaw = 0;
+    taken_msix = 0;
+    taken_b = 0;
+    taken_r = 0;
+    tx_current = null;
+    tx_busy = 0;
+    tx_beat = 0;
+    ingress_beats = 0;
+    ingress_idle = 0;
+    ingress_stalled = 0;
+    cpl_current = null;
+    cpl_busy = 0;
+    csr_current = null;
+    csr_busy = 0;
+    aw_done = 0;
+    w_done = 0;
+    ar_done = 0;
+    aw_delay = 0;
+    w_delay = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      hold_reads[q]       = 0;
+      hold_queue[q]       = 0;
+      error_next[q]       = 0;
+      hide_next[q]        = -1;
+      driver_on[q]        = 0;
+      post_target[q]      = 0;
+      buffer_min[q]       = 1536;
+      buffer_max[q]       = 1536;
+      buffer_unaligned[q] = 0;
+      doorbell_wanted[q]  = 0;
+    end
+
+    fork
+      run_test();
+    join_none
+
+    forever begin
+      @(negedge clk);
+      cycle = cycle + 1;
+      model.cycle = cycle;
+      ctl_phase = ctl_clk;
+      if (ctl_phase)
+        ctl_cycle = ctl_cycle + 1;
+      monitor_core();
+      if (ctl_phase)
+        monitor_ctl();
+      report_errors();
+      drive_core();
+      if (ctl_phase)
+        drive_ctl();
+      -> tick_done;
+      #0.001;
+      sample_core();
+      if (ctl_phase)
+        sample_ctl();
+    end
+  end
+
+  // Test tasks
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(tick_done);
+  endtask
+
+  task automatic wait_ctl_phase();
+    @(tick_done);
+    while (!ctl_phase)
+      @(tick_done);
+  endtask
+
+  task automatic csr_do(csr_request request);
+    void'(csr_port::push(request));
+    while (!request.done)
+      @(tick_done);
+  endtask
+
+  // Register accesses are queued and checked when their answer comes
+  function automatic void csr_write(logic [15:0] address, logic [31:0] data,
+                                    logic [1:0] expect_resp = OKAY, logic [3:0] strobe = 4'hF);
+    csr_port::write(address, data, expect_resp, strobe);
+  endfunction
+
+  function automatic void csr_expect(logic [15:0] address, logic [31:0] value, logic [31:0] mask = '1,
+                                     logic [1:0] expect_resp = OKAY);
+    void'(csr_port::read(address, value, mask, expect_resp));
+  endfunction
+
+  // Wait for every access queued so far
+  task automatic csr_sync();
+    while (csr_port::last != null && !csr_port::last.done)
+      @(tick_done);
+  endtask
+
+  task automatic csr_read(logic [15:0] address, output logic [31:0] data);
+    csr_request request = csr_port::read(address, '0, '0, OKAY);
+    while (!request.done)
+      @(tick_done);
+    data = request.read_data;
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] data;
+    longint start = cycle;
+    data = 0;
+    while (!data[0]) begin
+      csr_read(REG_STATUS, data);
+      if (cycle - start > 2000) begin
+        fail("STATUS.READY not set 2000 cycles after reset");
+        return;
+      end
+    end
+  endtask
+
+  // Bench state for the core side starts over with the block
+  function automatic void core_bench_clear(bit keep_completion);
+    model.reset_all();
+    tx_queue.delete();
+    tx_current = null;
+    tx_busy = 0;
+    tx_beat    = 0;
+    rx_tvalid  = 0;
+    reads.delete();
+    if (!keep_completion) begin
+      cpl_current    = null;
+      cpl_busy = 0;
+      dmar_cpl_valid = 0;
+    end
+    driver_queues.delete();
+    for (int q = 0; q < QUEUES; q++) begin
+      driver_on[q]       = 0;
+      doorbell_wanted[q] = 0;
+      hold_reads[q]      = 0;
+      hold_queue[q]      = 0;
+      error_next[q]      = 0;
+      hide_next[q]       = -1;
+    end
+    for (int i = csr_port::queue.size() - 1; i >= 0; i--)
+      if (csr_port::queue[i].doorbell_queue >= 0)
+        csr_port::queue.delete(i);
+  endfunction
+
+  task automatic core_reset(int length, bit keep_completion);
+    rst_n     = 0;
+    core_fall = cycle;
+    core_epoch = core_epoch + 1;
+    csr_port::epoch = core_epoch;
+    core_bench_clear(keep_completion);
+    wait_cycles(length);
+    rst_n     = 1;
+    core_rise = cycle;
+    model.reset_all();
+  endtask
+
+  task automatic ctl_reset(int length);
+    wait_ctl_phase();
+    ctl_rst_n = 0;
+    ctl_fall  = ctl_cycle;
+    csr_abort();
+    repeat (length)
+      wait_ctl_phase();
+    ctl_rst_n = 1;
+    ctl_rise  = ctl_cycle;
+  endtask
+
+  task automatic both_reset(int length);
+    wait_ctl_phase();
+    rst_n      = 0;
+    ctl_rst_n  = 0;
+    core_fall  = cycle;
+    ctl_fall   = ctl_cycle;
+    core_epoch = core_epoch + 1;
+    csr_port::epoch = core_epoch;
+    csr_abort();
+    core_bench_clear(0);
+    repeat (length)
+      wait_ctl_phase();
+    rst_n     = 1;
+    ctl_rst_n = 1;
+    core_rise = cycle;
+    ctl_rise  = ctl_cycle;
+    model.reset_all();
+  endtask
+
+  task automatic bench_start();
+    logic [31:0] data;
+    wait_cycles(20);
+    wait_ctl_phase();
+    rst_n     = 1;
+    ctl_rst_n = 1;
+    core_rise = cycle;
+    ctl_rise  = ctl_cycle;
+    csr_expect(REG_ID, ID_VALUE);
+    wait_ready();
+    csr_read(REG_CONFIG, data);
+    cache_entries = int'(data[4:0]);
+    if (data[31:5] != 0 || cache_entries < 8 || cache_entries > 16)
+      fail($sformatf("CONFIG reads %h, expected 8 to 16 cache entries", data));
+  endtask
+
+  // Queue setup: ring, configuration, buffers and the first doorbell
+  task automatic setup_queue(int queue, int size, int buffer_low, int buffer_high, bit unaligned,
+                             int coal_count = 8, int coal_timeout = 400, int wait_units = 16'hFFFF,
+                             int fill = -1, int ring_offset = -1);
+    logic [63:0] base;
+    csr_request last;
+    int offset = ring_offset >= 0 ? ring_offset : 16 * random.range(0, 3);
+    driver_on[queue] = 0;
+    base = ring_address(queue, offset);
+    model.configure(queue, base, size, vector_of(queue), coal_count, coal_timeout, wait_units);
+    buffer_min[queue]       = buffer_low;
+    buffer_max[queue]       = buffer_high;
+    buffer_unaligned[queue] = unaligned;
+    post_target[queue]      = fill >= 0 ? fill : size;
+    csr_port::configure(queue, base, size, vector_of(queue), coal_count, coal_timeout, wait_units);
+    csr_sync();
+    wait_cycles(8);
+    model.queues[queue].enable = 1;
+    if (!(queue inside {driver_queues}))
+      driver_queues.push_back(queue);
+    driver_on[queue] = 1;
+  endtask
+
+  task automatic set_enable(int queue, bit enable);
+    csr_write(qreg(queue, QCTRL), {5'd0, 11'(vector_of(queue)), 15'd0, enable});
+    csr_sync();
+    wait_cycles(8);
+    model.queues[queue].enable = enable;
+  endtask
+
+  task automatic doorbell(int queue);
+    csr_request request;
+    model.doorbell_issued(queue);
+    request = csr_port::doorbell(queue);
+    while (!request.done)
+      @(tick_done);
+  endtask
+
+  // Wait until the driver's buffers for every queue are covered by an
+  // acknowledged doorbell
+  task automatic wait_doorbells();
+    bit busy = 1;
+    while (busy) begin
+      busy = 0;
+      foreach (driver_queues[i]) begin
+        int q = driver_queues[i];
+        vrx_queue_model queue_model = model.queues[q];
+        if ((queue_model.doorbell_busy || doorbell_wanted[q]
+                             || (queue_model.posted_total != 0 && queue_model.doorbell_ack_total != queue_model.posted_total)))
+          busy = 1;
+      end
+      @(tick_done);
+    end
+    wait_cycles(8);
+  endtask
+
+  function automatic tx_item send(int queue, int length, int kind = -1, int beats = -1);
+    tx_item item = tx_item::build(random, queue, length, beats);
+    item.kind_override = kind;
+    tx_queue.push_back(item);
+    return item;
+  endfunction
+
+  task automatic wait_sent();
+    while (tx_queue.size() != 0 || tx_busy)
+      @(tick_done);
+  endtask
+
+  // Wait until the block has written everything and is idle
+  task automatic quiesce(int idle = 120);
+    int quiet = 0;
+    longint start = cycle;
+    wait_sent();
+    while (quiet < idle) begin
+      bit busy = seen_dmaw_valid || seen_msix_valid || csr_busy || csr_port::queue.size() != 0;
+      foreach (reads[i])
+        if (!reads[i].held && !hold_queue[reads[i].queue])
+          busy = 1;
+      if (cpl_busy)
+        busy = 1;
+      quiet = busy ? 0 : quiet + 1;
+      @(tick_done);
+      if (cycle - start > 30000) begin
+        fail("block did not go idle");
+        return;
+      end
+    end
+    model.resolve();
+  endtask
+
+  // Wait until the driver's doorbells are answered and the reads they
+  // start have returned, so that the windows are full
+  task automatic settle();
+    bit busy = 1;
+    wait_doorbells();
+    while (busy) begin
+      busy = 0;
+      foreach (reads[i])
+        if (!reads[i].held && !hold_queue[reads[i].queue])
+          busy = 1;
+      if (cpl_busy || seen_dmar_req_valid)
+        busy = 1;
+      @(tick_done);
+    end
+    wait_cycles(40);
+  endtask
+
+  // Wait until every used descriptor has been announced by MSI-X
+  task automatic wait_interrupts();
+    bit open = 1;
+    while (open) begin
+      open = 0;
+      foreach (model.queues[q])
+        if (model.queues[q].uncovered_since >= 0)
+          open = 1;
+      @(tick_done);
+    end
+  endtask
+
+  function automatic void check_counters();
+    csr_port::check_counters(model);
+  endfunction
+
+  function automatic void check_qstate(int queue, bit expect_error = 0);
+    csr_port::check_state(model, queue, expect_error);
+  endfunction
+
+  task automatic print_figure(string name, real value);
+    $display("FIGURE %s %0.2f", name, value);
+  endtask
+
+  // Runs
+
+  // Traffic tasks
+
+  bit     feed_on;
+  int     feed_length;
+  int     feed_queues[$];
+  bit     feed_round_robin;
+  int     feed_next;
+
+  task automatic wait_packets_done();
+    longint start = cycle;
+    wait_sent();
+    while (model.unresolved != 0 || model.any_used_waiting()) begin
+      @(tick_done);
+      if (cycle - start > 20000) begin
+        fail("packets not finished after 20000 cycles");
+        return;
+      end
+    end
+  endtask
+
+  // True when the queue's buffers cover more packets of this length
+  function automatic bit covered(int queue, int length, int packets = 1);
+    vrx_queue_model queue_model = model.queues[queue];
+    int count = model.buffers_needed(queue, queue_model.claim_total, length);
+    return count >= 0 && queue_model.claim_total + packets * count <= queue_model.announced(cycle);
+  endfunction
+
+  function automatic bit queue_in_flight(int queue);
+    if (tx_busy && tx_current.packet.queue == queue && tx_beat == 0)
+      return 1;
+    foreach (tx_queue[i])
+      if (tx_queue[i].packet.queue == queue)
+        return 1;
+    return 0;
+  endfunction
+
+  // Send once the packet's buffers are posted and announced
+  task automatic send_covered(int queue, int length);
+    longint start = cycle;
+    while (queue_in_flight(queue) || !covered(queue, length)) begin
+      @(tick_done);
+      if (cycle - start > 20000) begin
+        fail($sformatf("bench: queue %0d never covered a packet of %0d bytes", queue, length));
+        return;
+      end
+    end
+    void'(send(queue, length));
+  endtask
+
+  // Packets that have not reached the model yet claim no buffers, so the
+  // feeder keeps room in the ring for everything in the source queue
+  task automatic feeder();
+    while (feed_on) begin
+      if (tx_queue.size() < 4 && feed_queues.size() != 0) begin
+        int queue;
+        int length = feed_length > 0 ? feed_length : random.range(1, -feed_length);
+        if (feed_round_robin) begin
+          queue     = feed_queues[feed_next % feed_queues.size()];
+          feed_next = feed_next + 1;
+        end else begin
+          queue = feed_queues[random.range(0, feed_queues.size() - 1)];
+        end
+        if (covered(queue, length, 6))
+          void'(send(queue, length));
+      end
+      @(tick_done);
+    end
+  endtask
+
+  task automatic start_feed(int length, bit round_robin);
+    feed_length      = length;
+    feed_round_robin = round_robin;
+    feed_next        = 0;
+    feed_on          = 1;
+    fork
+      feeder();
+    join_none
+  endtask
+
+  task automatic stop_feed();
+    feed_on = 0;
+    @(tick_done);
+    wait_sent();
+  endtask
+
+  task automatic expect_no_downgrade(string where);
+    if (model.downgrades != 0)
+      fail($sformatf("bench: %0d packets in %s were sent without their buffers announced, last on queue %0d",
+                     model.downgrades, where, model.downgrade_queue));
+  endtask
+
+  // Workload: throughput windows, latency, activity for power
+  task automatic run_workload();
+    longint start;
+    longint beats;
+    longint ingress;
+    longint small_count;
+    longint idle;
+    longint stalled;
+    int misses;
+    max_cycles = 40000;
+    dma_latency = 48;
+    visible_delay_max = 16;
+    bench_start();
+    misses = cache_entries + 2;
+    for (int q = 0; q < 8; q++)
+      setup_queue(q, 256, 1536, 1536, 0, 8, 400);
+    for (int q = 8; q < 8 + misses; q++)
+      setup_queue(q, 16, 1536, 1536, 0, 8, 400);
+    wait_doorbells();
+
+    // Latency with no other packet ahead, hit and miss
+    for (int i = 0; i < 24; i++) begin
+      int queue = (i % 3 == 0) ? 8 + (i / 3) % misses : i % 8;
+      void'(send(queue, (i % 4 == 0) ? 1500 : 64 + 37 * i));
+      wait_packets_done();
+      wait_cycles(24);
+    end
+    if (model.latency_packets < 20)
+      fail($sformatf("only %0d packets measured for latency", model.latency_packets));
+
+    // Saturated 1,500-byte window
+    feed_queues = '{0, 1, 2, 3, 4, 5, 6, 7};
+    start_feed(1500, 0);
+    wait_cycles(3000);
+    start   = cycle;
+    beats   = model.write_beats;
+    ingress = ingress_beats;
+    wait_cycles(2200);
+    print_figure("write_beats_per_100_cycles", 100.0 * real'(model.write_beats - beats) / real'(cycle - start));
+    print_figure("ingress_beats_per_100_cycles", 100.0 * real'(ingress_beats - ingress) / real'(cycle - start));
+
+    // Saturated 64-byte window
+    feed_length = 64;
+    wait_cycles(3000);
+    start = cycle;
+    small_count = model.used_small;
+    beats   = model.write_beats;
+    ingress = ingress_beats;
+    idle    = ingress_idle;
+    stalled = ingress_stalled;
+    wait_cycles(2200);
+    print_figure("small_packets_per_100_cycles", 100.0 * real'(model.used_small - small_count) / real'(cycle - start));
+    if (trace)
+      $display("TRACE 64-byte window: write beats %0d ingress beats %0d source idle %0d stalled %0d of %0d cycles",
+               model.write_beats - beats, ingress_beats - ingress, ingress_idle - idle,
+               ingress_stalled - stalled, cycle - start);
+    print_figure("first_write_latency_cycles", real'(model.latency_max));
+
+    // Large packets
+    feed_length = 9000;
+    wait_cycles(1200);
+    stop_feed();
+    quiesce();
+    wait_interrupts();
+    settle();
+    expect_no_downgrade("the workload");
+    check_counters();
+    for (int q = 0; q < 8; q++)
+      check_qstate(q);
+  endtask
+
+  // Packet lengths, back-to-back packets on one queue, wide packets
+  task automatic run_basic();
+    int lengths[$] = '{1, 64, 1500, 9000, 9216, 9217, 0, 2036, 2037, 65, 63, 16383, 12, 52};
+    int far = 0;
+    max_cycles = 30000;
+    dma_latency = 48;
+    bench_start();
+    setup_queue(0, 64, 2048, 2048, 0);
+    setup_queue(1, 64, 256, 700, 1);
+    setup_queue(2, 32, 16, 100, 1);
+    setup_queue(3, 8, 0, 0, 0, 8, 400, 16'hFFFF, 0);
+    for (int q = 10; q < 12 + cache_entries; q++)
+      setup_queue(q, 16, 512, 512, 0, 8, 400);
+    wait_doorbells();
+
+    // Lengths, including drops for length
+    foreach (lengths[i])
+      void'(send(0, lengths[i]));
+    wait_packets_done();
+
+    // Back to back on one queue, cached
+    repeat (16)
+      void'(send(0, 64));
+    wait_packets_done();
+
+    // Back to back after the queue was evicted, so the first one misses
+    for (int round = 0; round < 3; round++) begin
+      for (int q = 10; q < 12 + cache_entries; q++)
+        void'(send(q, 64));
+      wait_packets_done();
+      repeat (6)
+        void'(send(0, 64));
+      void'(send(10, 64));
+      void'(send(10, 200));
+      void'(send(0, 100));
+      void'(send(0, 64));
+      wait_packets_done();
+    end
+
+    // rx_tlast early and late
+    void'(send(0, 200, -1, 2));
+    void'(send(0, 100, -1, 4));
+    void'(send(0, 64, -1, 3));
+    void'(send(0, 1500, -1, 1));
+    wait_packets_done();
+
+    // Several buffers a packet, and wider than the window
+    for (int i = 0; i < 20; i++)
+      send_covered(1, random.range(1, 3000));
+    for (int i = 0; i < 10; i++)
+      send_covered(2, random.range(100, 700));
+    wait_packets_done();
+
+    // Buffer lengths beyond 16 bits
+    model.post(3, buffer_slot(3, 0), 32'h0001_0000, 16'h0);
+    model.post(3, buffer_slot(3, 1) + 64'd5, 32'hFFFF_FFFF, 16'h0);
+    model.post(3, buffer_slot(3, 2), 32'd9228, 16'h0);
+    model.post(3, buffer_slot(3, 3) + 64'd17, 32'd9227, 16'h0);
+    model.post(3, buffer_slot(3, 4), 32'd13, 16'h0);
+    model.post(3, buffer_slot(3, 5) + 64'd40, 32'd13, 16'h0);
+    doorbell(3);
+    wait_cycles(8);
+    void'(send(3, 9216));
+    void'(send(3, 9216));
+    void'(send(3, 9216));
+    void'(send(3, 9216));
+    void'(send(3, 1));
+    wait_packets_done();
+
+    quiesce();
+    wait_interrupts();
+    settle();
+    expect_no_downgrade("the basic run");
+    check_counters();
+    check_qstate(0);
+    check_qstate(1);
+    check_qstate(2);
+  endtask
+
+  // Ring sizes, empty rings, timeouts and recovery
+  task automatic run_rings();
+    max_cycles = 40000;
+    dma_latency = 4;
+    bench_start();
+    setup_queue(0, 6, 64, 300, 1, 8, 400, 16'hFFFF, -1, 48);
+    setup_queue(1, 1022, 16, 48, 1, 8, 400, 16'hFFFF, -1, 16);
+    setup_queue(2, 4, 256, 256, 0, 8, 400, 4);
+    setup_queue(3, 16, 512, 512, 0, 8, 400, 16'hFFFF, 0);
+    setup_queue(4, 32, 128, 128, 0, 8, 400, 8, 6);
+    setup_queue(5, 1, 256, 256, 0, 8, 400);
+    wait_doorbells();
+
+    // Ring of 4 and a packet of 5 buffers: dropped after the wait timeout,
+    // the next packets use the same buffers again
+    void'(send(2, 1200, K_TIMEOUT));
+    void'(send(2, 100));
+    wait_packets_done();
+    send_covered(2, 1012);
+    send_covered(2, 300);
+    wait_packets_done();
+
+    // Empty ring: no doorbell yet, then a doorbell with nothing posted
+    repeat (3)
+      void'(send(3, 64, K_DROP_EMPTY));
+    wait_sent();
+    wait_cycles(40);
+    doorbell(3);
+    wait_cycles(120);
+    repeat (2)
+      void'(send(3, 64, K_DROP_EMPTY));
+    wait_sent();
+    wait_cycles(40);
+    post_target[3] = 8;
+    wait_doorbells();
+    for (int i = 0; i < 4; i++)
+      send_covered(3, 64 + 100 * i);
+
+    // Guest that stops posting, then resumes
+    post_target[4] = 0;
+    for (int i = 0; i < 12; i++)
+      void'(send(4, 64));
+    wait_sent();
+    quiesce(300);
+    post_target[4] = 32;
+    wait_doorbells();
+    for (int i = 0; i < 6; i++)
+      send_covered(4, 64 * (i + 1));
+
+    // Ring of 1
+    for (int i = 0; i < 6; i++)
+      send_covered(5, random.range(1, 240));
+
+    // Ring of 6 across several wraps
+    for (int i = 0; i < 30; i++)
+      send_covered(0, random.range(1, 700));
+
+    // Ring of 1022 across its end
+    while (model.queues[1].claim_total < 1060)
+      send_covered(1, random.range(200, 900));
+
+    quiesce(300);
+    wait_interrupts();
+    settle();
+    check_counters();
+    for (int q = 0; q < 6; q++)
+      check_qstate(q);
+  endtask
+
+  function automatic void release_held(int queue);
+    foreach (reads[i])
+      if (reads[i].queue == queue)
+        reads[i].held = 0;
+  endfunction
+
+  function automatic void release_oldest(int queue);
+    foreach (reads[i]) begin
+      if (reads[i].queue == queue && reads[i].held) begin
+        reads[i].held = 0;
+        return;
+      end
+    end
+  endfunction
+
+  task automatic wait_error(int queue);
+    logic [31:0] data = 0;
+    longint start = cycle;
+    while (!data[22]) begin
+      csr_read(qreg(queue, QSTATE), data);
+      if (cycle - start > 3000) begin
+        fail($sformatf("queue %0d not in error", queue));
+        return;
+      end
+    end
+    model.queues[queue].error_state = 1;
+  endtask
+
+  // Queue reset and error clear, then a fresh ring
+  task automatic recover_queue(int queue, int size);
+    logic [31:0] data = '1;
+    longint start = cycle;
+    set_enable(queue, 0);
+    while (data[19] || data[21]) begin
+      csr_read(qreg(queue, QSTATE), data);
+      if (cycle - start > 3000) begin
+        fail($sformatf("queue %0d stays busy after disable", queue));
+        return;
+      end
+    end
+    csr_write(qreg(queue, QCMD), 32'h3);
+    csr_expect(qreg(queue, QSTATE), 32'h0010_8000, 32'hFF7F_FFFF);
+    setup_queue(queue, size, 512, 512, 0);
+    wait_doorbells();
+  endtask
+
+  // Descriptor fetch: completion timing, doorbells during reads, rollback
+  // with reads in flight, errors
+  task automatic run_fetch();
+    read_item stray;
+    max_cycles = 40000;
+    dma_latency = 24;
+    bench_start();
+    setup_queue(0, 64, 256, 256, 0, 8, 400, 16'hFFFF, 0);
+    setup_queue(1, 64, 512, 512, 0, 8, 400, 16'hFFFF, 0);
+    setup_queue(3, 64, 256, 256, 0, 8, 400, 16);
+    for (int q = 8; q < 12; q++)
+      setup_queue(q, 32, 100, 2000, 1);
+    wait_doorbells();
+
+    // A completion timed around a packet's speculative read. The completion
+    // reaches the run tracker several cycles after it is taken, so the sweep
+    // runs well past the release.
+    for (int delta = -4; delta <= 16; delta++) begin
+      hold_queue[0] = 1;
+      post_buffer(0);
+      doorbell(0);
+      wait_cycles(40);
+      if (delta < 0) begin
+        void'(send(0, 64));
+        wait_cycles(-delta);
+        hold_queue[0] = 0;
+      end else begin
+        hold_queue[0] = 0;
+        wait_cycles(delta);
+        void'(send(0, 64));
+      end
+      wait_packets_done();
+    end
+    for (int delta = -2; delta <= 12; delta++) begin
+      post_buffer(0);
+      post_buffer(0);
+      doorbell(0);
+      wait_cycles(60);
+      hold_queue[0] = 1;
+      post_buffer(0);
+      post_buffer(0);
+      doorbell(0);
+      wait_cycles(40);
+      if (delta < 0) begin
+        void'(send(0, 600));
+        wait_cycles(-delta);
+        hold_queue[0] = 0;
+      end else begin
+        hold_queue[0] = 0;
+        wait_cycles(delta);
+        void'(send(0, 600));
+      end
+      wait_packets_done();
+      void'(send(0, 64));
+      wait_packets_done();
+    end
+
+    // A doorbell while a read is in flight: the short read is followed by
+    // another instead of marking the ring empty
+    hold_queue[1] = 1;
+    post_buffer(1);
+    doorbell(1);
+    wait_cycles(40);
+    repeat (3)
+      post_buffer(1);
+    doorbell(1);
+    hold_queue[1] = 0;
+    wait_cycles(8);
+    repeat (4)
+      void'(send(1, 64));
+    wait_packets_done();
+
+    // A read whose second descriptor is not available yet, the later ones are
+    hide_next[2] = 1;
+    setup_queue(2, 64, 512, 512, 0, 8, 400, 16'hFFFF, 8, 0);
+    wait_doorbells();
+    wait_cycles(60);
+    doorbell(2);
+    wait_cycles(8);
+    for (int i = 0; i < 6; i++)
+      send_covered(2, 64);
+    wait_packets_done();
+
+    // Rollback with reads in flight, and packets behind the open one. The
+    // read before the rollback returns while the one after it is still out,
+    // so a completion of the old generation must not fill the window.
+    wait_cycles(100);
+    hold_reads[3] = 2;
+    void'(send(3, 1500, K_TIMEOUT));
+    void'(send(3, 64));
+    void'(send(8, 64));
+    wait_cycles(500);
+    release_oldest(3);
+    wait_cycles(60);
+    release_held(3);
+    wait_packets_done();
+    hold_reads[3] = 1;
+    void'(send(3, 1500, K_TIMEOUT));
+    void'(send(3, 100));
+    wait_packets_done();
+    hold_reads[3] = 1;
+    void'(send(3, 1500));
+    void'(send(3, 64));
+    void'(send(9, 64));
+    wait_cycles(120);
+    release_held(3);
+    wait_packets_done();
+
+    // Completion error
+    setup_queue(4, 32, 512, 512, 0, 8, 400, 16'hFFFF, 0);
+    error_next[4] = 1;
+    post_target[4] = 4;
+    wait_error(4);
+    model.expect_count[CNT_DESC_ERROR]++;
+    void'(send(4, 64));
+    void'(send(4, 64));
+    wait_sent();
+    recover_queue(4, 32);
+    for (int i = 0; i < 3; i++)
+      send_covered(4, 64);
+
+    // Faulty descriptors: NEXT set, length 0, WRITE clear
+    setup_queue(5, 32, 512, 512, 0, 8, 400, 16'hFFFF, 0);
+    post_buffer(5);
+    post_buffer(5);
+    model.post(5, buffer_slot(5, 2), 32'd512, avail_flags(1) | FLAG_NEXT);
+    doorbell(5);
+    wait_error(5);
+    model.expect_count[CNT_DESC_ERROR]++;
+    recover_queue(5, 32);
+    send_covered(5, 64);
+    setup_queue(6, 32, 512, 512, 0, 8, 400, 16'hFFFF, 0);
+    model.post(6, buffer_slot(6, 0), 32'd0, 16'h0);
+    doorbell(6);
+    wait_error(6);
+    model.expect_count[CNT_DESC_ERROR]++;
+    setup_queue(7, 32, 512, 512, 0, 8, 400, 16'hFFFF, 0);
+    post_buffer(7);
+    model.post(7, buffer_slot(7, 1), 32'd512, FLAG_AVAIL);
+    doorbell(7);
+    wait_error(7);
+    model.expect_count[CNT_DESC_ERROR]++;
+    setup_queue(12, 32, 512, 512, 0, 8, 400, 16'hFFFF, 0);
+    model.post(12, buffer_slot(12, 0), 32'd512, avail_flags(1) | FLAG_INDIRECT);
+    doorbell(12);
+    wait_error(12);
+    model.expect_count[CNT_DESC_ERROR]++;
+
+    // A completion with a tag that is not outstanding
+    stray = new();
+    stray.unexpected = 1;
+    stray.tag        = {8'd200, 2'd3};
+    stray.queue      = 200;
+    stray.due        = cycle;
+    reads.push_back(stray);
+    model.expect_count[CNT_CPL_UNEXPECTED]++;
+
+    // Out-of-order completions on several queues
+    dma_jitter = 40;
+    for (int i = 0; i < 40; i++)
+      void'(send(8 + random.range(0, 3), random.range(1, 1800)));
+    wait_packets_done();
+    dma_jitter = 0;
+
+    release_held(3);
+    quiesce();
+    wait_interrupts();
+    settle();
+    check_counters();
+    for (int q = 0; q < 6; q++)
+      check_qstate(q);
+    check_qstate(6, 1);
+    check_qstate(7, 1);
+    check_qstate(12, 1);
+    for (int q = 8; q < 12; q++)
+      check_qstate(q);
+  endtask
+
+  // Context cache: one busy queue, more queues than entries, evictions
+  task automatic run_cache();
+    longint start;
+    longint small_count;
+    longint beats;
+    int queues;
+    max_cycles = 30000;
+    dma_latency = 48;
+    bench_start();
+    queues = cache_entries + 4;
+    setup_queue(0, 256, 2048, 2048, 0, 8, 400);
+    for (int q = 1; q < queues; q++)
+      setup_queue(q, 64, 2048, 2048, 0, 8, 400);
+    wait_doorbells();
+
+    // One busy queue of small_count packets
+    feed_queues = '{0};
+    start_feed(64, 0);
+    wait_cycles(600);
+    start = cycle;
+    small_count = model.used_small;
+    wait_cycles(1000);
+    print_figure("one_queue_small_packets_per_100_cycles",
+                 100.0 * real'(model.used_small - small_count) / real'(cycle - start));
+    stop_feed();
+    wait_packets_done();
+
+    // More active queues than cache entries
+    feed_queues.delete();
+    for (int q = 0; q < queues; q++)
+      feed_queues.push_back(q);
+    start_feed(64, 1);
+    wait_cycles(600);
+    start = cycle;
+    small_count = model.used_small;
+    beats = model.write_beats;
+    wait_cycles(1000);
+    print_figure("many_queues_small_packets_per_100_cycles",
+                 100.0 * real'(model.used_small - small_count) / real'(cycle - start));
+    print_figure("many_queues_write_beats_per_100_cycles",
+                 100.0 * real'(model.write_beats - beats) / real'(cycle - start));
+    stop_feed();
+    wait_packets_done();
+
+    // Evictions next to packets of the evicted queue
+    for (int round = 0; round < 40; round++) begin
+      int first = random.range(0, queues - 1);
+      int second = random.range(0, queues - 1);
+      void'(send(first, 64));
+      void'(send(second, random.range(1, 200)));
+      void'(send(second, 64));
+      void'(send(first, random.range(1, 300)));
+      void'(send(random.range(0, queues - 1), 64));
+    end
+    wait_packets_done();
+    feed_length = -2000;
+    start_feed(-2000, 0);
+    wait_cycles(800);
+    stop_feed();
+
+    quiesce();
+    wait_interrupts();
+    settle();
+    expect_no_downgrade("the cache run");
+    check_counters();
+    for (int q = 0; q < queues; q++)
+      check_qstate(q);
+  endtask
+
+  function automatic longint used_at(int queue, int index);
+    int seen = 0;
+    foreach (model.used_log_cycle[i]) begin
+      if (model.used_log_queue[i] == queue) begin
+        if (seen == index)
+          return model.used_log_cycle[i];
+        seen = seen + 1;
+      end
+    end
+    fail($sformatf("bench: queue %0d has no used descriptor %0d", queue, index));
+    return 0;
+  endfunction
+
+  // Each MSI-X request of the queue must come right after its trigger, or
+  // within the slack around a timer's expiry, and there must be no other
+  function automatic void expect_irqs(int queue, longint times[$], bit timer[$]);
+    longint irqs[$];
+    foreach (model.irq_log_cycle[i])
+      if (model.irq_log_queue[i] == queue)
+        irqs.push_back(model.irq_log_cycle[i]);
+    if (irqs.size() != times.size()) begin
+      fail($sformatf("queue %0d: %0d MSI-X requests, expected %0d", queue, irqs.size(), times.size()));
+      return;
+    end
+    foreach (times[k]) begin
+      longint low = timer[k] ? times[k] - MSIX_SLACK : times[k];
+      if (irqs[k] <= low || irqs[k] > times[k] + MSIX_SLACK)
+        fail($sformatf("queue %0d: MSI-X %0d at cycle %0d, expected at %0d", queue, k, irqs[k], times[k]));
+    end
+  endfunction
+
+  task automatic spaced(int queue, int count, int gap);
+    repeat (count) begin
+      void'(send(queue, 64));
+      wait_packets_done();
+      wait_cycles(gap);
+    end
+  endtask
+
+  // MSI-X coalescing by count, by timeout, with eight entries, and stalls
+  task automatic run_msix();
+    max_cycles = 30000;
+    dma_latency = 16;
+    visible_delay_max = 30;
+    bench_start();
+    setup_queue(0, 64, 2048, 2048, 0, 3, 3000);
+    setup_queue(1, 64, 2048, 2048, 0, 200, 150);
+    setup_queue(2, 64, 2048, 2048, 0, 5, 0);
+    setup_queue(3, 64, 2048, 2048, 0, 0, 5000);
+    for (int q = 4; q < 13; q++)
+      setup_queue(q, 16, 2048, 2048, 0, 50, 1200);
+    wait_doorbells();
+
+    // By count, then the timer for the rest
+    spaced(0, 7, 40);
+    wait_cycles(3100);
+    expect_irqs(0, '{used_at(0, 2), used_at(0, 5), used_at(0, 6) + 3000}, '{0, 0, 1});
+
+    // By timeout
+    spaced(1, 1, 200);
+    spaced(1, 3, 30);
+    wait_cycles(300);
+    expect_irqs(1, '{used_at(1, 0) + 150, used_at(1, 1) + 150}, '{1, 1});
+
+    // Timeout 0: one request per used descriptor
+    spaced(2, 4, 30);
+    expect_irqs(2, '{used_at(2, 0), used_at(2, 1), used_at(2, 2), used_at(2, 3)}, '{0, 0, 0, 0});
+
+    // Count 0 acts as 1
+    spaced(3, 3, 30);
+    expect_irqs(3, '{used_at(3, 0), used_at(3, 1), used_at(3, 2)}, '{0, 0, 0});
+
+    // A ninth queue takes the oldest entry, which raises its request early
+    for (int q = 4; q < 12; q++)
+      spaced(q, 1, 20);
+    spaced(12, 1, 30);
+    expect_irqs(4, '{used_at(12, 0)}, '{0});
+    wait_cycles(1300);
+    for (int q = 5; q < 13; q++)
+      expect_irqs(q, '{used_at(q, 0) + 1200}, '{1});
+
+    // A request held by msix_ready low
+    msix_ready_hold_low = 1;
+    spaced(2, 1, 100);
+    msix_ready_hold_low = 0;
+    wait_cycles(40);
+    expect_irqs(2, '{used_at(2, 0), used_at(2, 1), used_at(2, 2), used_at(2, 3), used_at(2, 4) + 100},
+                '{0, 0, 0, 0, 1});
+
+    // Bursts with a slow write channel and random MSI-X ready
+    dmaw_ready_percent = 50;
+    msix_ready_percent = 40;
+    for (int i = 0; i < 30; i++)
+      void'(send(random.range(0, 3), random.range(1, 400)));
+    wait_packets_done();
+    dmaw_ready_percent = 100;
+    msix_ready_percent = 100;
+
+    quiesce();
+    wait_interrupts();
+    settle();
+    check_counters();
+    for (int q = 0; q < 13; q++)
+      check_qstate(q);
+  endtask
+
+  // Register traffic against live queues. Configuration writes repeat the
+  // values in force, so the traffic must come through unchanged.
+  bit csr_traffic_on;
+  longint counter_seen[COUNTERS];
+
+  task automatic csr_traffic(int queues);
+    logic [31:0] data;
+    foreach (counter_seen[i])
+      counter_seen[i] = 0;
+    while (csr_traffic_on) begin
+      int q = random.range(0, queues - 1);
+      vrx_queue_model queue_model = model.queues[q];
+      logic [31:0] coal = {16'(queue_model.coal_timeout), 8'd0, 8'(queue_model.coal_count)};
+      logic [31:0] control = {5'd0, 11'(queue_model.vector), 15'd0, queue_model.enable};
+      csr_sync();
+      case (random.range(0, 6))
+        0: begin
+          csr_read(qreg(q, QSTATE), data);
+          if (data[31:24] != 0 || data[18:16] > 4 || int'(data[14:0]) >= queue_model.size)
+            fail($sformatf("QSTATE of queue %0d reads %h", q, data));
+        end
+        1: begin
+          int index = random.range(0, COUNTERS - 1);
+          csr_read(REG_COUNTER + 16'(4 * index), data);
+          if (longint'(data) < counter_seen[index] || longint'(data) > model.counter(index) + 64)
+            fail($sformatf("counter %0d reads %0d, before %0d, model %0d", index, data,
+                           counter_seen[index], model.counter(index)));
+          counter_seen[index] = longint'(data);
+        end
+        2: begin
+          csr_write(qreg(q, QCOAL), coal);
+          csr_write(qreg(q, QWAIT), 32'(queue_model.wait_units));
+          csr_write(qreg(q, QCTRL), control);
+        end
+        3: begin
+          csr_write(qreg(q, QBASE_LO), queue_model.ring_base[31:0]);
+          csr_write(qreg(q, QBASE_HI), queue_model.ring_base[63:32]);
+          csr_write(qreg(q, QSIZE), 32'(queue_model.size));
+        end
+        4: begin
+          logic [31:0] value = random.next();
+          csr_write(REG_SCRATCH, value);
+          csr_expect(REG_SCRATCH, value);
+        end
+        5: begin
+          csr_expect(qreg(q, QBASE_LO), {queue_model.ring_base[31:4], 4'd0});
+          csr_expect(qreg(q, QSIZE), 32'(queue_model.size));
+          csr_expect(qreg(q, QCOAL), coal);
+          csr_expect(qreg(q, QCTRL), control);
+        end
+        default: begin
+          csr_write(qreg(q, QCOAL), coal, OKAY, 4'b0000);
+          csr_write(qreg(q, QCMD), 32'h2);
+        end
+      endcase
+      wait_cycles(random.range(0, 30));
+    end
+  endtask
+
+  task automatic start_csr_traffic(int queues);
+    csr_traffic_on = 1;
+    fork
+      csr_traffic(queues);
+    join_none
+  endtask
+
+  task automatic stop_csr_traffic();
+    csr_traffic_on = 0;
+    wait_cycles(40);
+    while (csr_busy || csr_port::queue.size() != 0)
+      @(tick_done);
+  endtask
+
+  function automatic int random_length();
+    int pick = random.range(0, 99);
+    if (pick < 55)
+      return random.range(1, 128);
+    if (pick < 85)
+      return random.range(129, 1600);
+    if (pick < 97)
+      return random.range(1601, MAX_LENGTH);
+    if (pick < 98)
+      return 0;
+    return random.range(MAX_LENGTH + 1, 12000);
+  endfunction
+
+  // Random valid and ready on every channel
+  task automatic run_random();
+    longint stop;
+    max_cycles = 40000;
+    rx_gap_percent     = 30;
+    rx_random_sideband = 1;
+    dmaw_ready_percent = 60;
+    msix_ready_percent = 50;
+    req_ready_percent  = 60;
+    cpl_gap_percent    = 30;
+    csr_delay_percent  = 30;
+    dma_latency        = random.range(8, 64);
+    dma_jitter         = 30;
+    visible_delay_max  = 40;
+    void'($value$plusargs("latency=%d", dma_latency));
+    void'($value$plusargs("jitter=%d", dma_jitter));
+    void'($value$plusargs("dmaw_ready=%d", dmaw_ready_percent));
+    void'($value$plusargs("rx_gap=%d", rx_gap_percent));
+    bench_start();
+    setup_queue(0, 6, 64, 600, 1);
+    setup_queue(1, 16, 16, 200, 1);
+    setup_queue(2, 64, 1536, 1536, 0);
+    setup_queue(3, 256, 200, 2100, 1, 4, 100);
+    setup_queue(4, 32, 100, 400, 1, 4, 100, 8, 8);
+    setup_queue(5, 64, 4096, 9300, 1, 2, 60);
+    model.queues[4].strict_wanted = 0;
+    model.queues[4].strict        = 0;
+    wait_doorbells();
+    start_csr_traffic(6);
+
+    stop = cycle + 5000;
+    while (cycle < stop) begin
+      if (tx_queue.size() < 3) begin
+        int queue = random.range(0, 5);
+        int length = random_length();
+        int beats = -1;
+        if (random.chance(3))
+          beats = (length + 63) / 64 + (random.chance(50) ? 1 : -1);
+        if (length == 0 || length > MAX_LENGTH || queue == 4
+            || (!queue_in_flight(queue) && covered(queue, length)))
+          void'(send(queue, length, -1, beats));
+      end
+      if (cycle % 700 == 0)
+        post_target[4] = post_target[4] == 0 ? 32 : 0;
+      @(tick_done);
+    end
+    wait_sent();
+    stop_csr_traffic();
+    post_target[4] = 32;
+    quiesce(600);
+    wait_interrupts();
+    settle();
+    expect_no_downgrade("the random run");
+    check_counters();
+    for (int q = 0; q < 6; q++)
+      if (q != 4)
+        check_qstate(q);
+  endtask
+
+  // Resets: port registers that hold valid, each reset alone in traffic,
+  // both together, in each cycle of a transfer between the clocks
+  task automatic run_resets();
+    logic [31:0] data;
+    read_item kept;
+    csr_request status_request;
+    csr_request size_request;
+    max_cycles = 40000;
+    dma_latency = 48;
+    bench_start();
+
+    // Valid held by ready low on dmaw, msix and dmar_req, and a completion
+    // kept across rst_n
+    setup_queue(0, 64, 2048, 2048, 0, 1, 0);
+    setup_queue(1, 64, 2048, 2048, 0, 8, 400, 16'hFFFF, 0);
+    setup_queue(2, 64, 2048, 2048, 0, 8, 400, 16'hFFFF, 0);
+    wait_doorbells();
+    msix_ready_hold_low = 1;
+    void'(send(0, 64));
+    wait_packets_done();
+    wait_cycles(20);
+    if (!seen_msix_valid)
+      fail("no MSI-X request waiting on msix_ready");
+    dmaw_ready_hold_low = 1;
+    void'(send(0, 300));
+    wait_cycles(40);
+    if (!seen_dmaw_valid)
+      fail("no DMA write waiting on dmaw_ready");
+    hold_queue[2] = 1;
+    post_buffer(2);
+    doorbell(2);
+    wait_cycles(60);
+    req_ready_hold_low = 1;
+    post_buffer(1);
+    doorbell(1);
+    wait_cycles(20);
+    if (!seen_dmar_req_valid)
+      fail("no DMA read request waiting on dmar_req_ready");
+    kept = null;
+    foreach (reads[i])
+      if (reads[i].queue == 2)
+        kept = reads[i];
+    if (kept == null)
+      fail("no read of queue 2 to keep");
+
+    rst_n      = 0;
+    core_fall  = cycle;
+    core_epoch = core_epoch + 1;
+    csr_port::epoch = core_epoch;
+    core_bench_clear(0);
+    wait_cycles(5);
+    cpl_current    = kept;
+    cpl_busy       = 1;
+    dmar_cpl_valid = 1;
+    dmar_cpl_tag   = 10'(kept.tag);
+    dmar_cpl_error = 0;
+    dmar_cpl_data  = {16{random.next()}};
+    wait_cycles(3);
+    rst_n     = 1;
+    core_rise = cycle;
+    model.reset_all();
+    model.expect_count[CNT_CPL_UNEXPECTED] = 1;
+    dmaw_ready_hold_low = 0;
+    msix_ready_hold_low = 0;
+    req_ready_hold_low  = 0;
+
+    // First cycle after rst_n: STATUS answers at once, a queue register
+    // waits for the sweep
+    status_request = new();
+    status_request.read = 1;
+    status_request.read_address = REG_STATUS;
+    status_request.epoch = core_epoch;
+    size_request = new();
+    size_request.write = 1;
+    size_request.write_address = qreg(9, QSIZE);
+    size_request.write_data = 32'd5;
+    size_request.epoch = core_epoch;
+    csr_port::queue.push_back(status_request);
+    csr_port::queue.push_back(size_request);
+    while (!size_request.done)
+      @(tick_done);
+    if (status_request.read_data[0] || status_request.end_cycle - core_rise > 60)
+      fail($sformatf("STATUS during the sweep read %h after %0d cycles", status_request.read_data,
+                     status_request.end_cycle - core_rise));
+    if (size_request.write_resp != OKAY || size_request.end_cycle - core_rise < 256)
+      fail($sformatf("QSIZE write during the sweep answered %0d after %0d cycles",
+                     size_request.write_resp, size_request.end_cycle - core_rise));
+    wait_ready();
+    csr_expect(qreg(9, QSIZE), 32'd5);
+    if (cpl_busy)
+      fail("the completion kept across rst_n was never taken");
+    check_counters();
+
+    // Control reset alone in traffic, with csr_bvalid waiting on bready
+    csr_sync();
+    for (int q = 0; q < 4; q++)
+      setup_queue(q, 64, 256, 2048, 1, 8, 300);
+    wait_doorbells();
+    feed_queues = '{0, 1, 2, 3};
+    start_feed(-1600, 0);
+    wait_cycles(300);
+    bready_hold_low = 1;
+    begin
+      csr_request pending_write = new();
+      pending_write.write = 1;
+      pending_write.write_address = REG_SCRATCH;
+      pending_write.write_data = 32'h5555_AAAA;
+      csr_port::queue.push_back(pending_write);
+      while (!seen_bvalid && cycle < core_rise + 20000)
+        @(tick_done);
+    end
+    wait_cycles(6);
+    ctl_reset(8);
+    bready_hold_low = 0;
+    csr_write(REG_SCRATCH, 32'h1234_5678);
+    csr_expect(REG_SCRATCH, 32'h1234_5678);
+    wait_cycles(300);
+    stop_feed();
+    quiesce();
+    wait_interrupts();
+    settle();
+    check_counters();
+    for (int q = 0; q < 4; q++)
+      check_qstate(q);
+
+    // Control reset in each cycle of a queue register write
+    csr_sync();
+    for (int k = 0; k < 12; k++) begin
+      csr_request request = new();
+      vrx_queue_model queue_model = model.queues[1];
+      logic [31:0] old_value = {16'(queue_model.coal_timeout), 8'd0, 8'(queue_model.coal_count)};
+      logic [31:0] new_value = {16'(300 + k), 8'd0, 8'(k + 2)};
+      request.write = 1;
+      request.write_address = qreg(1, QCOAL);
+      request.write_data = new_value;
+      csr_port::queue.push_back(request);
+      wait_ctl_phase();
+      repeat (k)
+        wait_ctl_phase();
+      ctl_reset(8);
+      csr_read(qreg(1, QCOAL), data);
+      if (data != old_value && data != new_value)
+        fail($sformatf("QCOAL after a control reset in cycle %0d of its write reads %h, expected %h or %h",
+                       k, data, old_value, new_value));
+      csr_write(qreg(1, QCOAL), new_value);
+      csr_expect(qreg(1, QCOAL), new_value);
+      csr_sync();
+      queue_model.coal_timeout = 300 + k;
+      queue_model.coal_count   = k + 2;
+    end
+
+    // Core reset in each cycle of a queue register write: it completes
+    // after the sweep
+    for (int k = 0; k < 16; k++) begin
+      csr_request request = new();
+      request.write = 1;
+      request.write_address = qreg(2, QWAIT);
+      request.write_data = 32'(100 + k);
+      csr_port::queue.push_back(request);
+      wait_cycles(1 + k);
+      core_reset(8, 0);
+      while (!request.done)
+        @(tick_done);
+      if (request.aborted || request.write_resp != OKAY)
+        fail($sformatf("QWAIT write across rst_n in cycle %0d answered %0d", k, request.write_resp));
+      wait_ready();
+      csr_read(qreg(2, QWAIT), data);
+      if (data != 0 && data != 32'(100 + k))
+        fail($sformatf("QWAIT after rst_n in cycle %0d of its write reads %h", k, data));
+    end
+
+    // Core reset alone in traffic, then traffic again
+    csr_sync();
+    for (int q = 0; q < 4; q++)
+      setup_queue(q, 64, 256, 2048, 1, 8, 300);
+    wait_doorbells();
+    start_feed(-3000, 0);
+    wait_cycles(400 + random.range(0, 50));
+    feed_on = 0;
+    core_reset(8, 0);
+    wait_ready();
+    check_counters();
+    for (int q = 0; q < 4; q++)
+      setup_queue(q, 64, 256, 2048, 1, 8, 300);
+    wait_doorbells();
+    start_feed(-2000, 0);
+    wait_cycles(400);
+    stop_feed();
+    quiesce();
+    wait_interrupts();
+    settle();
+    check_counters();
+
+    // Both resets together at their minimum length, in traffic
+    csr_sync();
+    start_feed(-3000, 0);
+    wait_cycles(300 + random.range(0, 50));
+    feed_on = 0;
+    both_reset(8);
+    wait_ready();
+    csr_expect(REG_SCRATCH, 32'h0);
+    check_counters();
+    for (int q = 0; q < 4; q++)
+      setup_queue(q, 64, 256, 2048, 1, 8, 300);
+    wait_doorbells();
+    start_feed(-2000, 0);
+    wait_cycles(400);
+    stop_feed();
+    quiesce();
+    wait_interrupts();
+    settle();
+    check_counters();
+    for (int q = 0; q < 4; q++)
+      check_qstate(q);
+  endtask
+
+  // Register map, strobes, errors, order of a write and a read
+  task automatic run_csr();
+    logic [31:0] data;
+    csr_request both;
+    logic [15:0] unmapped[$] = '{16'h0014, 16'h0018, 16'h001C, 16'h0040, 16'h00FC, 16'h0100,
+                                 16'h0FFC, 16'h3000, 16'h8000, 16'hFFFC};
+    int queues[$] = '{0, 77, 255};
+    max_cycles = 30000;
+    csr_delay_percent = 30;
+    bench_start();
+    csr_expect(REG_STATUS, 32'h1);
+    csr_expect(REG_SCRATCH, 32'h0);
+
+    // SCRATCH, strobes, ignored address bits
+    csr_write(REG_SCRATCH, 32'hFFFF_FFFF);
+    csr_expect(REG_SCRATCH, 32'hFFFF_FFFF);
+    csr_write(REG_SCRATCH, 32'h1122_3344, OKAY, 4'b0101);
+    csr_expect(REG_SCRATCH, 32'hFF22_FF44);
+    csr_write(REG_SCRATCH, 32'h0, OKAY, 4'b0000);
+    csr_expect(REG_SCRATCH, 32'hFF22_FF44);
+    csr_write(16'h000E, 32'hCAFE_F00D);
+    csr_expect(16'h000F, 32'hCAFE_F00D);
+
+    // Outside the map
+    foreach (unmapped[i]) begin
+      csr_write(unmapped[i], 32'hFFFF_FFFF, SLVERR);
+      csr_expect(unmapped[i], 32'h0, '1, SLVERR);
+    end
+    csr_expect(REG_SCRATCH, 32'hCAFE_F00D);
+
+    // Read-only registers ignore writes; write-only ones read 0
+    csr_write(REG_ID, 32'h0);
+    csr_expect(REG_ID, ID_VALUE);
+    csr_write(REG_STATUS, 32'h0);
+    csr_expect(REG_STATUS, 32'h1);
+    csr_write(REG_CONFIG, 32'h0);
+    csr_expect(REG_CONFIG, 32'(cache_entries));
+    for (int i = 0; i < COUNTERS; i++) begin
+      csr_write(REG_COUNTER + 16'(4 * i), 32'hFFFF_FFFF);
+      csr_expect(REG_COUNTER + 16'(4 * i), 32'h0);
+    end
+    csr_expect(REG_DOORBELL, 32'h0);
+    csr_write(qreg(3, QSTATE), 32'hFFFF_FFFF);
+    csr_expect(qreg(3, QSTATE), 32'h0010_8000, 32'hFF7F_FFFF);
+    csr_expect(qreg(3, QCMD), 32'h0);
+
+    // Per-queue fields
+    foreach (queues[i]) begin
+      int q = queues[i];
+      csr_write(qreg(q, QBASE_LO), 32'hFFFF_FFFF);
+      csr_write(qreg(q, QBASE_HI), 32'hFFFF_FFFF);
+      csr_write(qreg(q, QSIZE), 32'hFFFF_FFFF);
+      csr_write(qreg(q, QCOAL), 32'hFFFF_FFFF);
+      csr_write(qreg(q, QWAIT), 32'hFFFF_FFFF);
+      csr_write(qreg(q, QCTRL), 32'hFFFF_FFFE);
+      csr_expect(qreg(q, QBASE_LO), 32'hFFFF_FFF0);
+      csr_expect(qreg(q, QBASE_HI), 32'hFFFF_FFFF);
+      csr_expect(qreg(q, QSIZE), 32'h0000_FFFF);
+      csr_expect(qreg(q, QCOAL), 32'hFFFF_00FF);
+      csr_expect(qreg(q, QWAIT), 32'h0000_FFFF);
+      csr_expect(qreg(q, QCTRL), 32'h07FF_0000);
+      csr_write(qreg(q, QCTRL), 32'h0000_0001);
+      csr_expect(qreg(q, QCTRL), 32'h0000_0001);
+      csr_write(qreg(q, QCOAL), 32'h1234_5678, OKAY, 4'b1000);
+      csr_expect(qreg(q, QCOAL), 32'h12FF_00FF);
+      csr_write(qreg(q, QCOAL), 32'h1234_5678, OKAY, 4'b0001);
+      csr_expect(qreg(q, QCOAL), 32'h12FF_0078);
+      csr_write(qreg(q, QBASE_LO), 32'h0);
+      csr_write(qreg(q, QBASE_HI), 32'h0);
+      csr_write(qreg(q, QSIZE), 32'h0);
+      csr_write(qreg(q, QCOAL), 32'h0);
+      csr_write(qreg(q, QWAIT), 32'h0);
+      csr_write(qreg(q, QCTRL), 32'h0);
+      csr_expect(qreg(q, QBASE_LO), 32'h0);
+      csr_expect(qreg(q, QCTRL), 32'h0);
+      csr_expect(qreg(q, QSTATE), 32'h0010_8000, 32'hFF7F_FFFF);
+    end
+
+    // A write and a read presented together: the write is served first
+    both = new();
+    both.write = 1;
+    both.read = 1;
+    both.write_address = REG_SCRATCH;
+    both.write_data = 32'h600D_F00D;
+    both.read_address = REG_SCRATCH;
+    csr_do(both);
+    if (both.read_before_write || both.read_data != 32'h600D_F00D)
+      fail($sformatf("write and read of SCRATCH together: read %h, read first %0b",
+                     both.read_data, both.read_before_write));
+    both = new();
+    both.write = 1;
+    both.read = 1;
+    both.write_address = qreg(5, QWAIT);
+    both.write_data = 32'h0000_0321;
+    both.read_address = qreg(5, QWAIT);
+    csr_do(both);
+    if (both.read_before_write || both.read_data != 32'h0000_0321)
+      fail($sformatf("write and read of QWAIT together: read %h, read first %0b",
+                     both.read_data, both.read_before_write));
+
+    // Register traffic against live queues
+    for (int q = 0; q < 4; q++)
+      setup_queue(q, 64, 128, 2048, 1, 6, 200);
+    wait_doorbells();
+    feed_queues = '{0, 1, 2, 3};
+    start_feed(-1600, 0);
+    start_csr_traffic(4);
+    wait_cycles(2500);
+    stop_feed();
+    stop_csr_traffic();
+    csr_write(REG_DOORBELL, 32'd200);
+    quiesce();
+    wait_interrupts();
+    settle();
+    expect_no_downgrade("the register run");
+    check_counters();
+    for (int q = 0; q < 4; q++)
+      check_qstate(q);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "basic":    run_basic();
+      "rings":    run_rings();
+      "fetch":    run_fetch();
+      "cache":    run_cache();
+      "msix":     run_msix();
+      "random":   run_random();
+      "resets":   run_resets();
+      "csr":      run_csr();
+      default:    fail($sformatf("no run named %s", test_name));
+    endcase
+    csr_sync();
+    wait_cycles(2);
+    $display("SUMMARY packets %0d used %0d drops %0d %0d %0d %0d write beats %0d MSI-X %0d",
+             model.sent_base + model.sent.size(), model.expect_count[CNT_RX_PACKETS],
+             model.expect_count[CNT_DROP_LENGTH], model.expect_count[CNT_DROP_DISABLED],
+             model.expect_count[CNT_DROP_EMPTY], model.expect_count[CNT_DROP_TIMEOUT],
+             model.write_beats, model.msix_taken);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors.size() == 0)
+      $display("BENCH PASS");
+    else
+      report_errors();
+    $finish;
+  endtask
+
+endmodule

@@ -1,0 +1,204 @@
+// Transfer records of the vrx testbench's host agents
+package vrx_tb_pkg;
+  import vrx_ref_pkg::*;
+
+  // One packet on the ingress stream
+  class tx_item;
+    vrx_packet    packet;
+    int           kind_override;
+    int           beats;
+    byte unsigned beat_bytes[];
+
+    function new(vrx_packet packet, int beats);
+      this.packet        = packet;
+      this.kind_override = -1;
+      this.beats         = beats;
+      this.beat_bytes    = new[beats * 64];
+    endfunction
+
+    // A packet with random bytes. Beats other than ceil(length / 64) model an
+    // early or late rx_tlast, and bytes past an early end are expected as 0.
+    static function tx_item build(vrx_random random, int queue, int length, int beats);
+      vrx_packet packet = new(0, queue, length);
+      int stream_beats = beats >= 0 ? beats : (length + 63) / 64;
+      tx_item item;
+      if (stream_beats == 0)
+        stream_beats = 1;
+      item = new(packet, stream_beats);
+      packet.data = new[length];
+      foreach (item.beat_bytes[i])
+        item.beat_bytes[i] = 8'(random.next());
+      for (int i = 0; i < length; i++)
+        packet.data[i] = (i < 64 * stream_beats) ? item.beat_bytes[i] : 8'h00;
+      packet.mismatch = (length > 0 && length <= MAX_LENGTH && stream_beats != (length + 63) / 64);
+      return item;
+    endfunction
+  endclass
+
+  // One AXI4-Lite access; a write may carry a read issued in the same cycle
+  class csr_request;
+    bit          write;
+    bit          read;
+    logic [15:0] write_address;
+    logic [31:0] write_data;
+    logic [3:0]  write_strobe;
+    logic [15:0] read_address;
+    int          doorbell_queue;
+    int          epoch;
+
+    // Expected answer, checked when it comes
+    bit          check_write;
+    logic [1:0]  expect_write_resp;
+    bit          check_read;
+    logic [1:0]  expect_read_resp;
+    logic [31:0] expect_value;
+    logic [31:0] expect_mask;
+
+    bit          done;
+    bit          aborted;
+    bit          write_done;
+    bit          read_done;
+    bit          read_before_write;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    logic [31:0] read_data;
+    longint      start_cycle;
+    longint      end_cycle;
+
+    function new();
+      write          = 0;
+      read           = 0;
+      write_address  = '0;
+      write_data     = '0;
+      write_strobe   = 4'hF;
+      read_address   = '0;
+      doorbell_queue = -1;
+      epoch          = 0;
+      check_write    = 0;
+      expect_write_resp = '0;
+      check_read     = 0;
+      expect_read_resp = '0;
+      expect_value   = '0;
+      expect_mask    = '0;
+      done           = 0;
+      aborted        = 0;
+      write_done     = 0;
+      read_done      = 0;
+      read_before_write = 0;
+      write_resp     = '0;
+      read_resp      = '0;
+      read_data      = '0;
+      start_cycle    = -1;
+      end_cycle      = -1;
+    endfunction
+  endclass
+
+  // One DMA read taken from the block, or a completion the bench injects
+  class read_item;
+    int          queue;
+    int          tag;
+    logic [63:0] address;
+    int          length;
+    longint      due;
+    bit          error;
+    bit          unexpected;
+    bit          held;
+
+    function new();
+      queue      = 0;
+      tag        = 0;
+      address    = '0;
+      length     = 0;
+      due        = 0;
+      error      = 0;
+      unexpected = 0;
+      held       = 0;
+    endfunction
+  endclass
+
+
+  // Queue of AXI4-Lite accesses, served in order by the master in the bench
+  class csr_port;
+    static csr_request queue[$];
+    static csr_request last;
+    static int         epoch;
+
+    static function csr_request push(csr_request request);
+      request.epoch = epoch;
+      queue.push_back(request);
+      last = request;
+      return request;
+    endfunction
+
+    static function void write(logic [15:0] address, logic [31:0] data, logic [1:0] expect_resp,
+                               logic [3:0] strobe);
+      csr_request request = new();
+      request.write             = 1;
+      request.write_address     = address;
+      request.write_data        = data;
+      request.write_strobe      = strobe;
+      request.check_write       = 1;
+      request.expect_write_resp = expect_resp;
+      void'(push(request));
+    endfunction
+
+    static function csr_request read(logic [15:0] address, logic [31:0] value, logic [31:0] mask,
+                                     logic [1:0] expect_resp);
+      csr_request request = new();
+      request.read             = 1;
+      request.read_address     = address;
+      request.check_read       = 1;
+      request.expect_read_resp = expect_resp;
+      request.expect_value     = value;
+      request.expect_mask      = mask;
+      return push(request);
+    endfunction
+
+    static function csr_request doorbell(int queue_id);
+      csr_request request = new();
+      request.write          = 1;
+      request.write_address  = REG_DOORBELL;
+      request.write_data     = 32'(queue_id);
+      request.doorbell_queue = queue_id;
+      request.check_write    = 1;
+      return push(request);
+    endfunction
+
+    static function logic [15:0] qreg(int queue_id, int offset);
+      return QREG_BASE + 16'(queue_id * QREG_STRIDE + offset);
+    endfunction
+
+    // Ring, configuration and enable of one queue
+    static function void configure(int queue_id, logic [63:0] base, int size, int vector,
+                                   int coal_count, int coal_timeout, int wait_units);
+      write(qreg(queue_id, QBASE_LO), base[31:0], 2'b00, 4'hF);
+      write(qreg(queue_id, QBASE_HI), base[63:32], 2'b00, 4'hF);
+      write(qreg(queue_id, QSIZE), 32'(size), 2'b00, 4'hF);
+      write(qreg(queue_id, QCOAL), {16'(coal_timeout), 8'd0, 8'(coal_count)}, 2'b00, 4'hF);
+      write(qreg(queue_id, QWAIT), 32'(wait_units), 2'b00, 4'hF);
+      write(qreg(queue_id, QCTRL), {5'd0, 11'(vector), 15'd0, 1'b1}, 2'b00, 4'hF);
+    endfunction
+
+    // Ring state of an idle, enabled queue whose buffers were all announced
+    static function void check_state(vrx_ref_model model, int queue_id, bit expect_error);
+      vrx_queue_model queue_model = model.queues[queue_id];
+      longint available = queue_model.posted_total - queue_model.next_total;
+      int fill = available > 4 ? 4 : int'(available);
+      bit empty = available < 4;
+      logic [31:0] expected;
+      if (queue_model.doorbell_ack_total < 0) begin
+        fill  = 0;
+        empty = 1;
+      end
+      expected = {8'd0, 1'b0, expect_error, 1'b0, empty, 1'b0, 3'(fill), queue_model.wrap_of(queue_model.next_total),
+                  15'(queue_model.position_of(queue_model.next_total))};
+      void'(read(qreg(queue_id, QSTATE), expected, expect_error ? 32'hFF60_FFFF : 32'hFF7F_FFFF, 2'b00));
+    endfunction
+
+    static function void check_counters(vrx_ref_model model);
+      for (int i = 0; i < COUNTERS; i++)
+        void'(read(REG_COUNTER + 16'(4 * i), 32'(model.counter(i)), '1, 2'b00));
+    endfunction
+  endclass
+
+endpackage
