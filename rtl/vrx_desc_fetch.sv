@@ -389,7 +389,7 @@ module vrx_desc_fetch #(
       lane = 112'd0;
       saturate = 1'b0;
       for (int l = 0; l < 4; l++) begin
-        select[l] = write_rotation[2'(l - j)];
+        select[l] = write_rotation[(l - j) & 3];
         lane = lane | (completion_data[128*l +: 112] & {112{select[l]}});
         saturate = saturate | (lane_long[l] & select[l]);
       end

@@ -230,6 +230,12 @@ module vrx_run_tracker #(
 
   logic   sram_write_wanted;
   logic   packet_first;
+  logic   victim_write_pending;
+  logic [7:0] victim_write_queue;
+  ring_t  victim_write_ring;
+  logic   config_pending;
+  logic [7:0] config_pending_queue;
+  config_t config_pending_word;
 
   assign packets_in_flight = 3'((d_valid & (d_op.kind == OP_PACKET))) + 3'((p_valid & (p_op.kind == OP_PACKET)))
                            + 3'((l_valid & (l_op.kind == OP_PACKET)));
@@ -333,12 +339,6 @@ module vrx_run_tracker #(
   // cycle, and no operation issues in it.
   config_t     config_read;
   logic [63:0] ring_read_word;
-  logic        victim_write_pending;
-  logic [7:0]  victim_write_queue;
-  ring_t       victim_write_ring;
-  logic        config_pending;
-  logic [7:0]  config_pending_queue;
-  config_t     config_pending_word;
 
   assign victim_write_now = init_done & ~packet_first & victim_write_pending;
   assign config_write_now = init_done & ~packet_first & ~victim_write_pending & config_pending;
