@@ -1,6 +1,6 @@
 // WINDHOEK-VRX virtio-net receive engine, top level
 module vrx #(
-  parameter int CACHE_ENTRIES = 12
+  parameter int CACHE_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         ctl_clk,

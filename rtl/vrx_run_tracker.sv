@@ -184,6 +184,7 @@ module vrx_run_tracker #(
   logic [2:0]  packet_commit_pointer;
   logic        packet_commit;
   logic        packet_replay;
+  logic        replay_now;
   logic        packet_pending;
 
   logic        packet_bypass;
@@ -246,7 +247,7 @@ module vrx_run_tracker #(
   assign packet_first = packet_allowed & ~issue_stall;
   assign issue_stall = ~init_done | (refill_occupancy >= 4'd3)
                      | (victims_live > 4'(VICTIMS - 4));
-  assign packet_allowed = packet_pending & ~packet_spacing & ~packet_replay
+  assign packet_allowed = packet_pending & ~packet_spacing & ~replay_now
                         & ((command_occupancy + packets_in_flight) < 3'(COMMANDS));
 
   always_comb begin
@@ -322,7 +323,7 @@ module vrx_run_tracker #(
       if (pkt_valid & pkt_ready) begin
         packet_write_pointer <= packet_write_pointer + 3'd1;
       end
-      if (packet_replay) begin
+      if (replay_now) begin
         packet_issue_pointer <= packet_commit_pointer;
       end else if (issue_packet) begin
         packet_issue_pointer <= packet_issue_pointer + 3'd1;
@@ -385,7 +386,7 @@ module vrx_run_tracker #(
     if (reset) begin
       p_valid <= 1'b0;
     end else begin
-      p_valid <= d_valid & ~(packet_replay & (d_op.kind == OP_PACKET));
+      p_valid <= d_valid & ~(replay_now & (d_op.kind == OP_PACKET));
     end
     p_op <= d_op;
     p_config <= config_read;
@@ -398,7 +399,7 @@ module vrx_run_tracker #(
     end
   end
 
-  assign p_packet_squash = packet_replay & (p_op.kind == OP_PACKET);
+  assign p_packet_squash = replay_now & (p_op.kind == OP_PACKET);
 
   logic [14:0] p_need;
   logic [17:0] p_sum [4][4];
@@ -512,6 +513,22 @@ module vrx_run_tracker #(
     end
   end
 
+  // Ring position and wrap counter of the operation one stage ahead, when it
+  // advances the same entry
+  logic        s_advance;
+  logic [$clog2(CACHE_ENTRIES)-1:0] s_index;
+  logic [14:0] s_pos_new;
+  logic        s_wrap_new;
+  entry_t      state_now;
+
+  always_comb begin
+    state_now = state;
+    if (hit & s_advance & (s_index == hit_index)) begin
+      state_now.ring.pos = s_pos_new;
+      state_now.ring.wrap = s_wrap_new;
+    end
+  end
+
   // Usable buffers: valid slots from the head whose sequence numbers match
   logic [1:0] head;
   logic [3:0] slot_usable;
@@ -545,14 +562,6 @@ module vrx_run_tracker #(
   assign covered = cover_count <= usable;
   assign take = covered ? cover_count : usable;
 
-  // Ring position after the taken buffers
-  logic        pos_over;
-  logic [14:0] pos_after;
-  logic        wrap_after;
-
-  assign pos_over = {1'b0, state.ring.pos} >= l_size_less[take];
-  assign pos_after = pos_over ? 15'({1'b0, state.ring.pos} - l_size_less[take]) : state.ring.pos + 15'(take);
-  assign wrap_after = state.ring.wrap ^ pos_over;
 
   // Operation effects
   logic   is_packet;
@@ -573,7 +582,7 @@ module vrx_run_tracker #(
   config_t config_next;
   logic   config_changed;
 
-  assign is_packet = l_valid & (l_op.kind == OP_PACKET);
+  assign is_packet = l_valid & (l_op.kind == OP_PACKET) & ~replay_now;
   assign is_more = l_valid & (l_op.kind == OP_MORE);
   assign queue_usable = l_config_ok & ~state.ring.error;
   assign packet_drop_disabled = is_packet & ~queue_usable;
@@ -594,7 +603,7 @@ module vrx_run_tracker #(
       3'd4:    register_view = {l_config.coal_timeout, 8'd0, l_config.coal_count};
       3'd5:    register_view = {16'd0, l_config.wait_timeout};
       3'd6:    register_view = {8'd0, hit, state.ring.error, state.open, state.ring.empty, state.ring.inflight,
-                                state.ring.fill, state.ring.wrap, state.ring.pos};
+                                state.ring.fill, state_now.ring.wrap, state_now.ring.pos};
       default: register_view = 32'd0;
     endcase
     register_new = (register_view & ~register_mask) | (l_op.data & register_mask);
@@ -617,18 +626,17 @@ module vrx_run_tracker #(
     config_changed = l_valid & (l_op.kind == OP_QREG) & l_op.write & (l_op.offset <= 3'd5);
   end
 
+  // The position advance over the taken buffers is made in the next stage.
   always_comb begin
-    next = state;
+    next = state_now;
     if (take_buffers) begin
       next.ring.seq = state.ring.seq + 8'(take);
       next.ring.fill = state.ring.fill - take;
-      next.ring.pos = pos_after;
-      next.ring.wrap = wrap_after;
       if (is_packet) begin
         next.open = ~covered;
         next.run_seq = state.ring.seq;
-        next.run_pos = state.ring.pos;
-        next.run_wrap = state.ring.wrap;
+        next.run_pos = state_now.ring.pos;
+        next.run_wrap = state_now.ring.wrap;
       end else begin
         next.open = ~covered;
       end
@@ -729,10 +737,17 @@ module vrx_run_tracker #(
   logic  evict;
 
   assign evict = allocate & entry_valid[victim_index];
-  assign write_through = l_valid & ~hit & ~allocate & (next.ring != state.ring);
+  assign write_through = l_valid & ~hit & ~allocate & ((l_op.kind != OP_PACKET) | want_refill)
+                       & ~((l_op.kind == OP_QREG) & ~l_op.write);
   assign victim_push = evict | write_through;
   assign victim_push_queue = evict ? entry_queue[victim_index] : l_op.queue_id;
-  assign victim_push_ring = evict ? entry_state[victim_index].ring : next.ring;
+  always_comb begin
+    victim_push_ring = evict ? entry_state[victim_index].ring : next.ring;
+    if (evict & s_advance & (s_index == victim_index)) begin
+      victim_push_ring.pos = s_pos_new;
+      victim_push_ring.wrap = s_wrap_new;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -741,6 +756,10 @@ module vrx_run_tracker #(
       end
       round_robin <= '0;
     end else begin
+      if (s_advance) begin
+        entry_state[s_index].ring.pos <= s_pos_new;
+        entry_state[s_index].ring.wrap <= s_wrap_new;
+      end
       if (l_valid & hit) begin
         entry_state[hit_index] <= next;
       end
@@ -812,8 +831,19 @@ module vrx_run_tracker #(
   end
 
   // Packet commit and replay
+  // A replay takes effect in the next cycle, which keeps the loop off the
+  // issue stage: the packet queue rewinds, and every younger packet in the
+  // pipeline, the one then at the loop included, is cancelled.
   assign packet_commit = is_packet & ~packet_wait;
   assign packet_replay = is_packet & packet_wait;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_now <= 1'b0;
+    end else begin
+      replay_now <= packet_replay;
+    end
+  end
 
   // Buffers taken, in ring order from the head
   logic [255:0] taken_address;
@@ -864,8 +894,8 @@ module vrx_run_tracker #(
     command_new.address = taken_address;
     command_new.buffer_length = taken_length;
     command_new.id = taken_id;
-    command_new.used_address = l_config.base + 60'(state.ring.pos);
-    command_new.used_wrap = state.ring.wrap;
+    command_new.used_address = l_config.base + 60'(state_now.ring.pos);
+    command_new.used_wrap = state_now.ring.wrap;
     command_new.vector = l_config.vector;
     command_new.coal_count = l_config.coal_count;
     command_new.coal_timeout = l_config.coal_timeout;
@@ -969,49 +999,56 @@ module vrx_run_tracker #(
     end
   end
 
-  // Stage S: next read position
+  // Stage S: position advance over the taken buffers
   logic        s_refill;
   logic [7:0]  s_queue;
   logic [1:0]  s_gen;
   logic [7:0]  s_seq;
-  logic [2:0]  s_room;
-  logic [15:0] s_position_sum;
+  logic [2:0]  s_fill;
+  logic [14:0] s_pos_base;
+  logic        s_wrap_base;
+  logic [2:0]  s_take;
+  logic [15:0] s_limit;
   logic [15:0] s_size;
   logic [59:0] s_base;
-  logic        s_wrap;
+  logic        s_pos_over;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       s_refill <= 1'b0;
+      s_advance <= 1'b0;
     end else begin
       s_refill <= l_valid & want_refill;
+      s_advance <= take_buffers & (take != 3'd0);
     end
+    s_index <= allocate ? victim_index : hit_index;
     s_queue <= l_op.queue_id;
     s_gen <= next.ring.gen;
     s_seq <= next.ring.seq + 8'(next.ring.fill);
-    s_room <= 3'd4 - next.ring.fill;
-    s_position_sum <= {1'b0, next.ring.pos} + 16'(next.ring.fill);
+    s_fill <= next.ring.fill;
+    s_pos_base <= next.ring.pos;
+    s_wrap_base <= next.ring.wrap;
+    s_take <= take_buffers ? take : 3'd0;
+    s_limit <= l_size_less[take_buffers ? take : 3'd0];
     s_size <= l_config.size;
     s_base <= l_config.base;
-    s_wrap <= next.ring.wrap;
   end
 
-  logic        s_over;
-  logic [15:0] s_position;
+  assign s_pos_over = {1'b0, s_pos_base} >= s_limit;
+  assign s_pos_new = s_pos_over ? 15'({1'b0, s_pos_base} - s_limit) : s_pos_base + 15'(s_take);
+  assign s_wrap_new = s_wrap_base ^ s_pos_over;
 
-  assign s_over = s_position_sum >= s_size;
-  assign s_position = s_over ? s_position_sum - s_size : s_position_sum;
-
-  // Stage S2: address and count, cut at the 64-byte block and the ring end
+  // Stage T: next read position, before the ring end
   logic        t_refill;
   logic [7:0]  t_queue;
   logic [1:0]  t_gen;
   logic [7:0]  t_seq;
   logic [2:0]  t_room;
-  logic [15:0] t_position;
+  logic [15:0] t_position_sum;
   logic [15:0] t_size;
   logic [59:0] t_base;
   logic        t_wrap;
+  logic        t_over;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1022,29 +1059,58 @@ module vrx_run_tracker #(
     t_queue <= s_queue;
     t_gen <= s_gen;
     t_seq <= s_seq;
-    t_room <= s_room;
-    t_position <= s_position;
+    t_room <= 3'd4 - s_fill;
+    t_position_sum <= {1'b0, s_pos_new} + 16'(s_fill);
     t_size <= s_size;
     t_base <= s_base;
-    t_wrap <= s_wrap ^ s_over;
+    t_wrap <= s_wrap_new;
   end
 
-  logic [59:0] t_address;
-  logic [15:0] t_to_end;
-  logic [2:0]  t_to_block;
-  logic [2:0]  t_count;
+  assign t_over = t_position_sum >= t_size;
 
-  assign t_address = t_base + 60'(t_position);
-  assign t_to_end = t_size - t_position;
-  assign t_to_block = 3'd4 - 3'(t_address[1:0]);
+  // Stage U: address and count, cut at the 64-byte block and the ring end
+  logic        u_refill;
+  logic [7:0]  u_queue;
+  logic [1:0]  u_gen;
+  logic [7:0]  u_seq;
+  logic [2:0]  u_room;
+  logic [15:0] u_position;
+  logic [15:0] u_size;
+  logic [59:0] u_base;
+  logic        u_wrap;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      u_refill <= 1'b0;
+    end else begin
+      u_refill <= t_refill;
+    end
+    u_queue <= t_queue;
+    u_gen <= t_gen;
+    u_seq <= t_seq;
+    u_room <= t_room;
+    u_position <= t_over ? t_position_sum - t_size : t_position_sum;
+    u_size <= t_size;
+    u_base <= t_base;
+    u_wrap <= t_wrap ^ t_over;
+  end
+
+  logic [59:0] u_address;
+  logic [15:0] u_to_end;
+  logic [2:0]  u_to_block;
+  logic [2:0]  u_count;
+
+  assign u_address = u_base + 60'(u_position);
+  assign u_to_end = u_size - u_position;
+  assign u_to_block = 3'd4 - 3'(u_address[1:0]);
 
   always_comb begin
-    t_count = t_room;
-    if (t_to_block < t_count) begin
-      t_count = t_to_block;
+    u_count = u_room;
+    if (u_to_block < u_count) begin
+      u_count = u_to_block;
     end
-    if (t_to_end < 16'(t_count)) begin
-      t_count = 3'(t_to_end);
+    if (u_to_end < 16'(u_count)) begin
+      u_count = 3'(u_to_end);
     end
   end
 
@@ -1065,9 +1131,9 @@ module vrx_run_tracker #(
   assign refill_occupancy = refill_write_pointer - refill_read_pointer;
 
   always_ff @(posedge clk) begin
-    if (t_refill) begin
-      refill_entry[refill_write_pointer[2:0]] <= '{queue_id: t_queue, gen: t_gen, address: t_address, count: t_count,
-                                                   seq: t_seq, wrap: t_wrap};
+    if (u_refill) begin
+      refill_entry[refill_write_pointer[2:0]] <= '{queue_id: u_queue, gen: u_gen, address: u_address, count: u_count,
+                                                   seq: u_seq, wrap: u_wrap};
     end
   end
 
@@ -1076,7 +1142,7 @@ module vrx_run_tracker #(
       refill_write_pointer <= 4'd0;
       refill_read_pointer <= 4'd0;
     end else begin
-      if (t_refill) begin
+      if (u_refill) begin
         refill_write_pointer <= refill_write_pointer + 4'd1;
       end
       if (refill_valid & refill_ready) begin
