@@ -4,7 +4,8 @@ Design review
 Each row is a fault with its failing case, its fix and the test or run that
 covers it. Rows R1 to R13 come from the review of the plan and rows S1 to S6
 from the second review of the plan. Rows M1 to M4 are counterexamples that the
-ring protocol model found in the specification before the RTL was written.
+ring protocol model found in the specification before the RTL was written,
+and row P1 is what the pipeline model found.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +215,14 @@ ring protocol model found in the specification before the RTL was written.
        the rolled-back buffers are fetched again at once.
      - ring protocol model; testbench: ring of 4, 5-buffer packet, then a
        small packet delivered with no new doorbell
+   * - P1
+     - The scatter's wait timeout expired while its more-buffers request was
+       still in the pipeline. The request completed the run, the rollback
+       then found no open packet, and the buffers of the last answer were
+       lost.
+     - high
+     - The same rule as M1: the scatter rolls back only with no request
+       unanswered.
+     - pipeline model; testbench: timeout expiring while an answer is on its
+       way
+

@@ -605,6 +605,40 @@ RTL follows them:
 * The driver gives buffer IDs in ring order, so the ID in a used descriptor
   tells it where the packet's buffers end, and it rings after posting.
 
+Pipeline model
+--------------
+
+The run tracker's pipeline is model-checked in Murphi cycle by cycle, one
+rule firing per clock, with its tables: the context SRAM word, a cache entry,
+three victim entries, the four-slot window with its sequence numbers, the
+open run, and refills through the descriptor fetch. One queue with a ring of
+five descriptors, starting at position 3, is modelled in full, so the ring
+end and the wrap are crossed. A second queue stands for all others: one of its
+operations passes the pipeline and evicts the first queue's entry. A driver
+posts and rings, the DMA engine samples the ring when a read issues and
+completes it after any delay, and the scatter waits at buffer boundaries, asks
+for more, times out and rolls back. A run reaches 2,082,169 states in about
+three minutes on two threads, with no error.
+
+It checks that a packet's buffers are posted, in this lap, never given twice
+and at the expected ring positions, that no window slot is used stale at the
+loop, and that packets always drain. It leaves out more than two packets and
+four posts per run, register accesses, queue errors, byte lengths, sequence
+numbers wider than 20, more than two generations, and a second read in
+flight. The model allocates an entry for every operation that misses, where
+the RTL writes non-packet operations through the victim buffer; both keep a
+queue's state in exactly one place at the loop.
+
+It found one race: the scatter timed out while its more-buffers request was
+still in the pipeline, the request completed the run, and the rollback found
+no open packet, so the buffers of the last answer were lost. This is the same
+rule as M1 of the ring protocol model. Taking out the victim buffer's third
+cycle of visibility, or the replay of a packet whose queue has an open run,
+brings a counterexample back at once. The sequence check on window slots
+never fires in the model, because completions pass the loop in issue order
+after their window writes; it stays as a second defence against a stale
+write.
+
 Unit interfaces
 ---------------
 
