@@ -156,6 +156,20 @@ module vrx_run_tracker #(
     logic [15:0] id;
   } buffer_t;
 
+  // Valid slots from the head whose stored sequence numbers match, up to the
+  // first that does not
+  function automatic logic [2:0] usable_count(logic [7:0] seq, logic [2:0] fill, logic [7:0] tag [4]);
+    logic [2:0] count;
+    logic       run;
+    count = 3'd0;
+    run = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      run = run & (3'(i) < fill) & (tag[(int'(seq[1:0]) + i) % 4] == seq + 8'(i));
+      count = count + 3'(run);
+    end
+    return count;
+  endfunction
+
   localparam ring_t RING_INITIAL = '{error: 1'b0, empty: 1'b1, doorbell: 1'b0, gen: 2'd0, inflight: 1'b0,
                                      wrap: 1'b1, pos: 15'd0, fill: 3'd0, seq: 8'd0};
 
@@ -231,6 +245,13 @@ module vrx_run_tracker #(
 
   logic   sram_write_wanted;
   logic   packet_first;
+  logic [7:0] packet_candidate;
+  logic       blocked_packet;
+  logic       blocked_rollback;
+  logic       blocked_more;
+  logic       blocked_fetched;
+  logic       blocked_qreg;
+  logic       blocked_doorbell;
   logic   victim_write_pending;
   logic [7:0] victim_write_queue;
   ring_t  victim_write_ring;
@@ -244,11 +265,22 @@ module vrx_run_tracker #(
   // A packet takes the SRAM cycle ahead of a pending victim or configuration
   // write; packets come at most every other cycle, so the writes still drain.
   assign sram_write_wanted = victim_write_pending | config_pending;
-  assign packet_first = packet_allowed & ~issue_stall;
+  assign packet_first = packet_allowed & ~issue_stall & ~blocked_packet;
   assign issue_stall = ~init_done | (refill_occupancy >= 4'd3)
                      | (victims_live > 4'(VICTIMS - 4));
   assign packet_allowed = packet_pending & ~packet_spacing & ~replay_now
                         & ((command_occupancy + packets_in_flight) < 3'(COMMANDS));
+
+  // Two operations on one queue never issue in consecutive cycles, which
+  // lets the loop use a match made a cycle ahead.
+
+  assign packet_candidate = packet_bypass ? pkt_queue : packet_queue_id[packet_issue_pointer[1:0]];
+  assign blocked_packet = d_valid & (d_op.queue_id == packet_candidate);
+  assign blocked_rollback = d_valid & (d_op.queue_id == rollback_queue);
+  assign blocked_more = d_valid & (d_op.queue_id == more_queue);
+  assign blocked_fetched = d_valid & (d_op.queue_id == fetched_queue);
+  assign blocked_qreg = d_valid & (d_op.queue_id == qreg_queue);
+  assign blocked_doorbell = d_valid & (d_op.queue_id == doorbell_queue);
 
   always_comb begin
     grant_rollback = 1'b0;
@@ -257,18 +289,18 @@ module vrx_run_tracker #(
     grant_qreg = 1'b0;
     grant_doorbell = 1'b0;
     issue_packet = 1'b0;
-    if (~issue_stall & packet_allowed) begin
+    if (~issue_stall & packet_allowed & ~blocked_packet) begin
       issue_packet = 1'b1;
     end else if (~issue_stall & ~sram_write_wanted) begin
-      if (rollback_valid) begin
+      if (rollback_valid & ~blocked_rollback) begin
         grant_rollback = 1'b1;
-      end else if (more_valid) begin
+      end else if (more_valid & ~blocked_more) begin
         grant_more = 1'b1;
-      end else if (fetched_valid) begin
+      end else if (fetched_valid & ~blocked_fetched) begin
         grant_fetched = 1'b1;
-      end else if (qreg_valid) begin
+      end else if (qreg_valid & ~blocked_qreg) begin
         grant_qreg = 1'b1;
-      end else if (doorbell_valid) begin
+      end else if (doorbell_valid & ~blocked_doorbell) begin
         grant_doorbell = 1'b1;
       end
     end
@@ -284,7 +316,7 @@ module vrx_run_tracker #(
   always_comb begin
     issue_op = '0;
     issue_op.kind = OP_PACKET;
-    issue_op.queue_id = packet_bypass ? pkt_queue : packet_queue_id[packet_issue_pointer[1:0]];
+    issue_op.queue_id = packet_candidate;
     issue_op.length = packet_bypass ? pkt_length : packet_length[packet_issue_pointer[1:0]];
     if (grant_rollback) begin
       issue_op.kind = OP_ROLLBACK;
@@ -375,6 +407,25 @@ module vrx_run_tracker #(
     d_op <= issue_op;
   end
 
+  // Context cache
+  logic                     entry_valid [CACHE_ENTRIES];
+  logic [7:0]               entry_queue [CACHE_ENTRIES];
+  entry_t                   entry_state [CACHE_ENTRIES];
+  logic [CACHE_ENTRIES-1:0] hit_vector;
+  logic                     hit;
+  entry_t                   hit_state;
+  logic [$clog2(CACHE_ENTRIES)-1:0] hit_index;
+
+  // Victim buffer: evicted and written-through ring states, in SRAM write
+  // order. An entry stays visible to the loop for three cycles after its
+  // write, which covers every operation that read the SRAM before it.
+  logic           victim_valid [VICTIMS];
+  logic           victim_written [VICTIMS];
+  logic           victim_current [VICTIMS];
+  logic [1:0]     victim_age [VICTIMS];
+  logic [7:0]     victim_queue [VICTIMS];
+  ring_t          victim_ring [VICTIMS];
+
   // Stage P: precompute for each head slot
   config_t   p_config;
   ring_t     p_ring;
@@ -404,15 +455,41 @@ module vrx_run_tracker #(
   logic [14:0] p_need;
   logic [17:0] p_sum [4][4];
   logic [2:0]  p_cover [4];
-  logic [7:0]  p_expect [4][4];
   logic        p_config_ok;
 
   assign p_need = (p_op.kind == OP_PACKET) ? (15'(p_op.length) + 15'd12) : 15'(p_op.length);
   assign p_config_ok = p_config.enable & (p_config.size != 16'd0);
 
+  // Cache and victim match, one cycle ahead of the loop. The issue stage
+  // never issues two operations on one queue in consecutive cycles, so the
+  // loop's only write in between that can touch this queue is an eviction of
+  // its entry, which the loop corrects for.
+  logic [CACHE_ENTRIES-1:0] p_match;
+  logic                     p_victim_hit;
+  ring_t                    p_other_ring;
+  logic [2:0]               p_usable [CACHE_ENTRIES];
+  logic [2:0]               p_usable_other;
+
+  always_comb begin
+    p_victim_hit = 1'b0;
+    p_other_ring = '0;
+    for (int v = 0; v < VICTIMS; v++) begin
+      if (victim_valid[v] & victim_current[v] & (victim_queue[v] == p_op.queue_id)) begin
+        p_victim_hit = 1'b1;
+        p_other_ring = p_other_ring | victim_ring[v];
+      end
+    end
+    if (~p_victim_hit) begin
+      p_other_ring = p_ring;
+    end
+    for (int k = 0; k < CACHE_ENTRIES; k++) begin
+      p_match[k] = entry_valid[k] & (entry_queue[k] == p_op.queue_id);
+      p_usable[k] = usable_count(entry_state[k].ring.seq, entry_state[k].ring.fill, p_tag);
+    end
+    p_usable_other = usable_count(p_other_ring.seq, p_other_ring.fill, p_tag);
+  end
+
   // p_sum[h][k]: bytes in the k + 1 buffers from head slot h
-  // p_expect[h][i]: the sequence number that the head must have for slot
-  // h + i to be its i-th buffer
   always_comb begin
     for (int h = 0; h < 4; h++) begin
       p_sum[h][0] = 18'(p_slot[h].length);
@@ -425,18 +502,17 @@ module vrx_run_tracker #(
           p_cover[h] = 3'(k + 1);
         end
       end
-      for (int i = 0; i < 4; i++) begin
-        p_expect[h][i] = p_tag[(h + i) % 4] - 8'(i);
-      end
     end
   end
 
   // Stage L: the loop
   config_t   l_config;
-  ring_t     l_sram_ring;
+  ring_t     l_other_ring;
+  logic [CACHE_ENTRIES-1:0] l_match;
+  logic [2:0] l_usable [CACHE_ENTRIES];
+  logic [2:0] l_usable_other;
   buffer_t   l_slot [4];
   logic [2:0] l_cover [4];
-  logic [7:0] l_expect [4][4];
   logic      l_config_ok;
   logic [15:0] l_size_less [5];
 
@@ -448,57 +524,43 @@ module vrx_run_tracker #(
     end
     l_op <= p_op;
     l_config <= p_config;
-    l_sram_ring <= p_ring;
+    l_other_ring <= p_other_ring;
+    l_match <= p_match;
+    l_usable <= p_usable;
+    l_usable_other <= p_usable_other;
     l_slot <= p_slot;
     l_cover <= p_cover;
-    l_expect <= p_expect;
     l_config_ok <= p_config_ok;
     for (int k = 0; k < 5; k++) begin
       l_size_less[k] <= p_config.size - 16'(k);
     end
   end
 
-  // Context cache
-  logic                     entry_valid [CACHE_ENTRIES];
-  logic [7:0]               entry_queue [CACHE_ENTRIES];
-  entry_t                   entry_state [CACHE_ENTRIES];
-  logic [CACHE_ENTRIES-1:0] hit_vector;
-  logic                     hit;
-  entry_t                   hit_state;
-  logic [$clog2(CACHE_ENTRIES)-1:0] hit_index;
-
-  // Victim buffer: evicted and written-through ring states, in SRAM write
-  // order. An entry stays visible to the loop for three cycles after its
-  // write, which covers every operation that read the SRAM before it.
-  logic           victim_valid [VICTIMS];
-  logic           victim_written [VICTIMS];
-  logic           victim_current [VICTIMS];
-  logic [1:0]     victim_age [VICTIMS];
-  logic [7:0]     victim_queue [VICTIMS];
-  ring_t          victim_ring [VICTIMS];
-  logic [VICTIMS-1:0] victim_hit_vector;
-  logic           victim_hit;
-  ring_t          victim_hit_ring;
+  // Hit: the match made a cycle ahead, less an entry that the loop evicted
+  // in between, whose state then comes from the eviction itself
+  logic                             last_evict;
+  logic [$clog2(CACHE_ENTRIES)-1:0] last_evict_index;
+  ring_t                            last_evict_ring;
+  logic                             evicted_here;
+  logic [2:0]                       usable;
 
   always_comb begin
     hit_state = '0;
     hit_index = '0;
+    usable = 3'd0;
     for (int k = 0; k < CACHE_ENTRIES; k++) begin
-      hit_vector[k] = entry_valid[k] & (entry_queue[k] == l_op.queue_id);
+      hit_vector[k] = l_match[k] & ~(last_evict & (last_evict_index == $clog2(CACHE_ENTRIES)'(k)));
       if (hit_vector[k]) begin
         hit_state = hit_state | entry_state[k];
         hit_index = hit_index | $clog2(CACHE_ENTRIES)'(k);
+        usable = usable | l_usable[k];
       end
     end
     hit = |hit_vector;
-    victim_hit_ring = '0;
-    for (int v = 0; v < VICTIMS; v++) begin
-      victim_hit_vector[v] = victim_valid[v] & victim_current[v] & (victim_queue[v] == l_op.queue_id);
-      if (victim_hit_vector[v]) begin
-        victim_hit_ring = victim_hit_ring | victim_ring[v];
-      end
+    evicted_here = last_evict & l_match[last_evict_index];
+    if (~hit) begin
+      usable = evicted_here ? l_usable[last_evict_index] : l_usable_other;
     end
-    victim_hit = |victim_hit_vector;
   end
 
   // State of the operation's queue
@@ -509,7 +571,7 @@ module vrx_run_tracker #(
       state = hit_state;
     end else begin
       state = '0;
-      state.ring = victim_hit ? victim_hit_ring : l_sram_ring;
+      state.ring = evicted_here ? last_evict_ring : l_other_ring;
     end
   end
 
@@ -529,35 +591,14 @@ module vrx_run_tracker #(
     end
   end
 
-  // Usable buffers: valid slots from the head whose sequence numbers match
+  // Buffers taken
   logic [1:0] head;
-  logic [3:0] slot_usable;
-  logic [2:0] usable;
   logic [2:0] cover_count;
   logic [2:0] take;
   logic       covered;
 
   assign head = state.ring.seq[1:0];
   assign cover_count = l_cover[head];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      slot_usable[i] = (3'(i) < state.ring.fill) & (l_expect[head][i] == state.ring.seq);
-    end
-    usable = 3'd0;
-    if (slot_usable[0]) begin
-      usable = 3'd1;
-      if (slot_usable[1]) begin
-        usable = 3'd2;
-        if (slot_usable[2]) begin
-          usable = 3'd3;
-          if (slot_usable[3]) begin
-            usable = 3'd4;
-          end
-        end
-      end
-    end
-  end
 
   assign covered = cover_count <= usable;
   assign take = covered ? cover_count : usable;
@@ -772,6 +813,16 @@ module vrx_run_tracker #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_evict <= 1'b0;
+    end else begin
+      last_evict <= evict;
+    end
+    last_evict_index <= victim_index;
+    last_evict_ring <= victim_push_ring;
+  end
+
   // Victim entries are written to the SRAM in order, then age out
   always_comb begin
     victims_live = '0;
@@ -876,14 +927,24 @@ module vrx_run_tracker #(
     logic [15:0]  wait_timeout;
   } command_t;
 
+  // The loop's command is captured every cycle with no enable, so the loop
+  // drives only a valid bit; the queue behind it fills when the scatter
+  // does not take the command at once.
   command_t   command [COMMANDS];
   command_t   command_new;
+  command_t   command_last;
+  command_t   command_head;
+  logic       command_last_valid;
   logic [2:0] command_write_pointer;
   logic [2:0] command_read_pointer;
+  logic       command_queue_empty;
   logic       command_push;
+  logic       command_pop;
 
-  assign command_push = packet_commit;
-  assign command_occupancy = command_write_pointer - command_read_pointer;
+  assign command_queue_empty = command_write_pointer == command_read_pointer;
+  assign command_push = command_last_valid & ~(command_queue_empty & cmd_ready);
+  assign command_pop = ~command_queue_empty & cmd_ready;
+  assign command_occupancy = (command_write_pointer - command_read_pointer) + 3'(command_last_valid);
 
   always_comb begin
     command_new.queue_id = l_op.queue_id;
@@ -903,40 +964,44 @@ module vrx_run_tracker #(
   end
 
   always_ff @(posedge clk) begin
+    command_last <= command_new;
     if (command_push) begin
-      command[command_write_pointer[1:0]] <= command_new;
+      command[command_write_pointer[1:0]] <= command_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      command_last_valid <= 1'b0;
       command_write_pointer <= 3'd0;
       command_read_pointer <= 3'd0;
     end else begin
+      command_last_valid <= packet_commit;
       if (command_push) begin
         command_write_pointer <= command_write_pointer + 3'd1;
       end
-      if (cmd_valid & cmd_ready) begin
+      if (command_pop) begin
         command_read_pointer <= command_read_pointer + 3'd1;
       end
     end
   end
 
-  assign cmd_valid = command_occupancy != 3'd0;
-  assign cmd_queue = command[command_read_pointer[1:0]].queue_id;
-  assign cmd_length = command[command_read_pointer[1:0]].length;
-  assign cmd_drop = command[command_read_pointer[1:0]].drop;
-  assign cmd_count = command[command_read_pointer[1:0]].count;
-  assign cmd_complete = command[command_read_pointer[1:0]].complete;
-  assign cmd_buffer_address = command[command_read_pointer[1:0]].address;
-  assign cmd_buffer_length = command[command_read_pointer[1:0]].buffer_length;
-  assign cmd_buffer_id = command[command_read_pointer[1:0]].id;
-  assign cmd_used_address = command[command_read_pointer[1:0]].used_address;
-  assign cmd_used_wrap = command[command_read_pointer[1:0]].used_wrap;
-  assign cmd_vector = command[command_read_pointer[1:0]].vector;
-  assign cmd_coal_count = command[command_read_pointer[1:0]].coal_count;
-  assign cmd_coal_timeout = command[command_read_pointer[1:0]].coal_timeout;
-  assign cmd_wait_timeout = command[command_read_pointer[1:0]].wait_timeout;
+  assign command_head = command_queue_empty ? command_last : command[command_read_pointer[1:0]];
+  assign cmd_valid = ~command_queue_empty | command_last_valid;
+  assign cmd_queue = command_head.queue_id;
+  assign cmd_length = command_head.length;
+  assign cmd_drop = command_head.drop;
+  assign cmd_count = command_head.count;
+  assign cmd_complete = command_head.complete;
+  assign cmd_buffer_address = command_head.address;
+  assign cmd_buffer_length = command_head.buffer_length;
+  assign cmd_buffer_id = command_head.id;
+  assign cmd_used_address = command_head.used_address;
+  assign cmd_used_wrap = command_head.used_wrap;
+  assign cmd_vector = command_head.vector;
+  assign cmd_coal_count = command_head.coal_count;
+  assign cmd_coal_timeout = command_head.coal_timeout;
+  assign cmd_wait_timeout = command_head.wait_timeout;
 
   // Reads in flight of a rolled-back or reset queue are dropped by the
   // descriptor fetch
