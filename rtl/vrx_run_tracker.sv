@@ -244,14 +244,14 @@ module vrx_run_tracker #(
   logic   grant_doorbell;
 
   logic   sram_write_wanted;
-  logic   packet_first;
+  logic   victims_full;
+  logic   other_valid;
+  op_t    other_op;
+  logic   other_issue;
+  logic   other_capture;
+  logic   blocked_other;
   logic [7:0] packet_candidate;
   logic       blocked_packet;
-  logic       blocked_rollback;
-  logic       blocked_more;
-  logic       blocked_fetched;
-  logic       blocked_qreg;
-  logic       blocked_doorbell;
   logic   victim_write_pending;
   logic [7:0] victim_write_queue;
   ring_t  victim_write_ring;
@@ -265,9 +265,7 @@ module vrx_run_tracker #(
   // A packet takes the SRAM cycle ahead of a pending victim or configuration
   // write; packets come at most every other cycle, so the writes still drain.
   assign sram_write_wanted = victim_write_pending | config_pending;
-  assign packet_first = packet_allowed & ~issue_stall & ~blocked_packet;
-  assign issue_stall = ~init_done | (refill_occupancy >= 4'd3)
-                     | (victims_live > 4'(VICTIMS - 4));
+  assign issue_stall = ~init_done | (refill_occupancy >= 4'd3) | victims_full;
   assign packet_allowed = packet_pending & ~packet_spacing & ~replay_now
                         & ((command_occupancy + packets_in_flight) < 3'(COMMANDS));
 
@@ -275,12 +273,15 @@ module vrx_run_tracker #(
   // lets the loop use a match made a cycle ahead.
 
   assign packet_candidate = packet_bypass ? pkt_queue : packet_queue_id[packet_issue_pointer[1:0]];
-  assign blocked_packet = d_valid & (d_op.queue_id == packet_candidate);
-  assign blocked_rollback = d_valid & (d_op.queue_id == rollback_queue);
-  assign blocked_more = d_valid & (d_op.queue_id == more_queue);
-  assign blocked_fetched = d_valid & (d_op.queue_id == fetched_queue);
-  assign blocked_qreg = d_valid & (d_op.queue_id == qreg_queue);
-  assign blocked_doorbell = d_valid & (d_op.queue_id == doorbell_queue);
+  assign blocked_packet = d_valid & (packet_bypass ? (d_op.queue_id == pkt_queue)
+                                                   : (d_op.queue_id == packet_queue_id[packet_issue_pointer[1:0]]));
+  assign blocked_other = d_valid & (d_op.queue_id == other_op.queue_id);
+
+  // Other operations are chosen a cycle ahead into one register, so that
+  // only a packet decides late which queue ID goes to the SRAMs.
+  assign issue_packet = ~issue_stall & packet_allowed & ~blocked_packet;
+  assign other_issue = other_valid & ~issue_stall & ~sram_write_wanted & ~issue_packet & ~blocked_other;
+  assign other_capture = ~other_valid | other_issue;
 
   always_comb begin
     grant_rollback = 1'b0;
@@ -288,25 +289,68 @@ module vrx_run_tracker #(
     grant_fetched = 1'b0;
     grant_qreg = 1'b0;
     grant_doorbell = 1'b0;
-    issue_packet = 1'b0;
-    if (~issue_stall & packet_allowed & ~blocked_packet) begin
-      issue_packet = 1'b1;
-    end else if (~issue_stall & ~sram_write_wanted) begin
-      if (rollback_valid & ~blocked_rollback) begin
+    if (other_capture) begin
+      if (rollback_valid) begin
         grant_rollback = 1'b1;
-      end else if (more_valid & ~blocked_more) begin
+      end else if (more_valid) begin
         grant_more = 1'b1;
-      end else if (fetched_valid & ~blocked_fetched) begin
+      end else if (fetched_valid) begin
         grant_fetched = 1'b1;
-      end else if (qreg_valid & ~blocked_qreg) begin
+      end else if (qreg_valid) begin
         grant_qreg = 1'b1;
-      end else if (doorbell_valid & ~blocked_doorbell) begin
+      end else if (doorbell_valid) begin
         grant_doorbell = 1'b1;
       end
     end
   end
 
-  assign issue_any = issue_packet | grant_rollback | grant_more | grant_fetched | grant_qreg | grant_doorbell;
+  op_t other_next;
+
+  always_comb begin
+    other_next = '0;
+    if (grant_rollback) begin
+      other_next.kind = OP_ROLLBACK;
+      other_next.queue_id = rollback_queue;
+    end else if (grant_more) begin
+      other_next.kind = OP_MORE;
+      other_next.queue_id = more_queue;
+      other_next.length = more_need;
+    end else if (grant_fetched) begin
+      other_next.kind = OP_FETCHED;
+      other_next.queue_id = fetched_queue;
+      other_next.gen = fetched_gen;
+      other_next.asked = fetched_asked;
+      other_next.available = fetched_available;
+      other_next.error = fetched_error;
+    end else if (grant_qreg) begin
+      other_next.kind = OP_QREG;
+      other_next.queue_id = qreg_queue;
+      other_next.write = qreg_write;
+      other_next.offset = qreg_offset;
+      other_next.data = qreg_write_data;
+      other_next.strobe = qreg_strobe;
+    end else begin
+      other_next.kind = OP_DOORBELL;
+      other_next.queue_id = doorbell_queue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      other_valid <= 1'b0;
+      victims_full <= 1'b0;
+    end else begin
+      if (other_capture) begin
+        other_valid <= rollback_valid | more_valid | fetched_valid | qreg_valid | doorbell_valid;
+      end
+      victims_full <= victims_live > 4'(VICTIMS - 5);
+    end
+    if (other_capture) begin
+      other_op <= other_next;
+    end
+  end
+
+  assign issue_any = issue_packet | other_issue;
   assign rollback_ready = grant_rollback;
   assign more_ready = grant_more;
   assign fetched_ready = grant_fetched;
@@ -314,34 +358,12 @@ module vrx_run_tracker #(
   assign doorbell_ready = grant_doorbell;
 
   always_comb begin
-    issue_op = '0;
-    issue_op.kind = OP_PACKET;
-    issue_op.queue_id = packet_candidate;
-    issue_op.length = packet_bypass ? pkt_length : packet_length[packet_issue_pointer[1:0]];
-    if (grant_rollback) begin
-      issue_op.kind = OP_ROLLBACK;
-      issue_op.queue_id = rollback_queue;
-    end else if (grant_more) begin
-      issue_op.kind = OP_MORE;
-      issue_op.queue_id = more_queue;
-      issue_op.length = more_need;
-    end else if (grant_fetched) begin
-      issue_op.kind = OP_FETCHED;
-      issue_op.queue_id = fetched_queue;
-      issue_op.gen = fetched_gen;
-      issue_op.asked = fetched_asked;
-      issue_op.available = fetched_available;
-      issue_op.error = fetched_error;
-    end else if (grant_qreg) begin
-      issue_op.kind = OP_QREG;
-      issue_op.queue_id = qreg_queue;
-      issue_op.write = qreg_write;
-      issue_op.offset = qreg_offset;
-      issue_op.data = qreg_write_data;
-      issue_op.strobe = qreg_strobe;
-    end else if (grant_doorbell) begin
-      issue_op.kind = OP_DOORBELL;
-      issue_op.queue_id = doorbell_queue;
+    issue_op = other_op;
+    if (issue_packet) begin
+      issue_op = '0;
+      issue_op.kind = OP_PACKET;
+      issue_op.queue_id = packet_candidate;
+      issue_op.length = packet_bypass ? pkt_length : packet_length[packet_issue_pointer[1:0]];
     end
   end
 
@@ -373,14 +395,14 @@ module vrx_run_tracker #(
   config_t     config_read;
   logic [63:0] ring_read_word;
 
-  assign victim_write_now = init_done & ~packet_first & victim_write_pending;
-  assign config_write_now = init_done & ~packet_first & ~victim_write_pending & config_pending;
+  assign victim_write_now = init_done & ~issue_packet & victim_write_pending;
+  assign config_write_now = init_done & ~issue_packet & ~victim_write_pending & config_pending;
 
   vrx_sram_256x128 u_config (
     .clk        (clk),
     .enable     (sweep_write | config_write_now | issue_any),
     .write      (sweep_write | config_write_now),
-    .address    (sweep_write ? sweep_address : (config_write_now ? config_pending_queue : issue_op.queue_id)),
+    .address    (issue_packet ? packet_candidate : (sweep_write ? sweep_address : (config_write_now ? config_pending_queue : other_op.queue_id))),
     .write_data (sweep_write ? 128'd0 : config_pending_word),
     .read_data  (config_read)
   );
@@ -389,13 +411,13 @@ module vrx_run_tracker #(
     .clk        (clk),
     .enable     (sweep_write | victim_write_now | issue_any),
     .write      (sweep_write | victim_write_now),
-    .address    (sweep_write ? sweep_address : (victim_write_now ? victim_write_queue : issue_op.queue_id)),
+    .address    (issue_packet ? packet_candidate : (sweep_write ? sweep_address : (victim_write_now ? victim_write_queue : other_op.queue_id))),
     .write_data (sweep_write ? {31'd0, RING_INITIAL} : {31'd0, victim_write_ring}),
     .read_data  (ring_read_word)
   );
 
-  assign window_read = issue_packet | grant_more;
-  assign window_read_queue = issue_op.queue_id;
+  assign window_read = issue_packet | (other_issue & (other_op.kind == OP_MORE));
+  assign window_read_queue = issue_packet ? packet_candidate : other_op.queue_id;
 
   // Stage D: SRAM data out
   always_ff @(posedge clk) begin
