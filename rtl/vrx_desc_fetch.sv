@@ -172,32 +172,54 @@ module vrx_desc_fetch #(
     end
   end
 
-  // Table lookup
+  // Table lookup, a cycle ahead of the checks. The matched entry stays
+  // valid until the checks free it, and a flush in between still marks it
+  // stale.
   logic [OUTSTANDING_READS-1:0] completion_match;
+  logic [OUTSTANDING_READS-1:0] match_next;
+  logic                         matched;
   logic                         completion_hit;
   logic                         found_stale;
   logic [1:0]                   found_first;
   logic [1:0]                   found_last;
   logic [7:0]                   found_seq;
   logic                         found_wrap;
+  logic [1:0]                   first_next;
+  logic [1:0]                   last_next;
+  logic [7:0]                   seq_next;
+  logic                         wrap_next;
 
   always_comb begin
-    found_stale = 1'b0;
-    found_first = 2'd0;
-    found_last = 2'd0;
-    found_seq = 8'd0;
-    found_wrap = 1'b0;
+    first_next = 2'd0;
+    last_next = 2'd0;
+    seq_next = 8'd0;
+    wrap_next = 1'b0;
     for (int k = 0; k < OUTSTANDING_READS; k++) begin
-      completion_match[k] = entry_valid[k] & (entry_tag[k] == completion_tag);
-      found_stale = found_stale | (completion_match[k] & entry_stale[k]);
-      found_first = found_first | (entry_first[k] & {2{completion_match[k]}});
-      found_last = found_last | (entry_last[k] & {2{completion_match[k]}});
-      found_seq = found_seq | (entry_seq[k] & {8{completion_match[k]}});
-      found_wrap = found_wrap | (entry_wrap[k] & completion_match[k]);
+      match_next[k] = entry_valid[k] & (entry_tag[k] == completion_tag);
+      first_next = first_next | (entry_first[k] & {2{match_next[k]}});
+      last_next = last_next | (entry_last[k] & {2{match_next[k]}});
+      seq_next = seq_next | (entry_seq[k] & {8{match_next[k]}});
+      wrap_next = wrap_next | (entry_wrap[k] & match_next[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      matched <= 1'b0;
+    end else begin
+      matched <= completion_valid & ~lookup;
+    end
+    if (~matched) begin
+      completion_match <= match_next;
+      found_first <= first_next;
+      found_last <= last_next;
+      found_seq <= seq_next;
+      found_wrap <= wrap_next;
     end
   end
 
   assign completion_hit = |completion_match;
+  assign found_stale = |(completion_match & entry_stale);
 
   // Descriptor checks by lane
   logic [3:0] lane_asked;
@@ -250,7 +272,7 @@ module vrx_desc_fetch #(
   // A stale read's completion is dropped with no window write and no
   // result. Its write could otherwise land after the newer read's and
   // replace slots that the run tracker already counts.
-  assign lookup = completion_valid & ~write_pending & (~fetched_valid | fetched_ready);
+  assign lookup = completion_valid & matched & ~write_pending & (~fetched_valid | fetched_ready);
   assign load_result = lookup & completion_hit & ~found_stale;
   assign write_now = write_pending & ~window_read;
 

@@ -85,7 +85,19 @@ module vrx_ingress (
   logic       stage_room;
   logic       record_room;
 
-  assign staged_beats = stage_write_pointer - stage_read_pointer;
+  // The scatter's pointer comes from across the block, so it is registered
+  // first. A pointer a cycle old only makes staging look fuller.
+  logic [7:0] released_pointer;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      released_pointer <= 8'd0;
+    end else begin
+      released_pointer <= stage_read_pointer;
+    end
+  end
+
+  assign staged_beats = stage_write_pointer - released_pointer;
   assign stage_room = ~staged_beats[7];
   assign record_room = ~record_valid[3];
 
