@@ -82,6 +82,8 @@ module vrx_ingress (
 
   // Room in staging and in the record queue
   logic [7:0] staged_beats;
+  logic [7:0] write_pointer;
+  logic       beat_write;
   logic       stage_room;
   logic       record_room;
 
@@ -97,7 +99,7 @@ module vrx_ingress (
     end
   end
 
-  assign staged_beats = stage_write_pointer - released_pointer;
+  assign staged_beats = write_pointer - released_pointer;
   assign stage_room = ~staged_beats[7];
   assign record_room = ~record_valid[3];
 
@@ -152,16 +154,29 @@ module vrx_ingress (
   end
 
   // Staging write, zeros while padding
-  assign stage_write = (take & stage_beat) | pad_write;
-  assign stage_write_address = stage_write_pointer[6:0];
-  assign stage_write_data = port_data & {512{state != PAD}};
+  assign beat_write = (take & stage_beat) | pad_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_write_pointer <= 8'd0;
-    end else if (stage_write) begin
-      stage_write_pointer <= stage_write_pointer + 8'd1;
+      write_pointer <= 8'd0;
+    end else if (beat_write) begin
+      write_pointer <= write_pointer + 8'd1;
     end
+  end
+
+  // Transport register toward the staging SRAMs in the south-east. The
+  // pointer that the scatter reads follows it, so a beat is announced only
+  // once it is in the SRAM.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_write <= 1'b0;
+      stage_write_pointer <= 8'd0;
+    end else begin
+      stage_write <= beat_write;
+      stage_write_pointer <= write_pointer;
+    end
+    stage_write_address <= write_pointer[6:0];
+    stage_write_data <= port_data & {512{state != PAD}};
   end
 
   // Ready for the next cycle

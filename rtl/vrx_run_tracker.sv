@@ -278,10 +278,12 @@ module vrx_run_tracker #(
   assign blocked_other = d_valid & (d_op.queue_id == other_op.queue_id);
 
   // Other operations are chosen a cycle ahead into one register, so that
-  // only a packet decides late which queue ID goes to the SRAMs.
+  // only a packet decides late which queue ID goes to the SRAMs. The
+  // register takes a new operation only when it is empty, which keeps the
+  // ready outputs off the issue decision.
   assign issue_packet = ~issue_stall & packet_allowed & ~blocked_packet;
   assign other_issue = other_valid & ~issue_stall & ~sram_write_wanted & ~issue_packet & ~blocked_other;
-  assign other_capture = ~other_valid | other_issue;
+  assign other_capture = ~other_valid;
 
   always_comb begin
     grant_rollback = 1'b0;
@@ -342,6 +344,8 @@ module vrx_run_tracker #(
     end else begin
       if (other_capture) begin
         other_valid <= rollback_valid | more_valid | fetched_valid | qreg_valid | doorbell_valid;
+      end else if (other_issue) begin
+        other_valid <= 1'b0;
       end
       victims_full <= victims_live > 4'(VICTIMS - 5);
     end
