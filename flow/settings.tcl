@@ -1,0 +1,248 @@
+# Settings and shared steps of the vrx flow, in the order of its stages
+
+# Paths
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [file normalize [expr {[info exists ::env(VRX_BUILD)] ? $::env(VRX_BUILD) : "$project_root/build/flow/base"}]]
+set func_sdc $project_root/constraints/func.sdc
+
+# Libraries: LVT first, SLVT where timing needs it, and the SRAMs
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set srams {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set lib_dir $platform_dir/lib/NLDM
+set corner_libs {}
+foreach {corner stem} {slow SS fast FF} {
+    set libs {}
+    foreach vt {LVT SLVT} {
+        lappend libs $lib_dir/asap7sc7p5t_AO_${vt}_${stem}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${stem}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${stem}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${stem}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${stem}_nldm_220123.lib
+    }
+    foreach sram $srams {
+        lappend libs $lib_dir/$sram.lib
+    }
+    dict set corner_libs $corner $libs
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Outline
+set utilization 0.48
+set aspect_ratio 1.4
+set scan_growth 1.16
+set hold_buffers_per_sram_input 5
+set hold_buffer BUFx2_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set site asap7sc7p5t
+set row_height 0.27
+# Rows every 0.27 um and M4 tracks every 0.048 um meet every 2.16 um, so a
+# core edge on that grid puts the pins of a macro flush with it on tracks.
+set core_grid_y 2.16
+set core_grid_x 0.432
+set core_margin_y 2.16
+set core_margin_x 3.024
+
+# Macros
+set macro_orientations {R0 MY}
+set macro_edge_distance 14.0
+set macro_halo 2.16
+set east_band 24.0
+set context_gap 20.0
+set window_pattern {*window* *desc_fetch*}
+set channel_track_pitch 0.048
+
+# Pins
+set pin_layer_west_east M4
+set pin_layer_north_south M5
+set pin_depth 0.24
+set pin_corner_keepout 2.0
+
+# Power grid
+set supply_pin_layer M9
+set m5_strap_pitch 10.8
+set macro_m5_strap_pitch 2.7
+set mesh_width 1.6
+set mesh_pitch 10.8
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Placement
+set density_addon 0.20
+set timing_report_paths 5
+
+# Read the cells, SRAMs and both corners.
+proc read_libraries {{with_lefs 1}} {
+    global tech_lef cell_lefs srams platform_dir corner_libs
+    if {$with_lefs} {
+        read_lef $tech_lef
+        foreach lef $cell_lefs {
+            read_lef $lef
+        }
+        foreach sram $srams {
+            read_lef $platform_dir/lef/$sram.lef
+        }
+    }
+    # The kit's Liberty has timing groups on output pins, which OpenSTA notes
+    # by the hundred.
+    suppress_message STA 1212
+    # The SRAMs' one typical view is read for both corners, which OpenSTA
+    # notes as a library read twice.
+    suppress_message STA 1140
+    define_corners {*}[dict keys $corner_libs]
+    dict for {corner libs} $corner_libs {
+        foreach lib $libs {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc load_stage {odb} {
+    global build_dir
+    read_db $build_dir/$odb
+    read_libraries 0
+}
+
+proc save_stage {odb} {
+    global build_dir
+    write_db $build_dir/$odb
+    puts "saved $build_dir/$odb"
+}
+
+# The SDC must name only what exists, so a warning about a missing object stops the stage.
+proc read_constraints {sdc} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel #0 [list source $sdc]} message]
+    set said [sta::redirect_string_end]
+    puts -nonewline $said
+    if {$failed} {
+        error "reading $sdc: $message"
+    }
+    set missing [regexp -all -inline -line {^.*(?:STA-0366|STA-0350|STA-0351|STA-0352|STA-0353|STA-0354|not found).*$} $said]
+    if {[llength $missing]} {
+        error "$sdc names objects that do not exist:\n[join $missing \n]"
+    }
+}
+
+proc set_parasitics {} {
+    global platform_dir signal_layers clock_layers
+    source $platform_dir/setRC.tcl
+    # The platform estimates clock wires at 51 ohm/um, but the trunk runs on M5 and above.
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Every instance's supply pins on VDD and VSS
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+    global_connect
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $loose]} {
+        error "[llength $loose] supply pins are on no net, such as [lrange $loose 0 4]"
+    }
+}
+
+# Unconstrained ports and endpoints, unclocked registers and loops stop the
+# stage. Scan inputs stay out until the chains are stitched.
+proc check_constrained {} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks
+    set said [sta::redirect_string_end]
+    set findings {}
+    foreach line [split $said \n] {
+        if {[regexp {^Warning: (.*)$} $line -> heading]} continue
+        set item [string trim $line]
+        if {$item eq "" || [string match */SI $item]} continue
+        lappend findings "$heading: $item"
+    }
+    if {[llength $findings]} {
+        error "check_setup found [llength $findings] unconstrained objects:\n[join [lrange $findings 0 19] \n]"
+    }
+    puts "check_setup: every port and endpoint is constrained"
+}
+
+# Macros lie inside the core, on the manufacturing grid, in R0 or MY, flush
+# with each core edge or at least the edge distance from it, and apart.
+proc check_macros {} {
+    global macro_orientations macro_edge_distance
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set faults {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isPlaced]} {
+            lappend faults "$name is not placed"
+            continue
+        }
+        if {[$inst getOrient] ni $macro_orientations} {
+            lappend faults "$name is in [$inst getOrient], not one of $macro_orientations"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        set edges [list west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}] \
+            south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}]]
+        foreach {edge gap} $edges {
+            if {$gap < 0} {
+                lappend faults "$name reaches over the core's $edge edge"
+            } elseif {$gap > 0 && [microns $gap] < $macro_edge_distance - 0.001} {
+                lappend faults [format "%s stands %.3f um from the core's %s edge, neither flush nor %g um away" $name [microns $gap] $edge $macro_edge_distance]
+            }
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+                [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $faults]} {
+        error "illegal macros:\n[join $faults \n]"
+    }
+    puts "[expr {[llength $boxes] / 2}] macros are legal"
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap {value grid} {
+    return [expr {round(ceil($value / $grid - 1e-6)) * $grid}]
+}
+
+# Slow-corner setup and fast-corner hold, written to a report file
+proc report_timing_to {file} {
+    global timing_report_paths
+    sta::redirect_file_begin $file
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_checks -path_delay max -scenes slow -group_path_count $timing_report_paths -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_checks -path_delay min -scenes fast -group_path_count 1 -digits 1
+    sta::redirect_file_end
+    puts [format "worst setup slack %.1f ps, total %.1f ps; worst hold slack %.1f ps" \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}

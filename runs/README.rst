@@ -1,0 +1,88 @@
+Runs
+====
+
+This table lists the runs of the flow. A run that decided something also has a
+record of its own, NNN_name.rst, with a picture of the layout. The commit is
+that of the sources that the run read. Runs 001 to 006 ran the flow scripts
+before their first commit.
+
+Timing is at the slow corner with the real SDC, 5% OCV and the uncertainty,
+estimated from placement (ideal clocks) or from extraction once the block is
+routed. Hold before the clock tree is taken with ideal clocks and no repair.
+Area counts standard cells, taps and macros, and cells are the standard cells
+with their taps. A dash means that the run did not reach the stage that gives
+the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+     - cells
+   * - 001
+     - c6dee73
+     - detailed placement
+     - -555.0
+     - -1,191,045
+     - -4.2
+     - --
+     - --
+     - 20,682
+     - 79,216
+   * - 002
+     - 2e00a02
+     - detailed placement
+     - -506.7
+     - -1,167,936
+     - -4.4
+     - --
+     - --
+     - 20,741
+     - 79,371
+   * - 003
+     - cf9050b
+     - detailed placement
+     - -424.9
+     - -1,013,614
+     - -4.5
+     - --
+     - --
+     - 20,566
+     - 78,112
+   * - 004
+     - 012f3ca
+     - detailed placement
+     - -204.2
+     - -50,698
+     - -4.5
+     - --
+     - --
+     - 20,719
+     - 79,405
+   * - 005
+     - 093424f
+     - detailed placement
+     - -119.1
+     - -2,399
+     - -3.0
+     - --
+     - --
+     - 20,651
+     - 77,993
+   * - 006
+     - 1db8aac
+     - detailed placement
+     - -122.3
+     - -6,651
+     - -4.4
+     - --
+     - --
+     - 20,710
+     - 78,389

@@ -1,0 +1,68 @@
+# WINDHOEK-VRX receive engine, flat block vrx
+include = "signoff/vrx.limits.toml"
+name = "vrx-$variant"
+design = "design.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/flow/$variant/1_synth.v"
+odb = "build/flow/$variant/6_final.odb"
+gds = "build/flow/$variant/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit's models OR each write into the old word or carry the wrong ports.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# The clock gate's model, which a model read from Liberty leaves out
+[sim]
+models = ["tb/models/ICGx1_ASAP7_75t_L.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after synthesis, and scan_en also opens every clock gate"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_tkeep"]
+reason = "the packet length in rx_tuser decides which bytes are valid, so the interface leaves the byte enables unused"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "static test pin for the tile's test controller; scan_en alone switches the scan muxes and the clock gates"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "chain inputs stay unread until the chains are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["dmar_req_len[0]", "dmar_req_len[1]", "dmar_req_len[2]", "dmar_req_len[3]"]
+reason = "a read asks for whole descriptors, 16 to 64 bytes, so the four low bits of its length are always 0"
