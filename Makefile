@@ -105,7 +105,7 @@ check-floorplan: $(FLOW_DIR)/3_2_detail_place.odb
 
 # Sign-off runs
 bench:
-	signoff run signoff/vrx.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/vrx.toml --only lock,design,bench,mutants --out build/signoff/bench
 
 early: $(FLOW_DIR)/3_2_detail_place.odb
 	signoff run signoff/vrx.toml --early $(FLOW_DIR)/3_2_detail_place.odb --out build/signoff/early
