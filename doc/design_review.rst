@@ -5,7 +5,8 @@ Each row is a fault with its failing case, its fix and the test or run that
 covers it. Rows R1 to R13 come from the review of the plan and rows S1 to S6
 from the second review of the plan. Rows M1 to M4 are counterexamples that the
 ring protocol model found in the specification before the RTL was written,
-and row P1 is what the pipeline model found.
+and row P1 is what the pipeline model found. Rows C1 to C14 come from a
+review of the specification as built, against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -225,4 +226,73 @@ and row P1 is what the pipeline model found.
        unanswered.
      - pipeline model; testbench: timeout expiring while an answer is on its
        way
-
+   * - C1
+     - One read of the current generation in flight per queue refills at most four buffers per two round trips. One queue of 1,500-byte packets in 2 KB buffers is held to about 86% of the ingress rate at D = 48, and eight queues of 64-byte packets stay below the 33.3 write-channel bound.
+     - high
+     - Open. Reads tagged by their first sequence number, with each read's available prefix joining the window in ring order, would restore up to four reads in flight. The measured rates are listed against their targets.
+     - bench workload run (14.5 small packets per 100 cycles) and cache run (3.2 for one busy queue)
+   * - C2
+     - For 1,500-byte packets the write channel, not the ingress, sets the rate: 24 payload beats plus a used descriptor beat of its own when queues take turns, so the ingress trails at about 96%.
+     - medium
+     - Stated in the specification's throughput section; the workload prints the ingress figure beside the write-channel figure.
+     - bench workload run (ingress 95.9 beats per 100 cycles)
+   * - C3
+     - With the ECO's 489 ps DMA write output budget counted from the mean clock arrival, a long insertion delay to the east-edge port registers leaves little room for the port register's own delay and the wire.
+     - high
+     - Open until the clock tree is built. The tree must bring the ``dmaw_`` port registers in early, within the 80 ps skew limit.
+     - port budgets in the signoff timing check on the routed base, and the ECO run
+   * - C4
+     - Several victim-buffer entries of one queue, with an older one answering a later lookup, would bring back an old ring state and lose buffers or a doorbell.
+     - high
+     - Handled in the RTL: a push clears the older entries of the same queue, so only the newest entry of a queue is visible to the loop, and every write-through pushes a new entry that is written again. The pipeline model allocates on every miss and does not cover write-through.
+     - bench cache and random runs; pipeline model does not cover it
+   * - C5
+     - Evictions and write-throughs every cycle could outrun the victim buffer's SRAM writes.
+     - medium
+     - Handled in the RTL: eight entries and an issue stall while more than three are live.
+     - bench cache run
+   * - C6
+     - A refill that cannot be taken stalls the run tracker's issue stage, which can hold a completion result that the descriptor fetch needs to free a busy tag, so both wait for ever.
+     - high
+     - Open. A pending-refill bit per queue in the descriptor fetch, so that refill requests are always taken, removes the cycle.
+     - testbench case still to be written: DMA engine with two credits, held completions and rollbacks
+   * - C7
+     - Per-read state for up to 256 reads in the descriptor fetch would cost thousands of flops that the plan does not count.
+     - medium
+     - Handled in the RTL: a 16-entry table of outstanding reads (1,233 flops in the unit); a request waits while the table is full or its tag is busy.
+     - synthesis cell count; bench fetch run
+   * - C8
+     - With ``msix_ready`` held low and all coalescing entries busy, an early request could have nowhere to go and be lost.
+     - medium
+     - Handled in the RTL: a taken used-descriptor beat that needs a request slot waits, and a full wait queue holds the next used-descriptor beat back.
+     - bench MSI-X run with ``msix_ready`` held low
+   * - C9
+     - ``ctl_rst_n`` alone during a crossed access could let the old acknowledge answer the next access.
+     - medium
+     - Handled in the RTL: after ``ctl_rst_n`` the control side takes no access until the core side has finished the one it holds.
+     - CSR unit bench; bench resets run
+   * - C10
+     - The outputs listed as 0 during reset can still be 1 for three cycles after the pin falls, because the reset pipeline has three stages.
+     - low
+     - The interface now states the three-cycle entry delay.
+     - bench resets run
+   * - C11
+     - The queue reset rule cannot be followed while a packet of the queue waits in the scatter (the same case as M2).
+     - high
+     - Open, as M2.
+     - testbench case still to be written
+   * - C12
+     - If the coalescing count counted beats, merged used descriptors would raise fewer requests than packets.
+     - low
+     - Handled in the RTL: the count counts descriptors. Only a timeout of 0 raises one request per beat, which the interface states.
+     - bench MSI-X run
+   * - C13
+     - ``QWAIT`` resets to 0, which acts as 16 cycles, shorter than one refill, so a queue left at its reset value drops every packet that waits for a fetch.
+     - low
+     - The interface now says that software must set ``QWAIT`` above the DMA read round trip.
+     - bench rings run sets ``QWAIT``
+   * - C14
+     - The scan shift period of ``ctl_clk`` was not stated.
+     - low
+     - The interface now gives 10 ns on both clock ports in scan shift.
+     - shift-mode SDC; scan shift simulation still to be written

@@ -20,7 +20,8 @@ Clocks and resets
    * - ``ctl_clk``
      - in
      - control clock, 1777.778 ps (562.5 MHz), divided by two from ``clk``, rising
-       edges aligned with every other ``clk`` rising edge
+       edges aligned with every other ``clk`` rising edge; 10 ns in scan
+       shift, with rising edges aligned to those of ``clk``
    * - ``rst_n``
      - in
      - core reset, active low, synchronous to ``clk``
@@ -30,7 +31,8 @@ Clocks and resets
 
 Both resets are sampled by a port register and then distributed by two more
 register stages, so the logic enters reset three cycles of its own clock after
-the pin falls and leaves it three cycles after the pin rises.
+the pin falls and leaves it three cycles after the pin rises. The outputs
+listed below are 0 from the fourth cycle after the pin falls.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +385,9 @@ Per-queue registers, 32 bytes a queue at 0x1000 + 0x20 x Q, for Q = 0 to 255:
    * - 0x14
      - ``QWAIT``
      - RW
-     - [15:0] buffer wait timeout, in units of 16 ``clk`` cycles (0 acts as 1)
+     - [15:0] buffer wait timeout, in units of 16 ``clk`` cycles (0 acts as
+       1); software must set it above the DMA read round trip, or every
+       packet that waits for a fetch is dropped
    * - 0x18
      - ``QSTATE``
      - RO

@@ -86,3 +86,13 @@ the figure.
      - --
      - 20,710
      - 78,389
+   * - 007
+     - d1ff4c9
+     - detailed placement
+     - -105.5
+     - -56,350
+     - -2.7
+     - --
+     - --
+     - 20,907
+     - 79,527

@@ -1,0 +1,83 @@
+# WINDHOEK-VRX
+
+WINDHOEK-VRX (`vrx`) is the virtio-net receive engine of one network-emulation
+tile of a DPU. It takes steered packets from a 512-bit AXI4-Stream, stages them
+in eight two-port SRAMs and writes each packet into the guest's mergeable
+receive buffers on one of 256 packed virtqueues with in-order use: a 12-byte
+virtio-net header, the payload cut at buffer boundaries, then one used
+descriptor, with coalesced MSI-X requests. Descriptors are prefetched into a
+four-slot window per queue, and a context cache of `CACHE_ENTRIES` (8) entries
+holds the active queues' ring state. The block is built flat in ASAP7 for
+1.125 GHz with 14 SRAM macros.
+
+![placed layout, run 007](runs/007_transport_register.png)
+
+The design is described in [doc/specification.rst](doc/specification.rst), its
+ports and registers in [doc/interface.rst](doc/interface.rst), what the tile
+must provide in [doc/integration.rst](doc/integration.rst), and the review of
+the plan in [doc/design_review.rst](doc/design_review.rst). Run records are in
+[runs/](runs/README.rst).
+
+## Targets
+
+Bench figures come from the `workload` and `cache` runs of the testbench on
+the RTL of commit d1ff4c9. Placement figures come from run 007 (the same
+commit) after detailed placement, at the slow corner with ideal clocks, the
+real SDC, 5% OCV and 27 ps uncertainty. No run has reached the clock tree or
+routing yet, so every figure that needs them is open.
+
+| target | specification | measured | state |
+|---|---|---|---|
+| core clock | 888.9 ps (1.125 GHz); placed slack within 5% of the period | WNS -105.5 ps, TNS -56.3 ns (run 007) | open |
+| DMA write beats per 100 cycles, 1,500-byte packets | at least 99 | 100.0 | met |
+| ingress beats per 100 cycles, same window | reported | 95.9 | reported |
+| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel) | 14.5 | missed |
+| one busy queue of 64-byte packets, per 100 cycles | reported | 3.2 | reported |
+| first ingress beat to first DMA write beat | at most 10 cycles | 10 | met |
+| cells | about 50,000 | 69,255 after synthesis with 8 cache entries | over |
+| SLVT share | at most 25% | 4.0% of placed cells | met at placement |
+| outline | 1.4:1 at 48% of the routed block | 260.06 x 185.76 um, 43.3% placed | open until routed |
+| clock insertion, skew | at most 350 ps, 80 ps | no tree yet | open |
+| setup and hold, every mode and corner | signoff | not reached | open |
+| static IR drop | at most 3% per rail | not measured | open |
+| bench mutants | 26 of 30 and 14 of 20 caught | check passed | met |
+
+## State
+
+Closed: the specification, interface and integration documents; the review
+table of the plan (R1 to R13), of the second review (S1 to S6), of the two
+Murphi models (M1 to M4, P1) and of a review of the specification as built
+(C1 to C14); the full RTL at full size with all 14 macros; the self-checking
+testbench of eleven runs, all passing, and the mutants check; both Murphi
+models (`make model`); the constraints of both modes; the flow through
+detailed placement on a designed floorplan; `signoff run --early` on the
+placed database; the floorplan check; CI.
+
+Open: placed timing (run 007 misses by 105 ps, in the run tracker's victim
+push and the ingress write pointer); 64-byte throughput, bounded by one read
+in flight per queue and a used-descriptor beat per packet (review rows R4,
+C1); a busy indication before a queue reset (M2, C11); refill back-pressure
+that can deadlock with held completions (C6); the ECO's DMA write budget
+against the clock tree (C3); the cell count above the estimate; scan
+stitching, clock tree, routing, GDS and the whole sign-off run; coverage; the
+scan shift simulation. `signoff/pending` lists the open sign-off items. The
+design is not signed off.
+
+## Tools
+
+The test command, which CI runs, is `bash .ci/run`.
+
+
+The project needs the installed `signoff` command (its sign-off), OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout, and, for `make model` only,
+the Debian package `rumur`.
+
+| command | what it does |
+|---|---|
+| `.ci/run` | the test command: `signoff run signoff/vrx.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make synth`, `make floorplan`, `make place` | synthesis (ORFS), floorplan, power grid and scan flops, then global and detailed placement, into `build/flow/base` |
+| `make bench` | the testbench through `signoff` |
+| `make model` | both Murphi models (outside CI) |
+| `make check-floorplan` | the placed design and flow settings against the floorplan and scan targets |
+| `checks/selftest.sh` | shows each of the project's own checks failing on a bad input |
