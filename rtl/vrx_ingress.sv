@@ -87,19 +87,25 @@ module vrx_ingress (
   logic       stage_room;
   logic       record_room;
 
-  // The scatter's pointer comes from across the block, so it is registered
-  // first. A pointer a cycle old only makes staging look fuller.
-  logic [7:0] released_pointer;
+  // The count of staged beats is a register, loaded with one of two values
+  // made from the scatter's pointer of the cycle before, so neither the
+  // subtraction nor the pointer from across the block sits in front of the
+  // write decision. A release seen a cycle late only makes staging look
+  // fuller.
+  logic [7:0] staged_if_idle;
+  logic [7:0] staged_if_write;
+
+  assign staged_if_idle = write_pointer - stage_read_pointer;
+  assign staged_if_write = staged_if_idle + 8'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      released_pointer <= 8'd0;
+      staged_beats <= 8'd0;
     end else begin
-      released_pointer <= stage_read_pointer;
+      staged_beats <= beat_write ? staged_if_write : staged_if_idle;
     end
   end
 
-  assign staged_beats = write_pointer - released_pointer;
   assign stage_room = ~staged_beats[7];
   assign record_room = ~record_valid[3];
 

@@ -245,6 +245,9 @@ module vrx_run_tracker #(
 
   logic   sram_write_wanted;
   logic   victims_full;
+  logic   push_pending;
+  logic [7:0] push_queue;
+  ring_t  push_ring;
   logic   other_valid;
   op_t    other_op;
   logic   other_issue;
@@ -347,7 +350,7 @@ module vrx_run_tracker #(
       end else if (other_issue) begin
         other_valid <= 1'b0;
       end
-      victims_full <= victims_live > 4'(VICTIMS - 5);
+      victims_full <= (victims_live + 4'(push_pending)) > 4'(VICTIMS - 5);
     end
     if (other_capture) begin
       other_op <= other_next;
@@ -504,6 +507,10 @@ module vrx_run_tracker #(
         p_victim_hit = 1'b1;
         p_other_ring = p_other_ring | victim_ring[v];
       end
+    end
+    if (push_pending & (push_queue == p_op.queue_id)) begin
+      p_victim_hit = 1'b1;
+      p_other_ring = push_ring;
     end
     if (~p_victim_hit) begin
       p_other_ring = p_ring;
@@ -839,6 +846,19 @@ module vrx_run_tracker #(
     end
   end
 
+  // A push waits a cycle in its own register, captured with no enable, so
+  // the loop's decisions drive only its valid bit. The precompute stage
+  // matches it as the newest entry.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      push_pending <= 1'b0;
+    end else begin
+      push_pending <= victim_push;
+    end
+    push_queue <= victim_push_queue;
+    push_ring <= victim_push_ring;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       last_evict <= 1'b0;
@@ -883,7 +903,7 @@ module vrx_run_tracker #(
         if (victim_valid[v] & victim_written[v] & (victim_age[v] != 2'd0)) begin
           victim_age[v] <= victim_age[v] - 2'd1;
         end
-        if (victim_push & victim_valid[v] & (victim_queue[v] == victim_push_queue)) begin
+        if (push_pending & victim_valid[v] & (victim_queue[v] == push_queue)) begin
           victim_current[v] <= 1'b0;
         end
       end
@@ -895,13 +915,13 @@ module vrx_run_tracker #(
         victim_valid[victim_head] <= 1'b0;
         victim_head <= (victim_head == $clog2(VICTIMS)'(VICTIMS - 1)) ? '0 : victim_head + 1'b1;
       end
-      if (victim_push) begin
+      if (push_pending) begin
         victim_valid[victim_tail] <= 1'b1;
         victim_written[victim_tail] <= 1'b0;
         victim_current[victim_tail] <= 1'b1;
         victim_age[victim_tail] <= 2'd3;
-        victim_queue[victim_tail] <= victim_push_queue;
-        victim_ring[victim_tail] <= victim_push_ring;
+        victim_queue[victim_tail] <= push_queue;
+        victim_ring[victim_tail] <= push_ring;
         victim_tail <= (victim_tail == $clog2(VICTIMS)'(VICTIMS - 1)) ? '0 : victim_tail + 1'b1;
       end
     end
