@@ -96,3 +96,13 @@ the figure.
      - --
      - 20,907
      - 79,527
+   * - 008
+     - b402efb
+     - detailed placement
+     - -114.1
+     - -819
+     - -3.4
+     - --
+     - --
+     - 20,902
+     - --
