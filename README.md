@@ -10,7 +10,7 @@ four-slot window per queue, and a context cache of `CACHE_ENTRIES` (8) entries
 holds the active queues' ring state. The block is built flat in ASAP7 for
 1.125 GHz with 14 SRAM macros.
 
-![placed layout, run 007](runs/007_transport_register.png)
+![placed layout, run 008](runs/008_victim_push.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst), its
 ports and registers in [doc/interface.rst](doc/interface.rst), what the tile
@@ -21,22 +21,22 @@ the plan in [doc/design_review.rst](doc/design_review.rst). Run records are in
 ## Targets
 
 Bench figures come from the `workload` and `cache` runs of the testbench on
-the RTL of commit d1ff4c9. Placement figures come from run 007 (the same
+the RTL of commit b402efb. Placement figures come from run 008 (the same
 commit) after detailed placement, at the slow corner with ideal clocks, the
 real SDC, 5% OCV and 27 ps uncertainty. No run has reached the clock tree or
 routing yet, so every figure that needs them is open.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 888.9 ps (1.125 GHz); placed slack within 5% of the period | WNS -105.5 ps, TNS -56.3 ns (run 007) | open |
+| core clock | 888.9 ps (1.125 GHz); placed slack within 5% of the period | WNS -114.1 ps, TNS -0.8 ns, 77 endpoints (run 008) | open |
 | DMA write beats per 100 cycles, 1,500-byte packets | at least 99 | 100.0 | met |
 | ingress beats per 100 cycles, same window | reported | 95.9 | reported |
 | 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel) | 14.5 | missed |
 | one busy queue of 64-byte packets, per 100 cycles | reported | 3.2 | reported |
 | first ingress beat to first DMA write beat | at most 10 cycles | 10 | met |
-| cells | about 50,000 | 69,255 after synthesis with 8 cache entries | over |
-| SLVT share | at most 25% | 4.0% of placed cells | met at placement |
-| outline | 1.4:1 at 48% of the routed block | 260.06 x 185.76 um, 43.3% placed | open until routed |
+| cells | about 50,000 | 70,226 after synthesis with 8 cache entries | over |
+| SLVT share | at most 25% | 4.0% of placed cells (run 007) | met at placement |
+| outline | 1.4:1 at 48% of the routed block | 260.06 x 185.76 um, 43.3% placed (run 007) | open until routed |
 | clock insertion, skew | at most 350 ps, 80 ps | no tree yet | open |
 | setup and hold, every mode and corner | signoff | not reached | open |
 | static IR drop | at most 3% per rail | not measured | open |
@@ -53,8 +53,8 @@ models (`make model`); the constraints of both modes; the flow through
 detailed placement on a designed floorplan; `signoff run --early` on the
 placed database; the floorplan check; CI.
 
-Open: placed timing (run 007 misses by 105 ps, in the run tracker's victim
-push and the ingress write pointer); 64-byte throughput, bounded by one read
+Open: placed timing (run 008 misses by 114 ps on 77 endpoints, mostly in the
+descriptor fetch's completion checks); 64-byte throughput, bounded by one read
 in flight per queue and a used-descriptor beat per packet (review rows R4,
 C1); a busy indication before a queue reset (M2, C11); refill back-pressure
 that can deadlock with held completions (C6); the ECO's DMA write budget
