@@ -221,18 +221,31 @@ module vrx_desc_fetch #(
   assign completion_hit = |completion_match;
   assign found_stale = |(completion_match & entry_stale);
 
-  // Descriptor checks by lane
+  // Descriptor checks by lane, made from the port register in the match
+  // cycle for both wrap counters, so only a select waits for the entry
   logic [3:0] lane_asked;
   logic [3:0] lane_available;
   logic [3:0] lane_faulty;
   logic [3:0] lane_long;
+  logic [3:0] available_if_set;
+  logic [3:0] available_if_clear;
+
+  always_ff @(posedge clk) begin
+    if (~matched) begin
+      for (int l = 0; l < 4; l++) begin
+        available_if_set[l] <= completion_data[128*l+119] & ~completion_data[128*l+127];
+        available_if_clear[l] <= ~completion_data[128*l+119] & completion_data[128*l+127];
+        lane_faulty[l] <= completion_data[128*l+112] | ~completion_data[128*l+113] | completion_data[128*l+114]
+                        | (completion_data[128*l+64 +: 32] == 32'd0);
+        lane_long[l] <= |completion_data[128*l+80 +: 16];
+      end
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       lane_asked[l] = (2'(l) >= found_first) & (2'(l) <= found_last);
-      lane_available[l] = (completion_data[128*l+119] == found_wrap) & (completion_data[128*l+127] != found_wrap);
-      lane_faulty[l] = completion_data[128*l+112] | ~completion_data[128*l+113] | completion_data[128*l+114] | (completion_data[128*l+64 +: 32] == 32'd0);
-      lane_long[l] = |completion_data[128*l+80 +: 16];
+      lane_available[l] = found_wrap ? available_if_set[l] : available_if_clear[l];
     end
   end
 
