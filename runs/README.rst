@@ -106,3 +106,13 @@ the figure.
      - --
      - 20,902
      - --
+   * - 009
+     - e774201
+     - detailed placement
+     - -119.9
+     - -23,521
+     - -4.8
+     - --
+     - --
+     - 20,862
+     - --

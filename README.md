@@ -53,8 +53,9 @@ models (`make model`); the constraints of both modes; the flow through
 detailed placement on a designed floorplan; `signoff run --early` on the
 placed database; the floorplan check; CI.
 
-Open: placed timing (run 008 misses by 114 ps on 77 endpoints, mostly in the
-descriptor fetch's completion checks); 64-byte throughput, bounded by one read
+Open: placed timing (run 008 misses by 114 ps on 77 endpoints; run 009, at
+the head of main, clears the descriptor fetch but shows the run tracker
+moving by about 100 ps between placements, at -120 ps on 653 endpoints); 64-byte throughput, bounded by one read
 in flight per queue and a used-descriptor beat per packet (review rows R4,
 C1); a busy indication before a queue reset (M2, C11); refill back-pressure
 that can deadlock with held completions (C6); the ECO's DMA write budget
