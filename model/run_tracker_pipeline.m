@@ -247,7 +247,7 @@ var
   posts_left: 0..POSTS;
   touches_left: 0..TOUCHES;
 
--- Helpers
+-- Functions
 
 function smaller(a: 0..8; b: 0..8): 0..8;
 begin
