@@ -61,7 +61,8 @@ C1); a busy indication before a queue reset (M2, C11); refill back-pressure
 that can deadlock with held completions (C6); the ECO's DMA write budget
 against the clock tree (C3); the cell count above the estimate; scan
 stitching, clock tree, routing, GDS and the whole sign-off run; coverage; the
-scan shift simulation. `signoff/pending` lists the open sign-off items. The
+scan shift simulation; better tests for the mutants that survive a draw (the
+bar is met, with three to six survivors of fifty). `signoff/pending` lists the open sign-off items. The
 design is not signed off.
 
 ## Tools
