@@ -197,6 +197,7 @@ module vrx_tb;
   bit           hold_queue[QUEUES];
   bit           error_next[QUEUES];
   int           hide_next[QUEUES];
+  read_item     latest_read[QUEUES];
 
   // Expected start of each queue's next read
   bit           read_order_on;
@@ -216,6 +217,7 @@ module vrx_tb;
   int           buffer_max[QUEUES];
   bit           buffer_unaligned[QUEUES];
   bit           doorbell_wanted[QUEUES];
+  bit           driver_posted[QUEUES];
 
   // AXI4-Lite master
   csr_request   csr_current;
@@ -340,6 +342,7 @@ module vrx_tb;
       item.tag     = int'(seen_dmar_req_tag);
       item.address = address;
       item.length  = int'(seen_dmar_req_len);
+      item.taken   = cycle;
       item.due     = cycle + dma_latency + (dma_jitter > 0 ? random.range(0, dma_jitter) : 0);
       model.dma_read(address, item.length, item.tag);
       foreach (reads[i])
@@ -357,6 +360,7 @@ module vrx_tb;
       end
       if (read_order_on)
         read_order_request(item);
+      latest_read[item.queue] = item;
       reads.push_back(item);
     end
 
@@ -425,7 +429,14 @@ module vrx_tb;
         csr_push_doorbell(q);
         doorbell_wanted[q] = 0;
       end
+      driver_posted[q] = 1;
     end
+  endfunction
+
+  function automatic bit read_answered(csr_request request);
+    if (request == null)
+      return 1;
+    return request.done;
   endfunction
 
   function automatic void drive_rx_beat();
@@ -466,7 +477,7 @@ module vrx_tb;
     // Ingress
     if (!rx_hold) begin
       rx_tvalid = 0;
-      if (!tx_busy && tx_queue.size() != 0) begin
+      if (!tx_busy && tx_queue.size() != 0 && read_answered(tx_queue[0].read_before)) begin
         tx_current = tx_queue.pop_front();
         tx_busy    = 1;
         tx_beat    = 0;
@@ -494,11 +505,18 @@ module vrx_tb;
         dmar_cpl_valid = 1;
         dmar_cpl_tag   = 10'(item.tag);
         dmar_cpl_error = item.error;
-        if (item.unexpected)
-          dmar_cpl_data = {16{random.next()}};
-        else
+        // The simulator merges an if and else that both assign a wide
+        // variable into one conditional, which calls the random source in
+        // both arms. A build with line coverage keeps the arms apart, so the
+        // two builds drew different numbers and sent different traffic. A
+        // temporary keeps the call inside its own arm.
+        if (item.unexpected) begin
+          logic [31:0] stray_word = random.next();
+          dmar_cpl_data = {16{stray_word}};
+        end else begin
           dmar_cpl_data = model.read_block(item.queue, item.address, item.length, random,
                                            hide_next[item.queue]);
+        end
         hide_next[item.queue] = -1;
         if (read_order_on && !item.unexpected)
           item.available = available_prefix(item, dmar_cpl_data);
@@ -854,12 +872,14 @@ module vrx_tb;
       hold_queue[q]       = 0;
       error_next[q]       = 0;
       hide_next[q]        = -1;
+      latest_read[q]      = null;
       driver_on[q]        = 0;
       post_target[q]      = 0;
       buffer_min[q]       = 1536;
       buffer_max[q]       = 1536;
       buffer_unaligned[q] = 0;
       doorbell_wanted[q]  = 0;
+      driver_posted[q]    = 0;
       read_next[q]        = 0;
       read_open[q]        = 0;
       reads_taken[q]      = 0;
@@ -964,6 +984,7 @@ module vrx_tb;
     for (int q = 0; q < QUEUES; q++) begin
       driver_on[q]       = 0;
       doorbell_wanted[q] = 0;
+      driver_posted[q]   = 0;
       hold_reads[q]      = 0;
       hold_queue[q]      = 0;
       error_next[q]      = 0;
@@ -1052,6 +1073,7 @@ module vrx_tb;
     model.queues[queue].enable = 1;
     if (!(queue inside {driver_queues}))
       driver_queues.push_back(queue);
+    driver_posted[queue] = 0;
     driver_on[queue] = 1;
   endtask
 
@@ -1070,8 +1092,10 @@ module vrx_tb;
       @(tick_done);
   endtask
 
-  // Wait until the driver's buffers for every queue are covered by an
-  // acknowledged doorbell
+  // Wait until the driver has posted the buffers of every queue and they
+  // are covered by an acknowledged doorbell. The driver posts a queue's
+  // buffers at the drive point after its setup, so a queue that it has not
+  // visited yet counts as busy.
   task automatic wait_doorbells();
     bit busy = 1;
     while (busy) begin
@@ -1079,8 +1103,8 @@ module vrx_tb;
       foreach (driver_queues[i]) begin
         int q = driver_queues[i];
         vrx_queue_model queue_model = model.queues[q];
-        if ((queue_model.doorbell_busy || doorbell_wanted[q]
-                             || (queue_model.posted_total != 0 && queue_model.doorbell_ack_total != queue_model.posted_total)))
+        if ((driver_on[q] && !driver_posted[q]) || queue_model.doorbell_busy || doorbell_wanted[q]
+            || (queue_model.posted_total != 0 && queue_model.doorbell_ack_total != queue_model.posted_total))
           busy = 1;
       end
       @(tick_done);
@@ -1088,9 +1112,13 @@ module vrx_tb;
     wait_cycles(8);
   endtask
 
+  // A packet waits for the answer of every checked QSTATE or counter read
+  // queued before it, since the read may otherwise see the packet
   function automatic tx_item send(int queue, int length, int kind = -1, int beats = -1);
     tx_item item = tx_item::build(random, queue, length, beats);
     item.kind_override = kind;
+    if (!read_answered(csr_port::last_ordered))
+      item.read_before = csr_port::last_ordered;
     tx_queue.push_back(item);
     return item;
   endfunction
@@ -1338,6 +1366,8 @@ module vrx_tb;
     setup_queue(1, 64, 256, 700, 1);
     setup_queue(2, 32, 16, 100, 1);
     setup_queue(3, 8, 0, 0, 0, 8, 400, 16'hFFFF, 0);
+    setup_queue(4, 256, 16, 16, 0);
+    setup_queue(5, 256, 16, 32, 1);
     for (int q = 10; q < 12 + cache_entries; q++)
       setup_queue(q, 16, 512, 512, 0, 8, 400);
     wait_doorbells();
@@ -1347,7 +1377,10 @@ module vrx_tb;
       void'(send(0, lengths[i]));
     wait_packets_done();
 
-    // Back to back on one queue, cached
+    // Back to back on one queue, cached, right behind reads of its state
+    settle();
+    check_counters();
+    check_qstate(0);
     repeat (16)
       void'(send(0, 64));
     wait_packets_done();
@@ -1380,6 +1413,29 @@ module vrx_tb;
       send_covered(2, random.range(100, 700));
     wait_packets_done();
 
+    // Packets on 16-byte buffers between packets of other queues, at a
+    // short read latency. The scatter's requests for more buffers and the
+    // packets behind them read the window in consecutive cycles, while
+    // completions keep coming and their window writes have to wait.
+    dma_latency = 8;
+    for (int i = 0; i < 250; i++) begin
+      int queue = 4 + i % 2;
+      int length = random.range(20, 100);
+      int other = 10 + i % 8;
+      longint start = cycle;
+      while (tx_queue.size() > 4 || !covered(queue, length, 6) || !covered(other, 64, 6)) begin
+        @(tick_done);
+        if (cycle - start > 2000) begin
+          fail($sformatf("bench: queues %0d and %0d not covered", queue, other));
+          return;
+        end
+      end
+      void'(send(queue, length));
+      void'(send(other, 64));
+    end
+    wait_packets_done();
+    dma_latency = 48;
+
     // Buffer lengths beyond 16 bits
     model.post(3, buffer_slot(3, 0), 32'h0001_0000, 16'h0);
     model.post(3, buffer_slot(3, 1) + 64'd5, 32'hFFFF_FFFF, 16'h0);
@@ -1394,6 +1450,17 @@ module vrx_tb;
     void'(send(3, 9216));
     void'(send(3, 9216));
     void'(send(3, 1));
+    wait_packets_done();
+
+    // A length beyond 16 bits in each of the four window slots, with low
+    // bits that would not hold the packet
+    wait_cycles(40);
+    for (int i = 0; i < 4; i++)
+      model.post(3, buffer_slot(3, (6 + i) % 8), 32'h0001_0100, 16'h0);
+    doorbell(3);
+    wait_cycles(8);
+    repeat (4)
+      void'(send(3, 9216));
     wait_packets_done();
 
     quiesce();
@@ -1521,6 +1588,165 @@ module vrx_tb;
     csr_expect(qreg(queue, QSTATE), 32'h0010_8000, 32'hFF7F_FFFF);
     setup_queue(queue, size, 512, 512, 0);
     wait_doorbells();
+  endtask
+
+  // Wait until a queue has no read out that the bench will return, and its
+  // window has been written
+  task automatic wait_reads_returned(int queue);
+    bit busy = 1;
+    while (busy) begin
+      busy = seen_dmar_req_valid;
+      if (cpl_busy)
+        if (cpl_current.queue == queue)
+          busy = 1;
+      foreach (reads[i])
+        if (reads[i].queue == queue && !reads[i].held)
+          busy = 1;
+      @(tick_done);
+    end
+    wait_cycles(40);
+  endtask
+
+  // Wait for a read of the queue with this generation, taken after a cycle
+  task automatic wait_generation(int queue, int gen, longint since, int limit, output read_item found);
+    longint start = cycle;
+    found = null;
+    while (cycle - start <= limit) begin
+      read_item latest = latest_read[queue];
+      if (latest != null)
+        if (latest.taken > since && latest.tag % 4 == gen) begin
+          found = latest;
+          return;
+        end
+      @(tick_done);
+    end
+  endtask
+
+  // A packet whose read is held waits QWAIT units of 16 cycles for more
+  // buffers. First the read returns at three quarters of the timeout, so
+  // the packet is written. Then the read stays held, so the packet is
+  // dropped and the rollback reads again under the next generation. That
+  // read comes no earlier than the timeout after the packet's first beat,
+  // and at most 96 cycles later, which covers the beats before the wait and
+  // the way from the rollback to the read port (34 cycles on the RTL).
+  task automatic wait_timeout_units(int queue, int units);
+    tx_item item;
+    read_item held;
+    read_item again;
+    longint measured;
+    setup_queue(queue, 64, 256, 256, 0, 8, 400, units);
+    wait_doorbells();
+    wait_reads_returned(queue);
+
+    hold_reads[queue] = 1;
+    item = send(queue, 1500);
+    wait_generation(queue, int'(latest_read[queue].tag % 4), cycle, 200, held);
+    if (held == null || !held.held) begin
+      fail($sformatf("bench: queue %0d sent no read to hold behind its packet", queue));
+      return;
+    end
+    wait_cycles(units * 12 - int'(cycle - item.packet.ingress_cycle));
+    if (latest_read[queue] != held)
+      fail($sformatf("queue %0d: rollback read %0d cycles after the packet, before the wait timeout of %0d units",
+                     queue, latest_read[queue].taken - item.packet.ingress_cycle, units));
+    release_held(queue);
+    wait_packets_done();
+    wait_reads_returned(queue);
+
+    hold_reads[queue] = 1;
+    item = send(queue, 1500, K_TIMEOUT);
+    wait_generation(queue, int'(latest_read[queue].tag % 4), cycle, 200, held);
+    if (held == null || !held.held) begin
+      fail($sformatf("bench: queue %0d sent no read to hold behind its packet", queue));
+      return;
+    end
+    wait_generation(queue, (held.tag + 1) % 4, held.taken, 16 * units + 400, again);
+    if (again == null) begin
+      fail($sformatf("queue %0d: no read after the wait timeout of %0d units", queue, units));
+      return;
+    end
+    measured = again.taken - item.packet.ingress_cycle;
+    if (trace)
+      $display("TRACE queue %0d: rollback read %0d cycles after the packet, timeout %0d units",
+               queue, measured, units);
+    if (measured < 16 * units || measured > 16 * units + 96)
+      fail($sformatf("queue %0d: rollback read %0d cycles after the packet, expected %0d to %0d for %0d units",
+                     queue, measured, 16 * units, 16 * units + 96, units));
+    void'(send(queue, 64));
+    wait_packets_done();
+    release_held(queue);
+    wait_reads_returned(queue);
+  endtask
+
+  // Four rollbacks, while the read held in the first round stays out, bring
+  // the queue's generation back to that read's. Each rollback's read must go
+  // out while the older reads are held, but the fourth one must wait until
+  // the read with its tag has returned. Fourteen held reads of other queues
+  // fill the lower entries of the read table, so the first read sits in
+  // entry 14.
+  task automatic generation_reuse(int queue, int units);
+    read_item first;
+    read_item held;
+    read_item again;
+    setup_queue(queue, 64, 256, 256, 0, 8, 400, units);
+    for (int f = 20; f < 34; f++)
+      setup_queue(f, 16, 512, 512, 0, 8, 400, 16'hFFFF, 0);
+    wait_doorbells();
+    wait_reads_returned(queue);
+    if (reads.size() != 0 || cpl_busy)
+      fail($sformatf("bench: %0d reads out before the generation test", reads.size() + cpl_busy));
+
+    for (int f = 20; f < 34; f++) begin
+      hold_queue[f] = 1;
+      post_buffer(f);
+      csr_push_doorbell(f);
+    end
+    wait_doorbells();
+    wait_cycles(40);
+    if (reads.size() != 14)
+      fail($sformatf("bench: %0d reads held before the generation test, expected 14", reads.size()));
+
+    first = null;
+    for (int round = 0; round < 4; round++) begin
+      int gen;
+      hold_reads[queue] = 1;
+      void'(send(queue, 1500, K_TIMEOUT));
+      wait_generation(queue, int'(latest_read[queue].tag % 4), cycle, 200, held);
+      if (held == null || !held.held) begin
+        fail($sformatf("bench: queue %0d sent no read to hold in round %0d", queue, round));
+        return;
+      end
+      if (round == 0) begin
+        first = held;
+        for (int f = 20; f < 34; f++)
+          hold_queue[f] = 0;
+      end
+      gen = (held.tag + 1) % 4;
+      if (round < 3) begin
+        wait_generation(queue, gen, held.taken, 16 * units + 400, again);
+        if (again == null) begin
+          fail($sformatf("queue %0d: no read of generation %0d after a rollback, with %0d older reads held",
+                         queue, gen, round + 1));
+          return;
+        end
+      end else begin
+        // A read with the held read's tag fails the tag check at its request
+        wait_cycles(16 * units + 400);
+        first.held = 0;
+        wait_generation(queue, gen, held.taken, 400, again);
+        if (again == null) begin
+          fail($sformatf("queue %0d: no read of generation %0d after the read with its tag returned",
+                         queue, gen));
+          return;
+        end
+      end
+      wait_reads_returned(queue);
+      void'(send(queue, 64));
+      wait_packets_done();
+      wait_reads_returned(queue);
+    end
+    release_held(queue);
+    wait_reads_returned(queue);
   endtask
 
   // Descriptor fetch: completion timing, doorbells during reads, rollback
@@ -1695,6 +1921,13 @@ module vrx_tb;
     quiesce();
     wait_interrupts();
     settle();
+
+    wait_timeout_units(41, 24);
+    generation_reuse(40, 24);
+
+    quiesce();
+    wait_interrupts();
+    settle();
     check_counters();
     for (int q = 0; q < 6; q++)
       check_qstate(q);
@@ -1703,6 +1936,8 @@ module vrx_tb;
     check_qstate(12, 1);
     for (int q = 8; q < 12; q++)
       check_qstate(q);
+    check_qstate(40);
+    check_qstate(41);
   endtask
 
   // Context cache: one busy queue, more queues than entries, evictions
@@ -1776,9 +2011,6 @@ module vrx_tb;
     for (int q = queues; q < waiting; q++)
       setup_queue(q, 64, 2048, 2048, 0, 8, 400);
     setup_queue(waiting, 64, 512, 512, 0, 8, 400, 16'hFFFF, -1, 0);
-
-    // The driver posts a new queue's buffers in the cycle after its setup
-    wait_cycles(2);
     wait_doorbells();
     for (int q = second_filler; q <= newcomer; q++)
       void'(send(q, 64));
@@ -1939,6 +2171,14 @@ module vrx_tb;
     if (irq_total(2) - irqs_before != 6)
       fail($sformatf("queue 2 with timeout 0: %0d MSI-X requests for 6 used descriptor beats under a stall",
                      irq_total(2) - irqs_before));
+
+    // A used descriptor of a queue whose request waits for the port, which
+    // six requests of queue 2 have filled, joins that request
+    msix_ready_hold_low = 1;
+    spaced(2, 6, 30);
+    spaced(3, 2, 30);
+    msix_ready_hold_low = 0;
+    wait_interrupts();
 
     // Bursts with a slow write channel and random MSI-X ready
     dmaw_ready_percent = 50;
@@ -2101,6 +2341,18 @@ module vrx_tb;
       if (q != 4)
         check_qstate(q);
   endtask
+
+  // After rst_n the sweep leaves every queue disabled with zero
+  // configuration and the initial ring state
+  function automatic void expect_swept(int queue);
+    csr_expect(qreg(queue, QBASE_LO), 32'h0);
+    csr_expect(qreg(queue, QBASE_HI), 32'h0);
+    csr_expect(qreg(queue, QSIZE), 32'h0);
+    csr_expect(qreg(queue, QCTRL), 32'h0);
+    csr_expect(qreg(queue, QCOAL), 32'h0);
+    csr_expect(qreg(queue, QWAIT), 32'h0);
+    csr_expect(qreg(queue, QSTATE), 32'h0010_8000, 32'hFF7F_FFFF);
+  endfunction
 
   // Resets: port registers that hold valid, each reset alone in traffic,
   // both together, in each cycle of a transfer between the clocks
@@ -2285,6 +2537,8 @@ module vrx_tb;
     wait_ready();
     check_counters();
     for (int q = 0; q < 4; q++)
+      expect_swept(q);
+    for (int q = 0; q < 4; q++)
       setup_queue(q, 64, 256, 2048, 1, 8, 300);
     wait_doorbells();
     start_feed(-2000, 0);
@@ -2304,6 +2558,8 @@ module vrx_tb;
     wait_ready();
     csr_expect(REG_SCRATCH, 32'h0);
     check_counters();
+    for (int q = 0; q < 4; q++)
+      expect_swept(q);
     for (int q = 0; q < 4; q++)
       setup_queue(q, 64, 256, 2048, 1, 8, 300);
     wait_doorbells();
@@ -2509,7 +2765,6 @@ module vrx_tb;
     wait_window(queue, 1000);
     wait_cycles(40);
     check_qstate(queue);
-    csr_sync();
     for (int i = 0; i < 6; i++)
       void'(send(queue, 64));
     wait_packets_done();
@@ -2568,7 +2823,6 @@ module vrx_tb;
     settle();
     foreach (deferred[i])
       check_qstate(deferred[i]);
-    csr_sync();
     admitted = model.expect_count[CNT_RX_PACKETS];
     for (int round = 0; round < 3; round++)
       foreach (deferred[i])
@@ -2610,11 +2864,11 @@ module vrx_tb;
     endcase
     csr_sync();
     wait_cycles(2);
-    $display("SUMMARY packets %0d used %0d drops %0d %0d %0d %0d write beats %0d MSI-X %0d",
+    $display("SUMMARY packets %0d used %0d drops %0d %0d %0d %0d write beats %0d MSI-X %0d random %h",
              model.sent_base + model.sent.size(), model.expect_count[CNT_RX_PACKETS],
              model.expect_count[CNT_DROP_LENGTH], model.expect_count[CNT_DROP_DISABLED],
              model.expect_count[CNT_DROP_EMPTY], model.expect_count[CNT_DROP_TIMEOUT],
-             model.write_beats, model.msix_taken);
+             model.write_beats, model.msix_taken, random.state);
     $display("FIGURE cycles %0d", cycle);
     if (model.errors.size() == 0)
       $display("BENCH PASS");

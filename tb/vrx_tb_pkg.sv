@@ -2,6 +2,8 @@
 package vrx_tb_pkg;
   import vrx_ref_pkg::*;
 
+  typedef class csr_request;
+
   // One packet on the ingress stream
   class tx_item;
     vrx_packet    packet;
@@ -9,11 +11,16 @@ package vrx_tb_pkg;
     int           beats;
     byte unsigned beat_bytes[];
 
+    // A checked register read queued before the packet, which must be
+    // answered before the packet's first beat
+    csr_request   read_before;
+
     function new(vrx_packet packet, int beats);
       this.packet        = packet;
       this.kind_override = -1;
       this.beats         = beats;
       this.beat_bytes    = new[beats * 64];
+      this.read_before   = null;
     endfunction
 
     // A packet with random bytes. Beats other than ceil(length / 64) model an
@@ -54,6 +61,9 @@ package vrx_tb_pkg;
     logic [31:0] expect_value;
     logic [31:0] expect_mask;
 
+    // A read of state that packets change, so later packets wait for it
+    bit          ordered;
+
     bit          done;
     bit          aborted;
     bit          write_done;
@@ -80,6 +90,7 @@ package vrx_tb_pkg;
       expect_read_resp = '0;
       expect_value   = '0;
       expect_mask    = '0;
+      ordered        = 0;
       done           = 0;
       aborted        = 0;
       write_done     = 0;
@@ -100,6 +111,7 @@ package vrx_tb_pkg;
     logic [63:0] address;
     int          length;
     longint      due;
+    longint      taken;
     bit          error;
     bit          unexpected;
     bit          held;
@@ -115,6 +127,7 @@ package vrx_tb_pkg;
       address    = '0;
       length     = 0;
       due        = 0;
+      taken      = 0;
       error      = 0;
       unexpected = 0;
       held       = 0;
@@ -128,13 +141,24 @@ package vrx_tb_pkg;
   class csr_port;
     static csr_request queue[$];
     static csr_request last;
+    static csr_request last_ordered;
     static int         epoch;
 
     static function csr_request push(csr_request request);
       request.epoch = epoch;
       queue.push_back(request);
       last = request;
+      if (request.ordered)
+        last_ordered = request;
       return request;
+    endfunction
+
+    // Counters and QSTATE change with packets
+    static function bit packet_state(logic [15:0] address);
+      int offset = int'(address & ~16'h3) - int'(QREG_BASE);
+      if (address >= REG_COUNTER && address < REG_COUNTER + 16'(4 * COUNTERS))
+        return 1;
+      return offset >= 0 && offset < QUEUES * QREG_STRIDE && offset % QREG_STRIDE == QSTATE;
     endfunction
 
     static function void write(logic [15:0] address, logic [31:0] data, logic [1:0] expect_resp,
@@ -158,6 +182,7 @@ package vrx_tb_pkg;
       request.expect_read_resp = expect_resp;
       request.expect_value     = value;
       request.expect_mask      = mask;
+      request.ordered          = mask != 0 && packet_state(address);
       return push(request);
     endfunction
 
