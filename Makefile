@@ -164,12 +164,15 @@ ci:
 # command, then the project's own checks on the final results. Each step runs
 # whatever the others gave, and the table at the end judges them all. An OPEN
 # verdict (every miss listed in signoff/pending) is printed but fails nothing.
-SIGNOFF_OUT := build/signoff/full
-SIGNOFF_CHECK_DIR := build/checks/signoff
+SIGNOFF_OUT := build/signoff/$(VARIANT)
+SIGNOFF_CHECK_DIR := build/checks/signoff-$(VARIANT)
 SIGNOFF_NETLIST := $(FLOW_DIR)/6_final.v
 SIGNOFF_ODB := $(FLOW_DIR)/6_final.odb
 SIGNOFF_SPEF := SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef
 SIGNOFF_CHECKS := scan_shift xprop clock_tree slvt_share outline selftest
+# RECORD=1 writes the run's figures to runs/signoff.csv, to be committed after
+# a change that moves them.
+SIGNOFF_RECORD := $(if $(RECORD),--record)
 
 # run_check NAME,COMMAND: the output in NAME.log, the exit status in NAME.status
 run_check = $(2) 2>&1 | tee $(SIGNOFF_CHECK_DIR)/$(1).log; echo $$? > $(SIGNOFF_CHECK_DIR)/$(1).status
@@ -179,7 +182,7 @@ signoff:
 	rm -rf $(SIGNOFF_CHECK_DIR)
 	mkdir -p $(SIGNOFF_CHECK_DIR)
 	-$(MAKE) --no-print-directory final
-	$(call run_check,signoff,signoff run signoff/vrx.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) -j $(THREADS))
+	$(call run_check,signoff,signoff run signoff/vrx.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_RECORD))
 	$(call run_check,scan_shift,checks/scan_shift $(SIGNOFF_NETLIST))
 	$(call run_check,xprop,checks/xprop $(SIGNOFF_NETLIST))
 	$(call run_check,clock_tree,ODB=$(SIGNOFF_ODB) $(SIGNOFF_SPEF) OUT=$(SIGNOFF_CHECK_DIR)/clock_tree $(OPENROAD) checks/clock_tree.tcl)

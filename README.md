@@ -20,9 +20,8 @@ the plan in [doc/design_review.rst](doc/design_review.rst). Run records are in
 
 ## Targets
 
-Bench figures come from the `workload` and `cache` runs of the testbench on
-the RTL of commit b402efb; the run tracker changes of commit 61ef582 leave
-them unchanged. Placement figures come from run 011 (commit 61ef582) after
+Bench figures come from the `workload` and `cache` runs of the testbench of
+commit 1220c75 on the RTL of commit 1e28902. Placement figures come from run 011 (commit 61ef582) after
 detailed placement, at the slow corner with ideal clocks, the real SDC, 5% OCV
 and 27 ps uncertainty. Clock tree figures come from run 012 (commit 1e28902
 with the stages of commit f42efec), estimated from placement, and from run 013 for the improved tree. No run has been
@@ -33,7 +32,7 @@ routed yet, so every figure that needs a routed database is open.
 | core clock | 888.9 ps (1.125 GHz); placed slack within 5% of the period | WNS -36.6 ps before timing repair, -0.8 ps after a first setup repair of 41 cells (run 011) | met at placement |
 | DMA write beats per 100 cycles, 1,500-byte packets | at least 99 | 100.0 | met |
 | ingress beats per 100 cycles, same window | reported | 95.9 | reported |
-| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel) | 14.5 | missed |
+| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel) | 13.95 | missed |
 | one busy queue of 64-byte packets, per 100 cycles | reported | 3.2 | reported |
 | first ingress beat to first DMA write beat | at most 10 cycles | 10 | met |
 | cells | about 50,000 | 72,660 after synthesis with 8 cache entries (run 012) | over |
@@ -44,8 +43,8 @@ routed yet, so every figure that needs a routed database is open.
 | setup after the clock tree | signoff | WNS -59.9 ps, TNS -0.8 ns, in the run tracker; the `dmaw_ready` clock gate enable at -35.0 ps (run 013) | missed |
 | setup and hold, every mode and corner | signoff | not reached | open |
 | static IR drop | at most 3% per rail | not measured | open |
-| bench mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 17 of 20, seven survivors | met |
-| code coverage | 90% of lines and branches | 100% of 1,281 lines and 516 branches, one exclusion | met |
+| bench mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor, a counter's bit 21 stuck at 0, needs over 4 million cycles to show | met |
+| code coverage | 90% of lines and branches | 100% of 1,322 lines and 531 branches, one exclusion | met |
 
 ## State
 
@@ -74,13 +73,9 @@ from the clock pin at the south-west corner, so no trunk reaches it in its
 modes hold it constant, so its 14,882 loads make one net that took the
 detailed router past 26 GB (run 012); the cell count
 above the estimate; detailed routing, GDS and the whole sign-off run, so RTL
-freeze is not declared; better tests for the mutants that survive a draw (the
-bar is met, with seven survivors of fifty in the last draw). Three weaknesses
-of the bench are known: the coverage build of the bench sends different
-traffic from the plain build in the `basic` run (both pass; the cause is not
-found), a wait for a new queue's doorbells can return before the driver has
-posted its buffers, and a queued register read can land after a packet that
-the bench sends right behind it. `signoff/pending` lists the open sign-off
+freeze is not declared. One mutant of the last draw survives, a counter's
+bit 21 stuck at 0, since the bench runs are 6,000 to 23,000 cycles long and
+the counters cannot be preset. `signoff/pending` lists the open sign-off
 items. The design is not signed off.
 
 ## Tools
