@@ -106,17 +106,30 @@ $(FLOW_DIR)/5_1_global_route.inputs: $(FLOW_DIR)/4_1_cts.odb flow/global_route.t
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/5_1_global_route.inputs
 	$(STAGE_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_global_route.log
 
+# A trial route may stop after ROUTE_PASSES passes of the detailed router,
+# with its violations left in, and ECO=0 takes the routed database to fill
+# and GDS without the repair round.
+ROUTE_PASSES ?=
+ECO ?= 1
+ROUTE_ENV := $(STAGE_ENV) VRX_ROUTE_PASSES=$(ROUTE_PASSES)
+
+$(FLOW_DIR)/5_2_detail_route.inputs: STAMP_TEXT = $(ROUTE_PASSES)
 $(FLOW_DIR)/5_2_detail_route.inputs: $(FLOW_DIR)/5_1_global_route.odb flow/detail_route.tcl $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_2_detail_route.inputs
-	$(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_detail_route.log
+	$(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_detail_route.log
 
+$(FLOW_DIR)/5_3_eco.inputs: STAMP_TEXT = $(ROUTE_PASSES) eco $(ECO)
 $(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.inputs
-	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+ifeq ($(ECO),0)
+	cp $(FLOW_DIR)/5_2_detail_route.odb $@
+else
+	$(ROUTE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+endif
 
 $(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/5_3_eco.odb flow/final.tcl $(SETTINGS) FORCE
 	$(stamp)

@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_parasitics
 
+# A trial route stops after fewer passes and keeps its violations.
+if {[info exists ::env(VRX_ROUTE_PASSES)] && $::env(VRX_ROUTE_PASSES) ne ""} {
+    set route_end_iteration $::env(VRX_ROUTE_PASSES)
+}
+
 set route_options [list -droute_end_iter $route_end_iteration \
     -output_drc $build_dir/5_2_detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options

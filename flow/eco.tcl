@@ -5,6 +5,11 @@ load_stage 5_2_detail_route.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_parasitics
+
+# A trial route stops after fewer passes and keeps its violations.
+if {[info exists ::env(VRX_ROUTE_PASSES)] && $::env(VRX_ROUTE_PASSES) ne ""} {
+    set route_end_iteration $::env(VRX_ROUTE_PASSES)
+}
 set_dont_use $dont_use
 foreach corner [dict keys $corner_libs] {
     read_spef -corner $corner $build_dir/5_2_detail_route.spef

@@ -3,8 +3,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 5_3_eco.odb
 
-# Fill every gap in the rows
-filler_placement $fill_cells
+# Fill every gap in the rows. The filler takes fill of the gap's neighbours'
+# threshold flavour, so SLVT cells need SLVT fill (DPL-0050).
+filler_placement [concat $fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL]
 check_placement -verbose
 
 # Checks
