@@ -40,7 +40,7 @@ define stamp
 endef
 
 # Synthesis, which reads the list of RTL files but nothing else of design.json
-$(FLOW_DIR)/1_synth.inputs: STAMP_TEXT = $(RTL)
+$(FLOW_DIR)/1_synth.inputs: private STAMP_TEXT = $(RTL)
 $(FLOW_DIR)/1_synth.inputs: flow/config.mk constraints/func.sdc $(RTL) FORCE
 	$(stamp)
 
@@ -113,14 +113,14 @@ ROUTE_PASSES ?=
 ECO ?= 1
 ROUTE_ENV := $(STAGE_ENV) VRX_ROUTE_PASSES=$(ROUTE_PASSES)
 
-$(FLOW_DIR)/5_2_detail_route.inputs: STAMP_TEXT = $(ROUTE_PASSES)
+$(FLOW_DIR)/5_2_detail_route.inputs: private STAMP_TEXT = $(ROUTE_PASSES)
 $(FLOW_DIR)/5_2_detail_route.inputs: $(FLOW_DIR)/5_1_global_route.odb flow/detail_route.tcl $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_2_detail_route.inputs
 	$(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_detail_route.log
 
-$(FLOW_DIR)/5_3_eco.inputs: STAMP_TEXT = $(ROUTE_PASSES) eco $(ECO)
+$(FLOW_DIR)/5_3_eco.inputs: private STAMP_TEXT = $(ROUTE_PASSES) eco $(ECO)
 $(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl $(SETTINGS) FORCE
 	$(stamp)
 
