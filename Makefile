@@ -106,8 +106,9 @@ $(FLOW_DIR)/5_1_global_route.inputs: $(FLOW_DIR)/4_1_cts.odb flow/global_route.t
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/5_1_global_route.inputs
 	$(STAGE_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_global_route.log
 
-# A trial route may stop after ROUTE_PASSES passes of the detailed router,
-# with its violations left in, and ECO=0 takes the routed database to fill
+# A trial route may stop early, with its violations left in: ROUTE_PASSES
+# is the detailed router's last iteration (-droute_end_iter, so 1 gives the
+# first pass and one repair pass). ECO=0 takes the routed database to fill
 # and GDS without the repair round.
 ROUTE_PASSES ?=
 ECO ?= 1
