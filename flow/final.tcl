@@ -24,6 +24,19 @@ if {[antenna_rules]} {
 }
 report_design_area
 
+# A Verilog module holds instances and nets in one name space, and the clock
+# tree stage gave some buffers the names of the nets they drive.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "renamed $renamed nets that share a name with an instance"
+
 save_stage 6_final.odb
 write_def $build_dir/6_final.def
 
