@@ -53,6 +53,25 @@ names = ["test_mode"]
 reason = "static test pin for the tile's test controller; scan_en alone switches the scan muxes and the clock gates"
 
 [[allow]]
+what = "unread_input"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "dmar_cpl_data[115]", "dmar_cpl_data[116]", "dmar_cpl_data[117]", "dmar_cpl_data[118]", "dmar_cpl_data[120]", "dmar_cpl_data[121]",
+    "dmar_cpl_data[122]", "dmar_cpl_data[123]", "dmar_cpl_data[124]", "dmar_cpl_data[125]", "dmar_cpl_data[126]", "dmar_cpl_data[243]",
+    "dmar_cpl_data[244]", "dmar_cpl_data[245]", "dmar_cpl_data[246]", "dmar_cpl_data[248]", "dmar_cpl_data[249]", "dmar_cpl_data[250]",
+    "dmar_cpl_data[251]", "dmar_cpl_data[252]", "dmar_cpl_data[253]", "dmar_cpl_data[254]", "dmar_cpl_data[371]", "dmar_cpl_data[372]",
+    "dmar_cpl_data[373]", "dmar_cpl_data[374]", "dmar_cpl_data[376]", "dmar_cpl_data[377]", "dmar_cpl_data[378]", "dmar_cpl_data[379]",
+    "dmar_cpl_data[380]", "dmar_cpl_data[381]", "dmar_cpl_data[382]", "dmar_cpl_data[499]", "dmar_cpl_data[500]", "dmar_cpl_data[501]",
+    "dmar_cpl_data[502]", "dmar_cpl_data[504]", "dmar_cpl_data[505]", "dmar_cpl_data[506]", "dmar_cpl_data[507]", "dmar_cpl_data[508]",
+    "dmar_cpl_data[509]", "dmar_cpl_data[510]"
+]
+reason = "flag bits 3 to 6 and 8 to 14 of each of the four packed descriptors in a completion beat are reserved by the virtio specification and carry nothing for the receive path"
+
+[[allow]]
 what = "constant_output"
 names = ["csr_bresp[0]", "csr_rresp[0]"]
 reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
