@@ -456,6 +456,15 @@ The SRAMs have typical-only Liberty (read 218 ps after the clock, setup and
 hold 50 ps). Their timing is taken with a 10% derate, and every figure that
 depends on it is an estimate.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 1e28902, the RTL of the first routed block. The
+outline that it gives at 48% utilization and 1.4:1 (258.48 x 184.63 um of
+core for 22,907 um2 of cells, taps and macros, run 014) becomes a target of
+sign-off. Any later RTL change needs a reason from a report, a review finding
+or a failing test, written in its commit and its run record.
+
 Ring protocol model
 -------------------
 

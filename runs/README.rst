@@ -8,7 +8,8 @@ before their first commit.
 
 Timing is at the slow corner with the real SDC, 5% OCV and the uncertainty,
 estimated from placement (ideal clocks) or from extraction once the block is
-routed. Hold before the clock tree is taken with ideal clocks and no repair.
+routed. From run 014 on, routed timing is the sign-off run's, with setup at
+SS and hold at FF. Hold before the clock tree is taken with ideal clocks and no repair.
 Area counts standard cells, taps and macros, and cells are the standard cells
 with their taps. A dash means that the run did not reach the stage that gives
 the figure.
@@ -156,3 +157,13 @@ the figure.
      - --
      - --
      - 85,664
+   * - 014
+     - 1e28902, stages of 737df94
+     - GDS of a trial route
+     - -160.9
+     - -7,494
+     - -82.3
+     - 0
+     - 3,716 after two router passes
+     - 22,907
+     - 89,174

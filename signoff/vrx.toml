@@ -3,6 +3,10 @@ include = "signoff/vrx.limits.toml"
 name = "vrx-$variant"
 design = "design.json"
 
+# ctl_clk is clk divided by two with rising edges aligned, and the SDC times
+# the paths between them as ordinary one-period clk paths.
+related_clocks = [["clk", "ctl_clk"]]
+
 [vars]
 variant = "base"
 

@@ -10,7 +10,7 @@ four-slot window per queue, and a context cache of `CACHE_ENTRIES` (8) entries
 holds the active queues' ring state. The block is built flat in ASAP7 for
 1.125 GHz with 14 SRAM macros.
 
-![placed layout, run 011](runs/011_first_repair.png)
+![routed layout, run 014](runs/014_first_route.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst), its
 ports and registers in [doc/interface.rst](doc/interface.rst), what the tile
@@ -23,9 +23,11 @@ the plan in [doc/design_review.rst](doc/design_review.rst). Run records are in
 Bench figures come from the `workload` and `cache` runs of the testbench of
 commit 1220c75 on the RTL of commit 1e28902. Placement figures come from run 011 (commit 61ef582) after
 detailed placement, at the slow corner with ideal clocks, the real SDC, 5% OCV
-and 27 ps uncertainty. Clock tree figures come from run 012 (commit 1e28902
-with the stages of commit f42efec), estimated from placement, and from run 013 for the improved tree. No run has been
-routed yet, so every figure that needs a routed database is open.
+and 27 ps uncertainty. Clock tree figures come from run 013, estimated from
+placement. Routed figures come from run 014 (RTL of commit 1e28902, stages of
+commit 737df94), a trial route that stopped after two passes of the detailed
+router and skipped the repair round, judged by the whole `signoff run` and the
+project's own checks on its final database.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -35,48 +37,54 @@ routed yet, so every figure that needs a routed database is open.
 | 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel) | 13.95 | missed |
 | one busy queue of 64-byte packets, per 100 cycles | reported | 3.2 | reported |
 | first ingress beat to first DMA write beat | at most 10 cycles | 10 | met |
-| cells | about 50,000 | 72,660 after synthesis with 8 cache entries (run 012) | over |
-| SLVT share | at most 25% | 3.5% of placed cells (run 012) | met at placement |
-| outline | 1.4:1 at 48% of the routed block | 260.06 x 185.76 um, 43.9% placed (run 012) | open until routed |
+| cells | about 50,000 | 72,660 after synthesis with 8 cache entries, 89,174 routed (run 014) | over |
+| SLVT share | at most 25% | 4.7% of 89,174 routed cells (run 014) | met |
+| outline | 1.4:1 at 48% of the routed block | 260.06 x 185.76 um core at 47.4% (12,935 um2 of cells and taps, 9,972 um2 of macros, run 014); 48% gives 258.48 x 184.63 um | met |
 | scan | 16 chains, `ctl_clk` flops on chains of their own | 14 x 1,053 or 1,054 flops on `clk`, 2 x 65 on `ctl_clk` (run 012) | met at placement |
 | clock insertion, skew | at most 350 ps, 80 ps | registers at 328 to 406 ps in the tree stage's estimate; 562 ps and 175 ps by `checks/clock_tree.tcl` without extraction (run 013) | missed |
-| setup after the clock tree | signoff | WNS -59.9 ps, TNS -0.8 ns, in the run tracker; the `dmaw_ready` clock gate enable at -35.0 ps (run 013) | missed |
-| setup and hold, every mode and corner | signoff | not reached | open |
-| static IR drop | at most 3% per rail | not measured | open |
+| setup and hold, every mode and corner | signoff | setup -160.9 ps at SS (135 endpoints), hold -82.3 ps at FF (137 endpoints), trial route (run 014) | missed |
+| static IR drop | at most 3% per rail | 1.84% on VDD, 1.89% on VSS, fed at the M9 pins (run 014) | met |
 | bench mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor, a counter's bit 21 stuck at 0, needs over 4 million cycles to show | met |
 | code coverage | 90% of lines and branches | 100% of 1,322 lines and 531 branches, one exclusion | met |
 
 ## State
 
+The RTL is frozen at commit 1e28902, the RTL of the first routed block (run
+014). From here on an RTL change needs a reason from a report, a review
+finding or a failing test, given in its commit and its run record.
+
 Closed: the specification, interface and integration documents; the review
 table of the plan (R1 to R13), of the second review (S1 to S6), of the two
 Murphi models (M1 to M4, P1) and of a review of the specification as built
 (C1 to C14); the full RTL at full size with all 14 macros; the self-checking
-testbench of twelve runs, all passing, the mutants check and code coverage; both Murphi
-models (`make model`); the constraints of both modes; the flow through
-detailed placement on a designed floorplan, with placed timing within 5% of
-the period before repair (run 011); scan chains stitched by location and
-traced by the floorplan check; `signoff run --early` on the
-placed database; the floorplan check; the scan shift simulation
-(`checks/scan_shift`, run on the stitched placed netlist of the run before
-012, not yet on a final netlist); `make signoff`; CI. The refill deadlock of review row
-C6 is fixed in the RTL and caught by the bench run `refills` on the RTL before
-the fix.
+testbench of twelve runs, all passing, the mutants check and code coverage;
+both Murphi models (`make model`); the constraints of both modes; the flow to
+GDS on a designed floorplan, with scan chains stitched by location, a designed
+clock trunk, global routing without overflow, detailed routing, fill and the
+GDS stream; `make signoff` with the project's own checks; CI. In run 014 the
+whole `signoff run` passed the bench on the RTL and on both netlists
+(gatesim), coverage, mutants, equivalence, structure and crossings (with the
+allowances and the related clocks added after the run, rerun on its
+database), placement, macros, the supply grid, power and static IR drop. The
+refill deadlock of review row C6 is fixed in the RTL and caught by the bench
+run `refills` on the RTL before the fix.
 
-Open: 64-byte throughput, bounded by one read
-in flight per queue and a used-descriptor beat per packet (review rows R4,
-C1); a busy indication before a queue reset (M2, C11); the DMA write port's
-clock gate enable, which misses setup by 35 ps after the tree (R6, C3); the
+Open: the detailed route, which run 014 stopped after two router passes with
+3,716 routing violations, so routing, DRC and LVS (175 shorts) fail on a
+trial layout; the power grid's M5 to M8 via stacks, which break the M6 width
+rule (M6.W.2) and need M7 straps; setup (-160.9 ps at SS) and hold (-82.3 ps
+at FF) on the trial route, and slew at 157 pins on long wires that it left on
+M2 and M3; 64-byte throughput, bounded by one read in flight per queue and a
+used-descriptor beat per packet (review rows R4, C1); a busy indication before
+a queue reset (M2, C11); the DMA write port's clock gate enable (R6, C3); the
 clock tree's insertion, over its limit because the farthest tap is 410 um
 from the clock pin at the south-west corner, so no trunk reaches it in its
-130 ps budget (run 013); 8,616 hold buffers; the `scan_en` net, which no repair buffers because both
-modes hold it constant, so its 14,882 loads make one net that took the
-detailed router past 26 GB (run 012); the cell count
-above the estimate; detailed routing, GDS and the whole sign-off run, so RTL
-freeze is not declared. One mutant of the last draw survives, a counter's
-bit 21 stuck at 0, since the bench runs are 6,000 to 23,000 cycles long and
-the counters cannot be preset. `signoff/pending` lists the open sign-off
-items. The design is not signed off.
+130 ps budget (run 013); the cell count above the estimate. The detailed
+router needs 37 to 52 minutes a pass and up to 37 GB on this block, which is
+the main cost of a run. One mutant of the last draw survives, a counter's bit
+21 stuck at 0, since the bench runs are 6,000 to 23,000 cycles long and the
+counters cannot be preset. `signoff/pending` lists the open sign-off items.
+The design is not signed off.
 
 ## Tools
 
