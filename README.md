@@ -63,7 +63,8 @@ GDS on a designed floorplan, with scan chains stitched by location, a designed
 clock trunk, global routing without overflow, detailed routing, fill and the
 GDS stream; `make signoff` with the project's own checks; CI. In run 014 the
 whole `signoff run` passed the bench on the RTL and on both netlists
-(gatesim), coverage, mutants, equivalence, structure and crossings (with the
+(gatesim), coverage, mutants, equivalence with the synthesized netlist and
+with the RTL, structure and crossings (with the
 allowances and the related clocks added after the run, rerun on its
 database), placement, macros, the supply grid, power and static IR drop. The
 refill deadlock of review row C6 is fixed in the RTL and caught by the bench
