@@ -110,3 +110,22 @@ the project's own files, each mended after the run:
 
 With those two entries, ``signoff run --only crossings,structure,lock`` on the
 same database passes all three.
+
+Next
+----
+
+In the order of their cost to the next run:
+
+* The power grid gets narrow M7 straps between the M5 straps and the M8
+  mesh, so that no via stack leaves a tall M6 pad (M6.W.2). This reruns the
+  flow from the grid stage.
+* The clock tree stage names its buffers apart from their nets, which makes
+  the final stage's renaming unnecessary.
+* The detailed router spends most of its first passes on M2
+  (end-of-line keep-out, spacing and shorts). The global route's reduction on
+  M2 goes up so that less wiring lands there, and clock nets are routed on M5
+  to M7 with the M6/M7 wire estimate that the tree stage already uses.
+* Long nets that the repairs buffered (the scatter's header register fan-out,
+  the worst setup path and the worst slews) go to the upper layers in global
+  routing, and hold repair gets a margin at the read completion inputs, where
+  hold misses at every corner.
