@@ -22,14 +22,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # pdngen's default via arrays above M6 break the deck's cut spacing (V6 at
 # 34 nm for 45, and the M8/M9 arrays), so the stacks get wider cut pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# A stack under a whole 1.6 um M8 strap leaves M6 pads taller than the 640 nm
+# that M6.W.2 allows, so it keeps to four rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs: their M4 rails join dense M5 straps over them, which the mesh feeds
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_m5_strap_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 
 pdngen
 
