@@ -109,16 +109,70 @@ the project's own files, each mended after the run:
   now names them as related clocks.
 
 With those two entries, ``signoff run --only crossings,structure,lock`` on the
-same database passes all three.
+same database passes all three. The whole run took 71 minutes and ended
+``SIGNOFF FAIL``: besides those two checks, six failed only because their
+pending rows had nothing left to hold (antenna, equivalence, gate simulation,
+parasitics, power and IR drop), and electrical had no pending row. With the
+rows brought up to date, its results are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - lock, design, bench, coverage, mutants, size
+     - pass
+     - coverage 100%, mutants 29 of 30 and 20 of 20, 72,646 cells
+   * - gatesim, equiv, rtl
+     - pass
+     - bench on both netlists, final netlist equal to the synthesized one and to the RTL
+   * - structure, crossings
+     - pass after the two entries
+     - 317 crossings, all between related clocks
+   * - placement, macros, grid, antenna
+     - pass
+     - 47.4% of a 260.06 x 185.76 um core; the kit has no antenna rules
+   * - power, ir
+     - pass
+     - 142.5 mW on the workload (96.9 mW in the SRAMs), 1.89% drop
+   * - corners, parasitics, sdc, constrained, exceptions
+     - pass
+     - 63,828 timed endpoints, 3 exceptions
+   * - routing
+     - open
+     - 3,043 router violations
+   * - drc
+     - open
+     - 449 markers in 11 rules in 108 of 540 windows (M6.W.2 207)
+   * - lvs
+     - open
+     - 175 shorts
+   * - slack
+     - open
+     - setup -160.9 ps (SS), -20.8 ps (TT); hold -40.5 ps (SS), -82.3 ps (FF)
+   * - clocks
+     - open
+     - mean arrival 327 ps (SS), skew 160 ps, port skew 128.6 ps, clock slew 170.8 ps (TT)
+   * - electrical
+     - fail, now pending
+     - slew over 320 ps at 157 pins (SS)
+   * - goals
+     - open
+     - small packets 13.95 of 50
+
+A sign-off DRC of the grid with four rows of cuts in each M5 to M8 stack, on
+a copy of this run's global route, has no M6.W.2 marker in the same windows
+and breaks no other rule that stock blocks meet, so the grid stage now builds
+it that way.
 
 Next
 ----
 
 In the order of their cost to the next run:
 
-* The power grid gets narrow M7 straps between the M5 straps and the M8
-  mesh, so that no via stack leaves a tall M6 pad (M6.W.2). This reruns the
-  flow from the grid stage.
+* The power grid's new via stacks (committed after this run) rerun the flow
+  from the grid stage.
 * The clock tree stage names its buffers apart from their nets, which makes
   the final stage's renaming unnecessary.
 * The detailed router spends most of its first passes on M2
