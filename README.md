@@ -41,7 +41,7 @@ project's own checks on its final database.
 | SLVT share | at most 25% | 4.7% of 89,174 routed cells (run 014) | met |
 | outline | 1.4:1 at 48% of the routed block | 260.06 x 185.76 um core at 47.4% (12,935 um2 of cells and taps, 9,972 um2 of macros, run 014); 48% gives 258.48 x 184.63 um | met |
 | scan | 16 chains, `ctl_clk` flops on chains of their own | 14 x 1,053 or 1,054 flops on `clk`, 2 x 65 on `ctl_clk` (run 012) | met at placement |
-| clock insertion, skew | at most 350 ps, 80 ps | registers at 328 to 406 ps in the tree stage's estimate; 562 ps and 175 ps by `checks/clock_tree.tcl` without extraction (run 013) | missed |
+| clock insertion, skew | at most 350 ps, 80 ps | 489.3 ps and 170.3 ps at the slow corner by `checks/clock_tree.tcl` with the sign-off run's extraction (run 014) | missed |
 | setup and hold, every mode and corner | signoff | setup -160.9 ps at SS (135 endpoints), hold -82.3 ps at FF (137 endpoints), trial route (run 014) | missed |
 | static IR drop | at most 3% per rail | 1.84% on VDD, 1.89% on VSS, fed at the M9 pins (run 014) | met |
 | bench mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor, a counter's bit 21 stuck at 0, needs over 4 million cycles to show | met |
@@ -61,7 +61,10 @@ testbench of twelve runs, all passing, the mutants check and code coverage;
 both Murphi models (`make model`); the constraints of both modes; the flow to
 GDS on a designed floorplan, with scan chains stitched by location, a designed
 clock trunk, global routing without overflow, detailed routing, fill and the
-GDS stream; `make signoff` with the project's own checks; CI. In run 014 the
+GDS stream; `make signoff` with the project's own checks, of which the scan
+shift through all 16 chains, the four-state reset check, the SLVT share, the
+outline and the checks' self-test pass on run 014's final database and
+netlist; CI. In run 014 the
 whole `signoff run` passed the bench on the RTL and on both netlists
 (gatesim), coverage, mutants, equivalence with the synthesized netlist and
 with the RTL, structure and crossings (with the
