@@ -108,7 +108,7 @@ the Debian package `rumur`.
 | `make model` | both Murphi models (outside CI) |
 | `make check-floorplan` | the placed design and flow settings against the floorplan and scan targets |
 | `make cts`, `make check-clock-tree` | the clock tree with timing repair, and the project's own insertion and skew check on it |
-| `make route`, `make final` | global and detailed routing, the scripted ECO stage, fill, and the GDS |
-| `make signoff` | the flow to GDS, the whole `signoff run`, then the project's own checks on the final results, with a table of verdicts |
+| `make route`, `make final` | global and detailed routing, the scripted ECO stage, fill, and the GDS; `ROUTE_PASSES=N` stops the detailed router after iteration N and `ECO=0` skips the repair round, for a trial layout |
+| `make signoff` | the flow to GDS, the whole `signoff run`, then the project's own checks on the final results, with a table of verdicts; `RECORD=1` writes `runs/signoff.csv` |
 | `checks/scan_shift` | shifts a pattern through every scan chain of a gate netlist |
 | `checks/selftest.sh` | shows each of the project's own checks failing on a bad input |
