@@ -239,7 +239,7 @@ review of the specification as built, against the requirements.
    * - C3
      - With the ECO's 489 ps DMA write output budget counted from the mean clock arrival, a long insertion delay to the east-edge port registers leaves little room for the port register's own delay and the wire.
      - high
-     - Open until the clock tree is built. The tree must bring the ``dmaw_`` port registers in early, within the 80 ps skew limit.
+     - Open. The tree of run 013 splits the sending port gates into copies beside their registers, which took the ``dmaw_ready`` gate enable from -83.2 ps to -35.0 ps at the tree. The sign-off run of run 014 (a trial route) still reads it at -20.8 ps at TT, and 128.6 ps of port register skew at SS, against 44.4 ps.
      - port budgets in the signoff timing check on the routed base, and the ECO run
    * - C4
      - Several victim-buffer entries of one queue, with an older one answering a later lookup, would bring back an old ring state and lose buffers or a doorbell.
