@@ -36,7 +36,7 @@ saved::
 
 The worst setup path is a scatter control register that fans out to the
 shift register's 512 data bits. One repair buffer in it takes 226 ps, most
-of it the long wire to its input, which the global route put on M2 and M3.
+of it the long wire to its input. The layers of that wire were not looked at.
 
 Detailed route
 --------------
@@ -50,8 +50,8 @@ M2, and a memory peak of 33.6 GB::
   eolKeepOut           0   7425      0    947      0    622      0    133      0     49      0     30
   [INFO DRT-0267] cpu time = 06:07:41, elapsed time = 00:48:20, memory = 32151.81 (MB), peak = 33616.57 (MB)
 
-Its first repair pass was at 10% after 10 minutes, so the full run would not
-have ended inside the session, and it was stopped. Buffering ``scan_en`` did
+Its first repair pass was at 10% after 10 minutes, so the full run would have
+taken several hours more, and it was stopped. Buffering ``scan_en`` did
 not change the memory: the router held 26 GB at 30% of its first pass, as in
 run 012, so the cause that run 012's record gives is not the right one.
 

@@ -78,8 +78,7 @@ Open: the detailed route, which run 014 stopped after two router passes with
 3,716 routing violations, so routing, DRC and LVS (175 shorts) fail on a
 trial layout; the power grid's M5 to M8 via stacks, which break the M6 width
 rule (M6.W.2) and need M7 straps; setup (-160.9 ps at SS) and hold (-82.3 ps
-at FF) on the trial route, and slew at 157 pins on long wires that it left on
-M2 and M3; 64-byte throughput, bounded by one read in flight per queue and a
+at FF) on the trial route, and slew at 157 pins on long wires behind repair buffers; 64-byte throughput, bounded by one read in flight per queue and a
 used-descriptor beat per packet (review rows R4, C1); a busy indication before
 a queue reset (M2, C11); the DMA write port's clock gate enable (R6, C3); the
 clock tree's insertion, over its limit because the farthest tap is 410 um
