@@ -120,14 +120,14 @@ ECO ?= 1
 ROUTE_ENV := $(STAGE_ENV) VRX_ROUTE_PASSES=$(ROUTE_PASSES)
 
 $(FLOW_DIR)/5_2_detail_route.inputs: private STAMP_TEXT = $(ROUTE_PASSES)
-$(FLOW_DIR)/5_2_detail_route.inputs: $(FLOW_DIR)/5_1_global_route.odb flow/detail_route.tcl $(SETTINGS) FORCE
+$(FLOW_DIR)/5_2_detail_route.inputs: $(FLOW_DIR)/5_1_global_route.odb flow/detail_route.tcl flow/routing.tcl $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_2_detail_route.inputs
 	$(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_detail_route.log
 
 $(FLOW_DIR)/5_3_eco.inputs: private STAMP_TEXT = $(ROUTE_PASSES) eco $(ECO)
-$(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl $(SETTINGS) FORCE
+$(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl flow/routing.tcl $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.inputs
@@ -154,7 +154,7 @@ $(FLOW_DIR)/1_synth.v: $(BASE_DIR)/1_synth.v
 	@mkdir -p $(@D) $(LOG_DIR)
 	cp $< $@
 
-ECO_SCRIPTS := eco/frozen.tcl eco/func.sdc doc/pins_eco.inc $(SETTINGS)
+ECO_SCRIPTS := eco/frozen.tcl eco/func.sdc doc/pins_eco.inc flow/routing.tcl $(SETTINGS)
 ROUTE_PASSES ?=
 ECO ?= 1
 ROUTE_ENV := $(STAGE_ENV) VRX_ROUTE_PASSES=$(ROUTE_PASSES)

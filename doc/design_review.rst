@@ -11,7 +11,10 @@ found. Rows C1 to C14 come from a review of the specification as built,
 against the requirements, and rows N1 to N5 from a review of the changes
 made after RTL freeze (several reads in flight, held used descriptors,
 ``QSTATE.BUSY``), by a reviewer who read only the requirements, the changed
-specification and the RTL.
+specification and the RTL. Rows F1 to F14 come from a review of the
+changed floorplan (staging channels open, half of M2 kept for pin access, the
+outline fixed while the netlist grew), by a reviewer who read only the
+requirements and the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -385,3 +388,118 @@ specification and the RTL.
      - low
      - One row each now, matching the RTL.
      - review of the specification
+   * - F1
+     - The outline is fixed by the die-area limit (49,500 to 50,000 um2),
+       while the netlist grew from 72,660 to 91,151 cells after freeze, so
+       the routed block fills about 55% of the core, not 48%. A 48% block
+       would need a die of about 56,600 um2.
+     - high
+     - Open. The die-area limit fixes the outline, and the netlist is not
+       cut down to it. Moving the per-queue state added after freeze into
+       the context SRAMs would change their layout and the cache pipeline,
+       which was not attempted. Utilization stays a listed miss.
+     - ``checks/outline.tcl`` on the routed database; the floorplan check's
+       placed utilization (50.7%, run 018)
+   * - F2
+     - The cell count may pass the limit of 100,000.
+     - none
+     - The sign-off's ``cells`` setting is the planned size, and its bar
+       holds the synthesized cells to 1.5 times it. Synthesis gives 91,151.
+     - ``signoff run`` (design check)
+   * - F3
+     - The evidence for opening the staging channels came from the frozen
+       netlist at the old M2 setting and counted only the west SRAM column.
+     - high
+     - Measured again on the changed netlist with every layer's adjustment
+       in ``flow/settings.tcl``: 340 of the 1,024 capture registers west of
+       the staging SRAMs, 684 between them and none east, 102 of 512 read
+       data nets across the west column, and global routing without
+       overflow after 10 iterations (M2 42.3%, M3 35.6%, M4 27.3%, M6 25.5%
+       of their reduced capacity).
+     - run 018 (placement and global route)
+   * - F4
+     - Hold buffers for the staging SRAM inputs find no room at the pin
+       edge once logic fills the channels.
+     - high
+     - Not seen. After the clock tree the 640 staging inputs carry 10 hold
+       buffers. Most of the 7,180 hold buffers sit at scatter, ingress and
+       descriptor fetch flops, and 342 at the window SRAMs' write data.
+     - run 018 (clock tree stage)
+   * - F5
+     - Each of the 512 tied write-mask pins of the staging SRAMs gets a tie
+       cell of its own at the crowded pin edge.
+     - medium
+     - Fixed in the flow: each staging SRAM's mask is tied by one cell
+       (512 tie cells become 8). The stage stops if a mask pin is not tied
+       high by a cell of its own when it starts.
+     - global placement stage; run 018 was placed before the change
+   * - F6
+     - The scatter's read and rotation paths have no latency to spare, and
+       pipelining the rotation further would break the 10-cycle bound.
+     - high
+     - The rotation keeps its two stages, and its timing is closed in the
+       layout. The 10-cycle figure is measured on every bench run.
+     - bench ``workload`` run (``first_write_latency_cycles``); scatter
+       paths in the routed timing report
+   * - F7
+     - Two clock budgets (130 ps trunk and 180 ps below a tap, against
+       about 200 ps and 150 ps) leave no margin at the staging taps.
+     - medium
+     - The specification gives one budget, with about 140 ps below a tap.
+       The tree is judged by insertion and skew, not by its split.
+     - ``checks/clock_tree.tcl`` on the routed database
+   * - F8
+     - The plan's port section still holds ``dmaw_ready`` and
+       ``dmar_cpl_ready`` at 489 ps, which failed the DMA write clock gate.
+     - medium
+     - Fixed in the constraints: 355 ps and 400 ps in both revisions, as
+       the specification and interface state.
+     - ``signoff run`` port budgets; review row C3
+   * - F9
+     - Higher density and an open staging channel may raise IR drop where
+       no M5 strap falls in the channel.
+     - medium
+     - The channel rows are fed through the M5 straps beside them, and the
+       grid check finds every shape connected.
+     - grid check at placement; ``signoff run`` static IR drop on the
+       routed database
+   * - F10
+     - The ECO's pin move may need more than 6% of cells changed in a
+       block at 55%.
+     - medium
+     - The ECO locks every cell that it does not change and freezes clock
+       cells and macros; the window SRAMs stand 24 um from the east edge.
+       Its trial on run 014 changed 2.58% of cells.
+     - ``make eco`` and ``signoff run`` of the ``eco`` variant on the
+       closed base
+   * - F11
+     - The window and context channels stay blocked without a measurement
+       of what blocking does to their read data.
+     - medium
+     - Kept. On the changed netlist 119 of the 512 window read-data nets
+       have a load across another window SRAM: the east pair's data go
+       west to the run tracker over the west pair. That follows from the
+       row of four SRAMs, not from the blockages.
+     - run 018 (placement)
+   * - F12
+     - The plan gives two outlines.
+     - low
+     - The flow has one, 258.336 x 183.60 um of core, snapped down from
+       258.48 x 184.63 um to the pin grid.
+     - floorplan check
+   * - F13
+     - The plan names the frozen RTL although the RTL changed after freeze,
+       and the ring model had one read in flight.
+     - medium
+     - The specification lists the changes after freeze, and a second
+       model covers several reads in flight (rows M5 to M7).
+     - ``make model``
+   * - F14
+     - The plan gives 12 cache entries while the block is built with 8;
+       it does not say whether the window SRAMs have a write mask, or why
+       there are 1,024 capture registers for 512 read-data bits.
+     - low
+     - The specification states 8 entries. The 256x128 SRAM has no write
+       mask. The second 512 registers hold the previous beat for the
+       header offset, so they need not sit at the read pins.
+     - bench ``cache`` run at 8 entries

@@ -697,6 +697,16 @@ SRAMs in the south-east beside the scatter and the DMA write pins, and the CSR,
 MSI-X and clock entry in the south-west. Signals route on M1 to M7; M8 and M9
 carry power.
 
+The SRAMs stand in mirrored pairs whose pin edges face a shared channel,
+sized from their pin count. Soft blockages keep the placer out of the window
+and context channels, which are left to pin access and hold buffers. The two
+staging channels are open, because the scatter's capture registers belong at
+the staging read pins: blocked, they settled west of the SRAM columns, and
+their read data crossed the west column on M6, the only horizontal layer
+over an SRAM (run 016). Global routing keeps half of the M2 tracks for the
+cell pins' V1 landings, where the detailed router put most of its
+violations when it could use three quarters.
+
 Both clocks enter at the south-west corner. The farthest taps are about 410
 um of trunk from the clock pin, so the trunk takes about 160 ps at the slow
 corner and leaves about 140 ps below a tap inside the 350 ps insertion limit,

@@ -1,5 +1,6 @@
 # ECO, third stage: repair round on the routed ECO, inside what the base freezes
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow routing.tcl]
 source [file join [file dirname [info script]] frozen.tcl]
 
 load_stage 5_2_detail_route.odb
@@ -11,9 +12,6 @@ set_dont_use $dont_use
 foreach corner [dict keys $corner_libs] {
     read_spef -corner $corner $build_dir/5_2_detail_route.spef
 }
-if {[info exists ::env(VRX_ROUTE_PASSES)] && $::env(VRX_ROUTE_PASSES) ne ""} {
-    set route_end_iteration $::env(VRX_ROUTE_PASSES)
-}
 
 set file [open $build_dir/5_1_base.dict]
 set base [read $file]
@@ -22,15 +20,7 @@ set pins [pin_table]
 set moved [lmap pin $pins {lindex $pin 0}]
 freeze_clock_tree $base
 
-# What is left to repair. The kit's Liberty sets no fanout limit, and
-# OpenSTA's fanout count crashes without one.
-set antennas [antenna_rules]
-proc misses {} {
-    return [dict create setup [expr {[sta::worst_slack -max] < 0}] hold [expr {[sta::worst_slack -min] < 0}] \
-        slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-        antennas [expr {$::antennas ? [check_antennas] : 0}]]
-}
-set before [misses]
+set before [route_misses]
 puts "before the round: $before"
 
 if {[lsearch -not [dict values $before] 0] < 0} {
@@ -59,20 +49,7 @@ if {[lsearch -not [dict values $before] 0] < 0} {
     puts "[dict size $touched] nets rerouted"
     global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
 
-    set route_options [list -droute_end_iter $route_end_iteration -output_drc $build_dir/5_3_eco_drc.rpt -verbose 1]
-    detailed_route {*}$route_options
-    if {$antennas} {
-        set round 0
-        while {[check_antennas] && $round < $antenna_iterations} {
-            repair_antennas
-            detailed_route {*}$route_options
-            incr round
-        }
-    }
-    puts "the repair round left [drt::detailed_route_num_drvs] routing violations"
-}
-if {![design_is_routed]} {
-    error "the repair round left nets unrouted"
+    route_in_detail $build_dir/5_3_eco_drc.rpt
 }
 
 # The ECO's own limits, against the base
@@ -85,6 +62,6 @@ save_stage 5_3_eco.odb
 
 # Extraction rewrites the wires it measures, so it comes after the database is saved.
 extract_routed $build_dir/5_3_eco
-puts "after the round: [misses]"
+puts "after the round: [route_misses]"
 report_moved_ports
 report_timing_to $build_dir/5_3_eco_timing.rpt

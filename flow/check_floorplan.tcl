@@ -149,7 +149,8 @@ foreach inst [$block getInsts] {
     lappend macros $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Keep-outs: no cell inside a macro's halo, and a soft blockage over each channel
+# Keep-outs: no cell inside a macro's halo, and a soft blockage over each
+# window and context channel
 set halo [dbu $macro_halo]
 set crowded 0
 foreach inst [$block getInsts] {
@@ -169,8 +170,8 @@ set soft 0
 foreach blockage [$block getBlockages] {
     incr soft [$blockage isSoft]
 }
-if {$soft < 5} {
-    fault "$soft soft blockages keep the placer off the macro channels, fewer than the five channels"
+if {$soft != 3} {
+    fault "$soft soft blockages, not one over each of the three window and context channels"
 }
 
 # Pins: each port on its edge, and every signal pin at or below the top signal layer

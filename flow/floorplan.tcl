@@ -154,14 +154,16 @@ set x [snap [expr {$staging_x1 - 4 * $width - 2 * $staging_channel}] $core_grid_
 foreach {west_low west_high east_low east_high} $staging {
     set channel_x [place_at $west_low $x 0 MY]
     place_at $west_high $x $height MY
-    lappend channels [list $channel_x 0 [expr {$channel_x + $staging_channel}] [expr {2 * $height}]]
     set x [place_at $east_low [expr {$channel_x + $staging_channel}] 0 R0]
     place_at $east_high [expr {$channel_x + $staging_channel}] $height R0
 }
 puts [format "channels: windows %.2f um, context %.2f um, staging %.2f um" $window_channel $context_channel $staging_channel]
 check_macros
 
-# Keep-outs: the placer leaves the channels to pin access and hold buffers.
+# Keep-outs: the placer leaves the window and context channels to pin access
+# and hold buffers. The staging channels stay open, since the scatter's
+# capture registers belong at the read pins there; blocked, they settle west
+# of the SRAM column and their read data cross it on M6.
 foreach channel $channels {
     lassign $channel x0 y0 x1 y1
     create_blockage -region [list [expr {$core_x0 + $x0}] [expr {$core_y0 + $y0}] [expr {$core_x0 + $x1}] [expr {$core_y0 + $y1}]] -soft

@@ -36,9 +36,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
-# Setup and hold
+# Hold only. Setup repair on the route's estimates routes every change
+# again, and with some thousand endpoints failing its first pass had not
+# ended after 40 minutes. Setup is repaired after the clock tree and again
+# on the routed database.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

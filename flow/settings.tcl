@@ -78,7 +78,9 @@ set top_signal_layer M7
 # under the M8 straps their grid's via stacks take a third of it. The buses
 # that cross the outer SRAM of each pair overflow M6 and M4 at the stock
 # reduction of 0.25, while the vertical layers stay below a fifth used.
-set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.05 M7 0.25}
+# M2 keeps half its tracks for the V1 landings of the cell pins, where the
+# router's first pass put most of its markers at 0.25.
+set route_layer_adjustments {M2 0.5 M3 0.25 M4 0.15 M5 0.25 M6 0.05 M7 0.25}
 set congestion_iterations 50
 set setup_margin 0
 set hold_margin 0
