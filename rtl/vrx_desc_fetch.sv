@@ -69,11 +69,14 @@ module vrx_desc_fetch #(
     logic [2:0]  claim;
     logic [7:0]  seq;
     logic        wrap;
+    logic [1:0]  rotation;
   } request_t;
 
   // Request queue, two entries. Issue moves only the read pointer, which
   // keeps it off the entries' enables. A request whose queue is flushed
-  // while it waits is stale and is dropped instead of issued.
+  // while it waits is stale and is dropped instead of issued. The rotation
+  // of the read's lanes into window slots (first lane less the sequence
+  // number) is taken here, so the read table only copies it.
   request_t   request [2];
   request_t   head;
   logic [1:0] request_valid;
@@ -118,7 +121,7 @@ module vrx_desc_fetch #(
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (request_push & (write_pointer == 1'(k))) begin
-        request[k] <= {refill_queue, refill_gen, refill_address, refill_count, refill_claim, refill_seq, refill_wrap};
+        request[k] <= {refill_queue, refill_gen, refill_address, refill_count, refill_claim, refill_seq, refill_wrap, refill_address[1:0] - refill_seq[1:0]};
         request_stale[k] <= flush_valid & (refill_queue == flush_queue);
       end else if (flush_valid & (request[k].queue_id == flush_queue)) begin
         request_stale[k] <= 1'b1;
@@ -137,6 +140,7 @@ module vrx_desc_fetch #(
   logic [2:0]                   entry_claim     [OUTSTANDING_READS];
   logic [1:0]                   entry_first     [OUTSTANDING_READS];
   logic [1:0]                   entry_last      [OUTSTANDING_READS];
+  logic [1:0]                   entry_rotation  [OUTSTANDING_READS];
   logic [7:0]                   entry_seq       [OUTSTANDING_READS];
   logic                         entry_wrap      [OUTSTANDING_READS];
   logic [1:0]                   entry_older     [OUTSTANDING_READS];
@@ -312,18 +316,20 @@ module vrx_desc_fetch #(
   logic [OUTSTANDING_READS-1:0] pending_entry;
   logic                         completion_hit;
   logic                         found_stale;
-  logic [1:0]                   found_first;
-  logic [1:0]                   found_last;
   logic [7:0]                   found_seq;
   logic                         found_wrap;
   logic [1:0]                   first_next;
   logic [1:0]                   last_next;
   logic [7:0]                   seq_next;
   logic                         wrap_next;
+  logic [3:0]                   asked_next;
+  logic [1:0]                   rotation_next;
+  logic [3:0]                   lane_asked;
 
   always_comb begin
     first_next = 2'd0;
     last_next = 2'd0;
+    rotation_next = 2'd0;
     seq_next = 8'd0;
     wrap_next = 1'b0;
     for (int k = 0; k < OUTSTANDING_READS; k++) begin
@@ -331,8 +337,15 @@ module vrx_desc_fetch #(
       match_next[k] = entry_valid[k] & ~entry_done[k] & ~pending_entry[k] & (entry_tag[k] == completion_tag);
       first_next = first_next | (entry_first[k] & {2{match_next[k]}});
       last_next = last_next | (entry_last[k] & {2{match_next[k]}});
+      rotation_next = rotation_next | (entry_rotation[k] & {2{match_next[k]}});
       seq_next = seq_next | (entry_seq[k] & {8{match_next[k]}});
       wrap_next = wrap_next | (entry_wrap[k] & match_next[k]);
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      asked_next[l] = (2'(l) >= first_next) & (2'(l) <= last_next);
     end
   end
 
@@ -344,8 +357,7 @@ module vrx_desc_fetch #(
     end
     if (~matched) begin
       completion_match <= match_next;
-      found_first <= first_next;
-      found_last <= last_next;
+      lane_asked <= asked_next;
       found_seq <= seq_next;
       found_wrap <= wrap_next;
     end
@@ -356,28 +368,37 @@ module vrx_desc_fetch #(
 
   // Descriptor checks by lane, made from the port register in the match
   // cycle for both wrap counters, so only a select waits for the entry
-  logic [3:0] lane_asked;
   logic [3:0] lane_available;
   logic [3:0] lane_faulty;
-  logic [3:0] lane_long;
   logic [3:0] available_if_set;
   logic [3:0] available_if_clear;
+  logic [3:0] lane_set;
+  logic [3:0] lane_clear;
+  logic [3:0] lane_bad;
+  logic [3:0] lane_long;
+  logic [3:0] lane_usable;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_set[l] = completion_data[128*l+119] & ~completion_data[128*l+127];
+      lane_clear[l] = ~completion_data[128*l+119] & completion_data[128*l+127];
+      lane_bad[l] = completion_data[128*l+112] | ~completion_data[128*l+113] | completion_data[128*l+114]
+                  | (completion_data[128*l+64 +: 32] == 32'd0);
+      lane_long[l] = |completion_data[128*l+80 +: 16];
+      lane_usable[l] = wrap_next ? lane_set[l] : lane_clear[l];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (~matched) begin
-      for (int l = 0; l < 4; l++) begin
-        available_if_set[l] <= completion_data[128*l+119] & ~completion_data[128*l+127];
-        available_if_clear[l] <= ~completion_data[128*l+119] & completion_data[128*l+127];
-        lane_faulty[l] <= completion_data[128*l+112] | ~completion_data[128*l+113] | completion_data[128*l+114]
-                        | (completion_data[128*l+64 +: 32] == 32'd0);
-        lane_long[l] <= |completion_data[128*l+80 +: 16];
-      end
+      available_if_set <= lane_set;
+      available_if_clear <= lane_clear;
+      lane_faulty <= lane_bad;
     end
   end
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      lane_asked[l] = (2'(l) >= found_first) & (2'(l) <= found_last);
       lane_available[l] = found_wrap ? available_if_set[l] : available_if_clear[l];
     end
   end
@@ -403,14 +424,6 @@ module vrx_desc_fetch #(
   end
 
   assign has_write = ~completion_error & (|lane_taken);
-
-  // Slot j takes descriptor i = j - seq from lane first + i, which is lane
-  // j + rotation
-  logic [1:0] found_rotation;
-  logic [3:0] found_select;
-
-  assign found_rotation = found_first - found_seq[1:0];
-  assign found_select = 4'b0001 << found_rotation;
 
   // Window write, in the check cycle, or in a later cycle from the pending
   // copy when a window read takes the check cycle. The copy holds the slot
@@ -521,6 +534,7 @@ module vrx_desc_fetch #(
         entry_claim[k] <= head.claim;
         entry_first[k] <= head.address[1:0];
         entry_last[k] <= 2'(head.address[1:0] + head.count - 3'd1);
+        entry_rotation[k] <= head.rotation;
         entry_seq[k] <= head.seq;
         entry_wrap[k] <= head.wrap;
         entry_older[k] <= head_older;
@@ -586,10 +600,25 @@ module vrx_desc_fetch #(
   assign dmar_req_len = {port_count, 4'b0000};
 
   // Window SRAMs, slot j in SRAM j
+  // Each slot has its own lane selects, decoded in the match cycle, so the
+  // select registers can sit by their SRAM. The slot word is cut into three
+  // fields of 32 bits with a select each. The fields' selects are also
+  // qualified by a different condition that every written lane meets (asked,
+  // available, not faulty), which changes no written word but keeps
+  // synthesis from merging the copies back into one flop.
   for (genvar j = 0; j < 4; j++) begin : g_slot
-    logic [3:0]   select;
-    logic [111:0] lane;
+    logic [3:0]   goes;
+    logic [3:0]   low_select;
+    logic [3:0]   high_select;
+    logic [3:0]   tail_select;
     logic         saturate;
+    logic         low_pending;
+    logic         high_pending;
+    logic         tail_pending;
+    logic [31:0]  low;
+    logic [31:0]  high;
+    logic [15:0]  length;
+    logic [15:0]  id;
     logic [95:0]  found_word;
     logic         found_write;
     logic [95:0]  pending_word;
@@ -599,18 +628,51 @@ module vrx_desc_fetch #(
     logic         write;
     logic [127:0] word;
 
+    // Slot j takes descriptor i = j - seq from lane first + i, which is lane
+    // j + rotation
     always_comb begin
-      lane = 112'd0;
-      saturate = 1'b0;
       for (int l = 0; l < 4; l++) begin
-        select[l] = found_select[(l - j) & 3];
-        lane = lane | (completion_data[128*l +: 112] & {112{select[l]}});
-        saturate = saturate | (lane_long[l] & select[l]);
+        goes[l] = asked_next[l] & (rotation_next == 2'((l - j) & 3));
       end
     end
 
-    assign found_word = {lane[111:96], saturate ? 16'hffff : lane[79:64], lane[63:0]};
-    assign found_write = |(select & lane_taken);
+    always_ff @(posedge clk) begin
+      if (~matched) begin
+        low_select <= goes & lane_usable;
+        high_select <= goes & ~lane_bad;
+        tail_select <= goes;
+        saturate <= |(goes & lane_long);
+      end
+    end
+
+    // Pending field selects, 1 only while this slot's pending write waits
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        low_pending <= 1'b0;
+        high_pending <= 1'b0;
+        tail_pending <= 1'b0;
+      end else begin
+        low_pending <= write_active & window_read & (write_pending ? low_pending : |low_select);
+        high_pending <= write_active & window_read & (write_pending ? high_pending : |high_select);
+        tail_pending <= write_active & window_read & (write_pending ? tail_pending : |tail_select);
+      end
+    end
+
+    always_comb begin
+      low = 32'd0;
+      high = 32'd0;
+      length = {16{saturate}};
+      id = 16'd0;
+      for (int l = 0; l < 4; l++) begin
+        low = low | (completion_data[128*l +: 32] & {32{low_select[l]}});
+        high = high | (completion_data[128*l+32 +: 32] & {32{high_select[l]}});
+        length = length | (completion_data[128*l+64 +: 16] & {16{tail_select[l]}});
+        id = id | (completion_data[128*l+96 +: 16] & {16{tail_select[l]}});
+      end
+    end
+
+    assign found_word = {id, length, high, low};
+    assign found_write = |(tail_select & lane_taken);
 
     always_ff @(posedge pending_clk) begin
       pending_word <= found_word;
@@ -619,7 +681,10 @@ module vrx_desc_fetch #(
 
     assign offset = 2'(j) - write_seq[1:0];
     assign seq = write_seq + {6'd0, offset};
-    assign word = {24'd0, seq, write_pending ? pending_word : found_word};
+    assign word[31:0] = low_pending ? pending_word[31:0] : found_word[31:0];
+    assign word[63:32] = high_pending ? pending_word[63:32] : found_word[63:32];
+    assign word[95:64] = tail_pending ? pending_word[95:64] : found_word[95:64];
+    assign word[127:96] = {24'd0, seq};
     assign write = write_now & (write_pending ? pending_write : found_write);
 
     // The sweep stores a sequence number whose low bits are not the slot's,

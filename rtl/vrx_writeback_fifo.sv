@@ -20,6 +20,7 @@ module vrx_writeback_fifo #(
 
   logic [DEPTH-1:0] shifted_valid;
   logic [DEPTH-1:0] stored_flag;
+  logic [DEPTH-1:0] kept_flag;
   logic [DEPTH-1:0] shifted_flag;
   logic [DEPTH-1:0] load;
 
@@ -27,10 +28,12 @@ module vrx_writeback_fifo #(
   assign load = {DEPTH{push}} & ~shifted_valid & {shifted_valid[DEPTH-2:0], 1'b1};
 
   // Entry flags
-  // A flag reads 1 only while its entry's keep bit is 1, and a cycle without
-  // keep clears it.
-  assign flag = stored_flag & keep;
-  assign shifted_flag = pop ? {1'b0, flag[DEPTH-1:1]} : flag;
+  // A cycle without its entry's keep bit clears a flag at the clock edge. The
+  // output is the stored flag, not yet masked by this cycle's keep, so a
+  // user that needs the masked flag applies keep itself.
+  assign flag = stored_flag;
+  assign kept_flag = stored_flag & keep;
+  assign shifted_flag = pop ? {1'b0, kept_flag[DEPTH-1:1]} : kept_flag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
