@@ -274,7 +274,7 @@ requirements and the changed plan.
    * - C1
      - One read of the current generation in flight per queue refills at most four buffers per two round trips. One queue of 1,500-byte packets in 2 KB buffers is held to about 86% of the ingress rate at D = 48, and eight queues of 64-byte packets stay below the 33.3 write-channel bound.
      - high
-     - Changed in the RTL after freeze: up to four reads in flight per queue, joining the window in ring order; completions taken every other cycle; used descriptors held per queue until their 64-byte block is full or their queue's request is due. The workload's 64-byte figure rose from 13.95 to 21.45 per 100 cycles, short of the 42 asked. With queues picked at random a queue whose window is empty stops the packets behind it, and with queues in turn the run tracker's issue stage, which spends a cycle on each packet and each completion, holds it near 32 (run 017).
+     - Changed in the RTL after freeze: up to four reads in flight per queue, joining the window in ring order; completions taken every other cycle; used descriptors held per queue until their 64-byte block is full or their queue's request is due. The workload's 64-byte figure rose from 13.95 to 21.45 per 100 cycles, short of the 42 asked. With queues picked at random a queue whose window is empty stops the packets behind it, and with queues in turn the run tracker's issue stage, which spends a cycle on each packet and each completion, holds it near 32 (run 017). A second change was built and measured but not taken into the design: a packet whose window is empty parks in a table of 16 entries while packets of other queues pass it, and a completion shares a packet's issue cycle. It gave 38.18 per 100 cycles (39.05 with 32 entries); the write channel then carried 92% of the cycles and used descriptors merged about three to a beat, not four. It is held back because its bench leaves 6 of 30 mutants alive (the bar is 26) and a review of it found a staging fault that loses data (a beat linked to itself).
      - bench workload run and cache run; model of several reads
    * - C2
      - For 1,500-byte packets the write channel, not the ingress, sets the rate: 24 payload beats plus a used descriptor beat of its own when queues take turns, so the ingress trails at about 96%.
@@ -429,10 +429,11 @@ requirements and the changed plan.
      - Each of the 512 tied write-mask pins of the staging SRAMs gets a tie
        cell of its own at the crowded pin edge.
      - medium
-     - Fixed in the flow: each staging SRAM's mask is tied by one cell
-       (512 tie cells become 8). The stage stops if a mask pin is not tied
-       high by a cell of its own when it starts.
-     - global placement stage; run 018 was placed before the change
+     - Open. A first fix tied each staging SRAM's mask by one cell (512
+       tie cells become 8), but after it the placement stage's constraint
+       check found 317 mask pins unconstrained, so it was taken out again.
+     - run 018 counted the 512 tie cells; CI of commit db0702e showed the
+       check failing
    * - F6
      - The scatter's read and rotation paths have no latency to spare, and
        pipelining the rotation further would break the 10-cycle bound.
