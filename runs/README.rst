@@ -197,3 +197,13 @@ the figure.
      - --
      - 24,043 placed
      - 100,975 placed
+   * - 018
+     - RTL of f35c6d5, stages of 24698a7
+     - detailed route without violations; repair round stopped in its reroute; final and GDS without it; sign-off
+     - -155.5
+     - -21,396
+     - -25.0
+     - 0
+     - 58
+     - 25,420
+     - 103,537 in the final netlist

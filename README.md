@@ -10,7 +10,7 @@ four-slot window per queue, and a context cache of `CACHE_ENTRIES` (8) entries
 holds the active queues' ring state. The block is built flat in ASAP7 for
 1.125 GHz with 14 SRAM macros.
 
-![routed layout, run 014](runs/014_first_route.png)
+![routed layout, run 018](runs/018_staging_channels.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst), its
 ports and registers in [doc/interface.rst](doc/interface.rst), what the tile
@@ -21,79 +21,77 @@ the plan in [doc/design_review.rst](doc/design_review.rst). Run records are in
 ## Targets
 
 Bench figures come from the `workload` and `cache` runs of the testbench on
-the RTL of commit f35c6d5, which holds the changes made after RTL freeze
-(several reads in flight per queue, held used descriptors, `QSTATE.BUSY`).
-Synthesis, placement and clock tree figures of the changed RTL come from
-run 017 (RTL of f35c6d5, stages of 79cf47b), and
-routed and sign-off figures are still those of the frozen RTL of commit
-1e28902 in run 014. Placement figures come from run 011 (commit 61ef582) after
-detailed placement, at the slow corner with ideal clocks, the real SDC, 5% OCV
-and 27 ps uncertainty. Clock tree figures come from run 013, estimated from
-placement. Routed figures come from run 014 (RTL of commit 1e28902, stages of
-commit 737df94), a trial route that stopped after two passes of the detailed
-router and skipped the repair round, judged by the whole `signoff run` and the
-project's own checks on its final database.
+the RTL of commit 0c79adc. That RTL holds the changes made after RTL freeze
+(several reads in flight per queue, held used descriptors, `QSTATE.BUSY`,
+the scatter's header register in eight copies, and registered window write
+selects and writeback slot choice, which leave every port cycle-exact).
+Layout and sign-off figures come from run 018: the RTL of commit f35c6d5
+(the same ports and cycles, without the registered selects), the floorplan
+of commit 24698a7, routed in full, with the repair round stopped before its
+reroute, judged by the whole `signoff run` and the project's own checks on
+its final database. Timing is at the slow corner for setup and the fast one
+for hold, with the real SDC, 5% OCV and 27 ps uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 888.9 ps (1.125 GHz); placed slack within 5% of the period | WNS -4.7 ps after placement on the changed RTL, the cache loop (run 017); -29.2 ps after the clock tree and its repair, the writeback's slot choice (run 017) | met at placement |
+| core clock | 888.9 ps (1.125 GHz) in every mode and corner | routed: setup -155.5 ps at SS (1,373 endpoints, the window SRAMs' write data), hold -25.0 ps at FF (231 endpoints) without the repair round; the round reached -1.9 ps and +0.0 ps before its reroute was stopped (run 018) | missed |
 | DMA write beats per 100 cycles, 1,500-byte packets | at least 99 | 100.0 | met |
 | ingress beats per 100 cycles, same window | reported | 100.0 | reported |
-| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 21.45 with queues picked at random (13.95 at freeze); 32.09 with queues in turn, measured on a copy of the bench | missed |
+| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 21.45 with queues picked at random (13.95 at freeze); 38.18 with parked packets, a change built and measured on a copy and not taken in (review row C1) | missed |
 | one busy queue of 64-byte packets, per 100 cycles | reported | 6.1 (3.2 at freeze) | reported |
 | first ingress beat to first DMA write beat | at most 10 cycles | 10 | met |
-| cells | about 50,000 | 91,151 after synthesis with 8 cache entries and 100,975 placed on the changed RTL (run 017); 72,660 and 89,174 routed on the frozen RTL (run 014) | over |
-| SLVT share | at most 25% | 4.7% of 89,174 routed cells (run 014) | met |
-| outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | fixed since RTL freeze at 258.336 x 183.60 um of core (1.407:1), die 49,683 um2; the changed RTL fills 50.7% of it at placement (run 017), so the routed block will be near 55% | die met; utilization over the 48% the outline was sized for |
-| scan | 16 chains, `ctl_clk` flops on chains of their own | 14 x 1,053 or 1,054 flops on `clk`, 2 x 65 on `ctl_clk`, all shifted through on the final netlist (run 014) | met |
-| power on the workload | reported | 142.5 mW, 96.9 mW of it in the SRAMs' stated figures (run 014) | reported |
-| clock insertion, skew | at most 350 ps, 80 ps | 302.6 ps and 33.9 ps at the slow corner by `checks/clock_tree.tcl` on the tree of run 015 built on the changed RTL, with clock wires estimated at double-width M6/M7 (run 017); 489.3 ps and 170.3 ps with the sign-off extraction of run 014's older tree | met on the estimate; the routed figure is open |
-| setup and hold, every mode and corner | signoff | setup -160.9 ps at SS (135 endpoints), hold -82.3 ps at FF (137 endpoints), trial route (run 014) | missed |
-| static IR drop | at most 3% per rail | 1.84% on VDD, 1.89% on VSS, fed at the M9 pins (run 014) | met |
-| bench mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | met |
+| cells | about 50,000 | 91,151 after synthesis and 100,828 placed (run 018) | over |
+| SLVT share | at most 25% | 5.9% of 103,537 standard cells (run 018) | met |
+| outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block fills 53.6% of it (run 018) | die met; utilization missed |
+| scan | 16 chains, `ctl_clk` flops on chains of their own | 14 chains of 1,265 or 1,266 flops on `clk`, 2 of 65 on `ctl_clk`, all shifted through on the final netlist (run 018) | met |
+| power on the workload | reported | 148.0 mW with the SRAMs' stated figures (run 018) | reported |
+| clock insertion, skew | at most 350 ps, 80 ps | 332.3 ps and 65.9 ps at the slow corner by `checks/clock_tree.tcl` with the sign-off extraction; port register skew and clock slew not judged, since the sign-off's timing audit did not finish (run 018) | insertion and skew met |
+| routing | no violation | 0 after 7 router iterations in 71 minutes at 19.1 GB (run 018) | met |
+| DRC | no class of error beyond a stock block's | 58 markers of M6.W.3 at the clock trunk's double-width wire ends; the rule is now 0.16 um, not yet built (run 018) | missed |
+| LVS | clean | clean (run 018) | met |
+| static IR drop | at most 3% per rail | 3.06% on VDD, 3.18% on VSS, at the middle staging SRAMs (run 018) | missed |
+| equivalence of the final netlist with the RTL | signoff | not proved: 6,407 registers without a partner by name, 1,195 undecided, 102 reported different; the synthesized netlist is proved equal and the bench passes on the final netlist (run 018) | open |
+| bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 on commit 0c79adc, with five survivors in the new writeback logic (two argued equivalent, three caught only by a unit bench of the writeback that the mutants run does not see); 29 of 30 and 20 of 20 on f35c6d5 | met, survivors listed |
 | code coverage | 90% of lines and branches | 100% of lines and 99.8% of branches, 2 of 840 points excluded | met |
 
 ## State
 
 The RTL was frozen at commit 1e28902, the RTL of the first routed block (run
-014). Three changes followed, each with its reason: several reads in flight
-per queue and used descriptors held per queue for the 64-byte rate (review
-row C1), `QSTATE.BUSY` for a queue reset with a packet in flight (M2, C11),
-and the scatter's header register in eight copies for run 014's worst path.
-A fresh review of the changes found N1 to N5, fixed or stated in
-`doc/design_review.rst`.
+014). The changes that followed, each with its reason: several reads in
+flight per queue and used descriptors held per queue for the 64-byte rate
+(review row C1), `QSTATE.BUSY` for a queue reset with a packet in flight
+(M2, C11), the scatter's header register in eight copies for run 014's worst
+path, and registered window write selects and writeback slot choice for the
+paths of runs 017 and 018 that repair could not close. A fresh review of the
+first three found N1 to N5, fixed or stated in `doc/design_review.rst`.
 
 Closed: the specification, interface and integration documents; the review
-tables (R1 to R13, S1 to S6, M1 to M7, P1, C1 to C14, N1 to N5); the full
-RTL at full size with all 14 macros; the self-checking testbench of twelve
-runs and a counter bench, all passing, the mutants check and code coverage;
-three Murphi models (`make model`); the constraints of both modes; the flow
-to GDS on a designed floorplan with a fixed outline, scan chains stitched by
-location, a designed clock trunk, global routing without overflow, detailed
-routing, fill and the GDS stream; `make signoff` with the project's own
-checks; CI. In run 014 the whole `signoff run` passed the bench on the RTL and
-on both netlists (gatesim), coverage, mutants, equivalence with the
-synthesized netlist and with the RTL, structure and crossings (with the
-allowances and the related clocks added after the run, rerun on its
-database), placement, macros, the supply grid, power and static IR drop, and
-the scan shift, four-state reset, SLVT share, outline and self-test checks
-passed on its final database and netlist.
+tables (R1 to R13, S1 to S6, M1 to M7, P1, C1 to C14, N1 to N5, F1 to F14);
+the full RTL at full size with all 14 macros; the self-checking testbench of
+twelve runs and a counter bench, all passing, the mutants check and code
+coverage; three Murphi models (`make model`); the constraints of both modes;
+the flow to GDS on a designed floorplan with a fixed outline, scan chains
+stitched by location, a designed clock trunk, global routing without
+overflow and, since run 018, a detailed route that ends with no violation in
+71 minutes, fill and the GDS stream; `make signoff` with the project's own
+checks; CI. In run 018 the whole `signoff run` passed the bench on the RTL
+and on both netlists, coverage, mutants, equivalence of the synthesized
+netlist with the RTL, structure, crossings, placement, macros, the supply
+grid, power and LVS.
 
-Open: a full detailed route, since run 014 stopped after two router passes
-with 3,716 routing violations, so routing, DRC and LVS (175 shorts) fail on
-a trial layout; setup (-160.9 ps at SS) and hold (-82.3 ps at FF) on that
-trial route, and slew at 157 pins on long wires behind repair buffers; the
-64-byte rate, 21.45 per 100 cycles against the 42 asked and the locked 50
-(review row C1); the clock tree's insertion and skew on a routed database
-(302.6 ps and 33.9 ps on estimated wires, run 017); the cell count above the
-estimate and the utilization of the fixed outline (50.7% placed); the
-staging channels, whose soft blockages put the scatter's capture registers
-on the far side of the staging SRAMs and cause most of the detailed router's
-first-pass violations (run 016). The changed RTL has not been routed in
-detail yet. The detailed
-router needs 37 to 52 minutes a pass and up to 37 GB on this block, which is
-the main cost of a run. `signoff/pending` lists the open sign-off items. The
-design is not signed off.
+Open, with their figures above and in `signoff/pending`: setup, hold, slew
+and capacitance, since the repair round's incremental global route did not
+finish (the round itself reached -1.9 ps of setup and no hold miss); the
+trunk rule's M6.W.3 markers (the new width is not yet built); IR drop at the
+staging SRAMs, 0.06 and 0.18 points over, since the capture registers now
+sit in the staging channels; the final netlist's equivalence with the RTL,
+whose cause is not yet found; the 64-byte rate; the utilization of the fixed
+outline (53.6% routed, against 48%, review row F1); the cell count above the
+estimate. The parked-packet change, which reached 38.18 small packets per
+100 cycles, is not in the design: its bench left 6 of 30 mutants alive
+against a bar of 26 caught, and its review found a staging fault that loses
+data. Five mutants of the registered writeback choice survive, as listed
+above. The design is not signed off.
 
 ## Tools
 
