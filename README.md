@@ -51,7 +51,7 @@ for hold, with the real SDC, 5% OCV and 27 ps uncertainty.
 | LVS | clean | clean (run 018) | met |
 | static IR drop | at most 3% per rail | 3.06% on VDD, 3.18% on VSS, at the middle staging SRAMs (run 018) | missed |
 | equivalence of the final netlist with the RTL | signoff | not proved: 6,407 registers without a partner by name, 1,195 undecided, 102 reported different; the synthesized netlist is proved equal and the bench passes on the final netlist (run 018) | open |
-| bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 on commit 0c79adc, with five survivors in the new writeback logic (two argued equivalent, three caught only by a unit bench of the writeback that the mutants run does not see); 29 of 30 and 20 of 20 on f35c6d5 | met, survivors listed |
+| bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 on commit 0c79adc, with five survivors in the new writeback logic (two argued equivalent; three failed a unit bench of the writeback when applied by hand, but that bench is not in the repository, since the mutants run mutates only the top and cannot use it); 29 of 30 and 20 of 20 on f35c6d5 | met, survivors listed |
 | code coverage | 90% of lines and branches | 100% of lines and 99.8% of branches, 2 of 840 points excluded | met |
 
 ## State
