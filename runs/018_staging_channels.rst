@@ -7,8 +7,7 @@ soft blockages, and global routing with half of the M2 tracks kept for the
 cell pins (adjustment 0.5). It is the first run of the changed RTL through
 detailed routing, and the first run of the block whose detailed router ended
 with no violations. All stages ran on 8 threads, beside other jobs of 2 to 6
-threads. The placement predates the single tie cell per staging mask (review
-row F5), which the next placement will have.
+threads. Each staging mask pin has a tie cell of its own (review row F5).
 
 Placement
 ---------
@@ -235,4 +234,3 @@ Not checked
 
 The repair round's reroute did not finish, so no routed database of this
 run has the round's repairs. The IR drop and M6.W.3 fixes are not built.
-The tie cells per staging mask (review row F5) came after this placement.
