@@ -126,6 +126,19 @@ final stage took the routed database without the round (``ECO=0``). Why the
 incremental route is so slow here, where the ECO's trial on run 014 finished
 its own, is not yet known.
 
+The round was repeated on a copy of the routed database with the global
+route's layer adjustments set and without setup repair: 27 slew buffers and
+1,303 hold buffers left 3,834 nets without wires. The incremental route
+reported rerouting 3,561 nets, ran on one thread, and had not finished after
+42 minutes, when the copy was stopped::
+
+  [INFO GRT-0009] rerouting 3561 nets.
+
+So setup repair is not the cause; the hold buffers are most of the nets.
+The next run gives the global route's hold repair a margin, so that few hold
+misses reach the round, and the round needs a bound on the nets it
+reroutes, or a fresh global and detailed route of the block instead.
+
 Final database
 --------------
 
