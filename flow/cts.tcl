@@ -688,7 +688,14 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $clock_cells] clock cells kept from repair"
 repair_timing -setup -max_iterations $setup_iterations
+
+# The placement estimate gives the long write-data wires into the SRAMs
+# about twice their routed delay (run 018: 38 ps where the route gave 18),
+# so hold at the SRAM inputs is repaired with 30 ps more than the SDC's 8.
+set sram_clock_pins [get_pins {*u_macro/wclk *u_macro/rclk *u_macro/clk}]
+set_clock_uncertainty -hold 38 $sram_clock_pins
 repair_timing -hold -hold_margin $cts_hold_margin
+unset_clock_uncertainty -hold $sram_clock_pins
 detailed_placement
 check_placement -verbose
 

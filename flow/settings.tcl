@@ -118,18 +118,19 @@ set timing_report_paths 5
 
 # Clock tree
 # The trunk runs on M6 (east-west) and M7 (north-south) at 0.16 um, five
-# times the layers' width and the narrowest wide wire in their width tables,
-# so its resistance is a fifth of the platform's layer value. Twice the width
-# broke M6.W.3 at the trunk's jogs (run 018), since the deck bars an even
-# multiple of the minimum width across the layer's direction, as M7.W.3 does
-# on M7. Its capacitance stays at the layer value, since the extraction
-# rules have no entry for the wider wire. Buffers stand 180 um apart, where
-# a test chain of BUFx16f_SL reached 0.26 to 0.28 ps/um at SS on the
-# double-width wire.
+# times the layers' width and the narrowest wide wire in their width tables.
+# Twice the width broke M6.W.3 at the trunk's jogs (run 018), since the deck
+# bars an even multiple of the minimum width across the layer's direction, as
+# M7.W.3 does on M7. The extraction rules hold one width a layer, so the
+# routed trunk extracts at the layer's own resistance, whatever its width
+# (run 018: 1,954 ohm on 120 um of spine). The tree is estimated at that
+# value too, since estimates at half of it placed the SRAM clocks 50 ps
+# early and left hold misses at their inputs after routing. Buffers stand
+# 180 um apart.
 set clock_trunk_rule_width {M6 0.16 M7 0.16}
 set clock_trunk_rule_spacing {M6 0.072 M7 0.072}
-set clock_trunk_rc [list -h_resistance [expr {0.0118619 / 5}] -h_capacitance 0.176146 \
-    -v_resistance [expr {0.0125311 / 5}] -v_capacitance 0.147030]
+set clock_trunk_rc [list -h_resistance 0.0118619 -h_capacitance 0.176146 \
+    -v_resistance 0.0125311 -v_capacitance 0.147030]
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_spacing 180.0
 set clock_tap_buffer BUFx24_ASAP7_75t_SL

@@ -5,6 +5,10 @@ include = ["signoff/vrx-$variant.revision.toml", "signoff/vrx.limits.toml"]
 name = "vrx-$variant"
 design = "design.json"
 
+# The timing audit at the slow corner needs more than the default hour at
+# 100,000 cells (run 018).
+patience = 2
+
 # ctl_clk is clk divided by two with rising edges aligned, and the SDC times
 # the paths between them as ordinary one-period clk paths.
 related_clocks = [["clk", "ctl_clk"]]
