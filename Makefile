@@ -46,7 +46,7 @@ ifneq ($(VARIANT),eco)
 
 # Synthesis, which reads the list of RTL files but nothing else of design.json
 $(FLOW_DIR)/1_synth.inputs: private STAMP_TEXT = $(RTL)
-$(FLOW_DIR)/1_synth.inputs: flow/config.mk constraints/func.sdc $(RTL) FORCE
+$(FLOW_DIR)/1_synth.inputs: flow/config.mk flow/synth_arrays.tcl constraints/func.sdc $(RTL) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs

@@ -12,6 +12,7 @@ export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import 
 endif
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_arrays.tcl
 
 # Macros
 SRAMS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
