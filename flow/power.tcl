@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 0.4 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 0.4 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -63,7 +63,14 @@ set pin_corner_keepout 2.0
 # Power grid
 set supply_pin_layer M9
 set m5_strap_pitch 10.8
-set macro_m5_strap_pitch 2.7
+# The offset puts a strap near the middle of each staging channel, so that
+# no channel row ends more than about 6 um from one. At 1.0 the rows beside
+# the middle staging SRAMs ran 9 um of 18 nm rails to the nearest strap.
+set m5_strap_offset 4.6
+# A staging SRAM draws about 12 mA on the workload. At 2.7 um the middle
+# pairs kept two straps each, since the neighbour's halo takes the third,
+# and their six stacks to M8 lost 14 mV. At 1.8 um they keep three.
+set macro_m5_strap_pitch 1.8
 set mesh_width 1.6
 set mesh_pitch 10.8
 
