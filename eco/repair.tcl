@@ -5,13 +5,18 @@ source [file join [file dirname [info script]] frozen.tcl]
 
 load_stage 5_2_detail_route.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc
-read_constraints $project_root/eco/func.sdc
-set_parasitics
-set_dont_use $dont_use
+
+# Routed parasitics before and after the SDC, as in the base's round
 foreach corner [dict keys $corner_libs] {
     read_spef -corner $corner $build_dir/5_2_detail_route.spef
 }
+read_constraints $func_sdc
+read_constraints $project_root/eco/func.sdc
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $build_dir/5_2_detail_route.spef
+}
+set_parasitics
+set_dont_use $dont_use
 
 set file [open $build_dir/5_1_base.dict]
 set base [read $file]
@@ -27,7 +32,6 @@ if {[lsearch -not [dict values $before] 0] < 0} {
     puts "nothing to repair"
 } else {
     set stage [snapshot]
-    global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
@@ -47,7 +51,10 @@ if {[lsearch -not [dict values $before] 0] < 0} {
         }
     }
     puts "[dict size $touched] nets rerouted"
-    global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/5_3_eco_congestion.rpt
 
     route_in_detail $build_dir/5_3_eco_drc.rpt
 }
