@@ -196,8 +196,11 @@ module vrx_run_tracker #(
     end
   end
 
+  // The sweep also writes address 0 while reset is held, which the sweep
+  // after reset writes again. Gating it with reset put the reset register's
+  // fanout in front of every window SRAM's write data (run 019).
   assign init_done = sweep_count[8];
-  assign sweep_write = ~sweep_count[8] & ~reset;
+  assign sweep_write = ~sweep_count[8];
   assign sweep_address = sweep_count[7:0];
 
   // Packet queue
