@@ -460,10 +460,15 @@ requirements and the changed plan.
      - Higher density and an open staging channel may raise IR drop where
        no M5 strap falls in the channel.
      - medium
-     - The channel rows are fed through the M5 straps beside them, and the
-       grid check finds every shape connected.
-     - grid check at placement; ``signoff run`` static IR drop on the
-       routed database
+     - Run 018 dropped 3.06% on VDD and 3.18% on VSS at the middle staging
+       SRAMs, whose abutting pairs kept two M5 straps each, and in the
+       channel rows 9 um from the channel's only strap. A core strap now
+       falls near the middle of each channel (offset 4.6 um) and the SRAM
+       straps stand 1.8 um apart: 2.38% and 2.20% on run 018's placement
+       with the grid rebuilt.
+     - ``signoff run --only ir`` and ``--only grid`` on run 018's placement
+       with the new grid; the IR check on a routed database built with it
+       is still to run
    * - F10
      - The ECO's pin move may need more than 6% of cells changed in a
        block at 55%.
