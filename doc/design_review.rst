@@ -554,7 +554,12 @@ plan.
      - Not seen. After the clock tree the 640 staging inputs carry 10 hold
        buffers. Most of the 7,180 hold buffers sit at scatter, ingress and
        descriptor fetch flops, and 342 at the window SRAMs' write data.
-     - run 018 (clock tree stage)
+       Run 018 then missed hold at the staging inputs by 25 ps after
+       routing, since the tree stage had estimated the SRAM clocks 50 ps
+       early. With the tree estimated at the extracted trunk resistance and
+       30 ps more hold margin at the SRAM inputs, run 019 met hold after its
+       repair round (93 buffers).
+     - run 018 (clock tree stage); run 019 (sign-off hold at FF)
    * - F5
      - Each of the 512 tied write-mask pins of the staging SRAMs gets a tie
        cell of its own at the crowded pin edge.

@@ -207,3 +207,23 @@ the figure.
      - 58
      - 25,420
      - 103,537 in the final netlist
+   * - 019
+     - RTL of 0c79adc, stages of 2b42ce7, round of c606b62
+     - detailed route, repair round, final and GDS; sign-off
+     - -90.0
+     - -2,853
+     - -0.0
+     - 0
+     - 0
+     - 25,673
+     - 107,006 in the final database
+   * - 020
+     - RTL of 0c79adc, stages of ed9a2e6
+     - global route, timing on its estimates; detailed route stopped
+     - -116.3
+     - -25,083
+     - 0.0
+     - 0
+     - --
+     - 25,667
+     - --

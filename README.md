@@ -10,7 +10,7 @@ four-slot window per queue, and a context cache of `CACHE_ENTRIES` (8) entries
 holds the active queues' ring state. The block is built flat in ASAP7 for
 1.125 GHz with 14 SRAM macros.
 
-![routed layout, run 018](runs/018_staging_channels.png)
+![routed layout, run 019](runs/019_repair_round.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst), its
 ports and registers in [doc/interface.rst](doc/interface.rst), what the tile
@@ -21,37 +21,39 @@ the plan in [doc/design_review.rst](doc/design_review.rst). Run records are in
 ## Targets
 
 Bench figures come from the `workload` and `cache` runs of the testbench on
-the RTL of commit 0c79adc. That RTL holds the changes made after RTL freeze
+the RTL of commit 66e92cc. That RTL holds the changes made after RTL freeze
 (several reads in flight per queue, held used descriptors, `QSTATE.BUSY`,
-the scatter's header register in eight copies, and registered window write
-selects and writeback slot choice, which leave every port cycle-exact).
-Layout and sign-off figures come from run 018: the RTL of commit f35c6d5
-(the same ports and cycles, without the registered selects), the floorplan
-of commit 24698a7, routed in full, with the repair round stopped before its
-reroute, judged by the whole `signoff run` and the project's own checks on
-its final database. Timing is at the slow corner for setup and the fast one
-for hold, with the real SDC, 5% OCV and 27 ps uncertainty.
+the scatter's header register in eight copies, registered window write
+selects and writeback slot choice, and a context sweep no longer gated by
+reset, which leave every port cycle-exact). Layout and sign-off figures come
+from run 019: the RTL of commit 0c79adc (without the sweep change), the
+stages of commit 2b42ce7 and the repair round of commit c606b62, judged by
+the whole `signoff run` and the project's own checks on its final database.
+It predates the synthesis and power grid changes of commits 81f47ad and
+ed9a2e6, whose own figures are stated where they were measured. Timing is at
+the slow corner for setup and the fast one for hold, with the real SDC, 5%
+OCV and 27 ps uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 888.9 ps (1.125 GHz) in every mode and corner | routed: setup -155.5 ps at SS (1,373 endpoints, the window SRAMs' write data), hold -25.0 ps at FF (231 endpoints) without the repair round; the round reached -1.9 ps and +0.0 ps before its reroute was stopped (run 018) | missed |
+| core clock | 888.9 ps (1.125 GHz) in every mode and corner | routed, after the repair round: setup -90.0 ps at SS (144 endpoints, TNS -2.85 ns, the reset register through the context sweep into the window SRAMs' write data, taken off the reset tree in the RTL since), hold -0.000003 ns at FF at one endpoint (run 019) | missed |
 | DMA write beats per 100 cycles, 1,500-byte packets | at least 99 | 100.0 | met |
 | ingress beats per 100 cycles, same window | reported | 100.0 | reported |
-| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 21.45 with queues picked at random (13.95 at freeze); 38.18 with parked packets, a change built and measured on a copy and not taken in (review row C1) | missed |
+| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 38.18 with parked packets (21.45 before them, 13.95 at freeze); the write channel carries 92% of the cycles and used descriptors merge about three to a beat (review row C1) | missed |
 | one busy queue of 64-byte packets, per 100 cycles | reported | 6.1 (3.2 at freeze) | reported |
 | first ingress beat to first DMA write beat | at most 10 cycles | 10 | met |
-| cells | about 50,000 | 91,151 after synthesis and 100,828 placed (run 018) | over |
-| SLVT share | at most 25% | 5.9% of 103,537 standard cells (run 018) | met |
-| outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block fills 53.6% of it (run 018) | die met; utilization missed |
-| scan | 16 chains, `ctl_clk` flops on chains of their own | 14 chains of 1,265 or 1,266 flops on `clk`, 2 of 65 on `ctl_clk`, all shifted through on the final netlist (run 018) | met |
-| power on the workload | reported | 148.0 mW with the SRAMs' stated figures (run 018) | reported |
-| clock insertion, skew | at most 350 ps, 80 ps | 332.3 ps and 65.9 ps at the slow corner by `checks/clock_tree.tcl` with the sign-off extraction; port register skew and clock slew not judged, since the sign-off's timing audit did not finish (run 018) | insertion and skew met |
-| routing | no violation | 0 after 7 router iterations in 71 minutes at 19.1 GB (run 018) | met |
-| DRC | no class of error beyond a stock block's | 58 markers of M6.W.3 at the clock trunk's double-width wire ends; the rule is now 0.16 um, not yet built (run 018) | missed |
-| LVS | clean | clean (run 018) | met |
-| static IR drop | at most 3% per rail | 3.06% on VDD, 3.18% on VSS, at the middle staging SRAMs (run 018) | missed |
-| equivalence of the final netlist with the RTL | signoff | not proved: 6,407 registers without a partner by name, 1,195 undecided, 102 reported different; the synthesized netlist is proved equal and the bench passes on the final netlist (run 018) | open |
-| bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 on commit 0c79adc, with five survivors in the new writeback logic (two argued equivalent; three failed a unit bench of the writeback when applied by hand, but that bench is not in the repository, since the mutants run mutates only the top and cannot use it); 29 of 30 and 20 of 20 on f35c6d5 | met, survivors listed |
+| cells | about 50,000 | 91,765 after synthesis and 105,734 after the tree (run 019, without parked packets, whose synthesis gave 106,986) | over |
+| SLVT share | at most 25% | 5.6% of 107,006 standard cells (run 019) | met |
+| outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block fills 54.13% of it (run 019) | die met; utilization missed |
+| scan | 16 chains, `ctl_clk` flops on chains of their own | 16 chains holding all 18,159 scan flops (65 to 1,288 a chain, `ctl_clk` flops on chains of their own), all shifted through on the final netlist (run 019) | met |
+| power on the workload | reported | 149 mW with the SRAMs' stated figures, the total of the sign-off's IR analysis (run 019) | reported |
+| clock insertion, skew | at most 350 ps, 80 ps | 337.8 ps and 46.0 ps at the slow corner by `checks/clock_tree.tcl` with the sign-off extraction; port register skew and clock slew pass the sign-off's clocks check (run 019) | met |
+| routing | no violation | one M2 spacing marker against the edge of a window SRAM, left by the router through 64 iterations and again after the repair round; the sign-off routing check had not finished when this was written (run 019) | missed |
+| DRC | no class of error beyond a stock block's | none beyond a stock block's in the 103 of 513 windows that the deck ran on; the 0.16 um trunk rule removed run 018's M6.W.3 markers (run 019) | met |
+| LVS | clean | clean (run 019) | met |
+| static IR drop | at most 3% per rail | 3.06% on VDD, 3.18% on VSS at the middle staging SRAMs (run 019, run 018's grid); the grid of commit ed9a2e6 reads 2.38% and 2.20% on run 018's placement, not yet routed | missed |
+| equivalence of the final netlist with the RTL | signoff | not proved on run 019: 6,417 of 17,412 registers differ, since synthesis packed register arrays into words under other bits' names; with the arrays mapped to flops first (commit 81f47ad) the netlist through the floorplan stage passes, but no routed database has it yet | open |
+| bench mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20 on the parked-packet RTL (survivors: two argued equivalent, one that only delays a parked packet, and a park-age pair of entries 5 and 11 without a case yet); 26 of 30 and 18 of 20 on commit 0c79adc (run 019) | met, survivors listed |
 | code coverage | 90% of lines and branches | 100% of lines and 99.8% of branches, 2 of 840 points excluded | met |
 
 ## State
@@ -61,37 +63,49 @@ The RTL was frozen at commit 1e28902, the RTL of the first routed block (run
 flight per queue and used descriptors held per queue for the 64-byte rate
 (review row C1), `QSTATE.BUSY` for a queue reset with a packet in flight
 (M2, C11), the scatter's header register in eight copies for run 014's worst
-path, and registered window write selects and writeback slot choice for the
-paths of runs 017 and 018 that repair could not close. A fresh review of the
-first three found N1 to N5, fixed or stated in `doc/design_review.rst`.
+path, registered window write selects and writeback slot choice for the
+paths of runs 017 and 018, parked packets for the 64-byte rate (C1, reviewed
+afresh as Q1 to Q6), and a context sweep no longer gated by reset for run
+019's worst path.
 
 Closed: the specification, interface and integration documents; the review
-tables (R1 to R13, S1 to S6, M1 to M7, P1, C1 to C14, N1 to N5, F1 to F14);
-the full RTL at full size with all 14 macros; the self-checking testbench of
-twelve runs and a counter bench, all passing, the mutants check and code
-coverage; three Murphi models (`make model`); the constraints of both modes;
-the flow to GDS on a designed floorplan with a fixed outline, scan chains
-stitched by location, a designed clock trunk, global routing without
-overflow and, since run 018, a detailed route that ends with no violation in
-71 minutes, fill and the GDS stream; `make signoff` with the project's own
-checks; CI. In run 018 the whole `signoff run` passed the bench on the RTL
-and on both netlists, coverage, mutants, equivalence of the synthesized
-netlist with the RTL, structure, crossings, placement, macros, the supply
-grid, power and LVS.
+tables (R1 to R13, S1 to S6, M1 to M7, P1 to P7, C1 to C14, N1 to N5, F1 to
+F14, Q1 to Q6); the full RTL at full size with all 14 macros; the
+self-checking testbench and a counter bench, all passing, the mutants check
+and code coverage; four Murphi models (`make model`); the constraints of both
+modes; the flow to GDS on a designed floorplan with a fixed outline, scan
+chains stitched by location, a designed clock trunk, global routing without
+overflow, detailed routing, and since run 019 a repair round on the routed
+database that finishes (64 minutes, of which the router's pin access over
+the whole block takes 15); `make signoff` with the project's own checks; CI.
+In run 019 the whole `signoff run` passed the bench on the RTL and on both
+netlists, coverage, mutants, equivalence of the synthesized netlist with the
+RTL, structure, crossings, placement, macros, the supply grid, power, DRC,
+LVS, the corners and parasitics, and, for the first time, the clocks (port
+register skew and clock slew), SDC, exceptions and constrained-endpoint
+checks, whose audits finished in the doubled time-out.
 
-Open, with their figures above and in `signoff/pending`: setup, hold, slew
-and capacitance, since the repair round's incremental global route did not
-finish (the round itself reached -1.9 ps of setup and no hold miss); the
-trunk rule's M6.W.3 markers (the new width is not yet built); IR drop at the
-staging SRAMs, 0.06 and 0.18 points over, since the capture registers now
-sit in the staging channels; the final netlist's equivalence with the RTL,
-whose cause is not yet found; the 64-byte rate; the utilization of the fixed
-outline (53.6% routed, against 48%, review row F1); the cell count above the
-estimate. The parked-packet change, which reached 38.18 small packets per
-100 cycles, is not in the design: its bench left 6 of 30 mutants alive
-against a bar of 26 caught, and its review found a staging fault that loses
-data. Five mutants of the registered writeback choice survive, as listed
-above. The design is not signed off.
+Open, with their figures above and in `signoff/pending`: setup on the reset
+path into the window SRAMs (-90.0 ps), whose RTL fix is not yet through the
+flow, and 42 slew misses at SS; IR drop at the staging SRAMs, whose grid fix
+(2.38% and 2.20% on run 018's placement) is not yet routed; the final
+netlist's equivalence with the RTL, whose cause was found in synthesis
+(register arrays packed into words and renamed; fixed in commit 81f47ad, the
+rtl check passes on the fixed netlist through the floorplan stage) but no
+routed database has it yet; the 64-byte rate (38.18 of the 42 asked); the
+utilization of the fixed outline (54% routed, against 48%, review row F1); the
+cell count above the estimate; one router marker at a window SRAM's edge. None
+of the latest RTL (parked packets and the sweep change), synthesis or grid has
+been through the flow: run 020, which had the synthesis and grid changes, was
+stopped in its detailed route for memory. The design is not signed off.
+
+Known weaknesses, not yet tested or fixed: the read table of 24 entries is
+shared by all queues, so queues that hold many reads stop every queue's
+refills until the DMA engine answers (stated in the specification); one
+mutant of the park table's age order (entries 5 and 11) survives without a
+case; the ECO's first stage (`eco/place.tcl`) still ends in an incremental
+global route on the routed base, which stalled the base's round; the
+hand-off views and the ECO revision (release 1.0) wait for a closed base.
 
 ## Tools
 
