@@ -168,9 +168,17 @@ routing and the goals had ended, after 69 minutes:
 
 The stale pending rows of run 018 (clocks, SDC, exceptions, constrained,
 DRC) are removed. Power on the workload is 149 mW by the IR analysis. The
-routing check, the goals and the project's four-state reset and self-test
-checks had not ended when this record was written; the router's own report
-leaves the one M2 marker above, so routing is expected to stay open.
+run ended after 93 minutes::
+
+  SIGNOFF FAIL vrx-base (not signed off): 17 passed; failed: routing, drc, clocks, sdc, constrained, exceptions, record; open: rtl, ir, slack, electrical, goals
+
+DRC, clocks, SDC, constrained and exceptions failed only on those stale
+rows. Routing failed on three markers: the router's M2 spacing at the window
+SRAM's edge, and two M6 spacings between the trunk's ``c7`` south branch and
+``net32300`` at (221.6, 68.0) um, which the router did not report. The
+record check failed because ``runs/signoff.csv`` still holds run 018's
+figures; this run was not made with ``--record``. The four-state reset
+check passed (no control output unknown after reset).
 
 Stage times
 -----------

@@ -48,7 +48,7 @@ OCV and 27 ps uncertainty.
 | scan | 16 chains, `ctl_clk` flops on chains of their own | 16 chains holding all 18,159 scan flops (65 to 1,288 a chain, `ctl_clk` flops on chains of their own), all shifted through on the final netlist (run 019) | met |
 | power on the workload | reported | 149 mW with the SRAMs' stated figures, the total of the sign-off's IR analysis (run 019) | reported |
 | clock insertion, skew | at most 350 ps, 80 ps | 337.8 ps and 46.0 ps at the slow corner by `checks/clock_tree.tcl` with the sign-off extraction; port register skew and clock slew pass the sign-off's clocks check (run 019) | met |
-| routing | no violation | one M2 spacing marker against the edge of a window SRAM, left by the router through 64 iterations and again after the repair round; the sign-off routing check had not finished when this was written (run 019) | missed |
+| routing | no violation | three markers: one M2 spacing against a window SRAM's edge, left by the router through 64 iterations and the repair round, and two M6 spacings between the clock trunk and a signal net that the router did not report (run 019) | missed |
 | DRC | no class of error beyond a stock block's | none beyond a stock block's in the 103 of 513 windows that the deck ran on; the 0.16 um trunk rule removed run 018's M6.W.3 markers (run 019) | met |
 | LVS | clean | clean (run 019) | met |
 | static IR drop | at most 3% per rail | 3.06% on VDD, 3.18% on VSS at the middle staging SRAMs (run 019, run 018's grid); the grid of commit ed9a2e6 reads 2.38% and 2.20% on run 018's placement, not yet routed | missed |
@@ -94,10 +94,11 @@ netlist's equivalence with the RTL, whose cause was found in synthesis
 rtl check passes on the fixed netlist through the floorplan stage) but no
 routed database has it yet; the 64-byte rate (38.18 of the 42 asked); the
 utilization of the fixed outline (54% routed, against 48%, review row F1); the
-cell count above the estimate; one router marker at a window SRAM's edge. None
-of the latest RTL (parked packets and the sweep change), synthesis or grid has
-been through the flow: run 020, which had the synthesis and grid changes, was
-stopped in its detailed route for memory. The design is not signed off.
+cell count above the estimate; three routing markers (one at a window SRAM's
+edge, two between the clock trunk and a signal net). None of the latest RTL
+(parked packets and the sweep change), synthesis or grid has been through the
+flow: run 020, which had the synthesis and grid changes, was stopped in its
+detailed route for memory. The design is not signed off.
 
 Known weaknesses, not yet tested or fixed: the read table of 24 entries is
 shared by all queues, so queues that hold many reads stop every queue's
