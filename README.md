@@ -39,10 +39,10 @@ OCV and 27 ps uncertainty.
 | core clock | 888.9 ps (1.125 GHz) in every mode and corner | routed, after the repair round: setup -90.0 ps at SS (144 endpoints, TNS -2.85 ns, the reset register through the context sweep into the window SRAMs' write data, taken off the reset tree in the RTL since), hold -0.000003 ns at FF at one endpoint (run 019) | missed |
 | DMA write beats per 100 cycles, 1,500-byte packets | at least 99 | 100.0 | met |
 | ingress beats per 100 cycles, same window | reported | 100.0 | reported |
-| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 38.18 with parked packets (21.45 before them, 13.95 at freeze); the write channel carries 92% of the cycles and used descriptors merge about three to a beat (review row C1) | missed |
+| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 21.45 with queues picked at random (13.95 at freeze); 38.18 with parked packets, a change that passes bench, coverage and mutants on a copy but is not in the design, since its testbench takes about 30 minutes to compile (review row C1) | missed |
 | one busy queue of 64-byte packets, per 100 cycles | reported | 6.1 (3.2 at freeze) | reported |
 | first ingress beat to first DMA write beat | at most 10 cycles | 10 | met |
-| cells | about 50,000 | 91,765 after synthesis and 105,734 after the tree (run 019, without parked packets, whose synthesis gave 106,986) | over |
+| cells | about 50,000 | 91,765 after synthesis and 105,734 after the tree (run 019) | over |
 | SLVT share | at most 25% | 5.6% of 107,006 standard cells (run 019) | met |
 | outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block fills 54.13% of it (run 019) | die met; utilization missed |
 | scan | 16 chains, `ctl_clk` flops on chains of their own | 16 chains holding all 18,159 scan flops (65 to 1,288 a chain, `ctl_clk` flops on chains of their own), all shifted through on the final netlist (run 019) | met |
@@ -53,7 +53,7 @@ OCV and 27 ps uncertainty.
 | LVS | clean | clean (run 019) | met |
 | static IR drop | at most 3% per rail | 3.06% on VDD, 3.18% on VSS at the middle staging SRAMs (run 019, run 018's grid); the grid of commit ed9a2e6 reads 2.38% and 2.20% on run 018's placement, not yet routed | missed |
 | equivalence of the final netlist with the RTL | signoff | not proved on run 019: 6,417 of 17,412 registers differ, since synthesis packed register arrays into words under other bits' names; with the arrays mapped to flops first (commit 81f47ad) the netlist through the floorplan stage passes, but no routed database has it yet | open |
-| bench mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20 on the parked-packet RTL (survivors: two argued equivalent, one that only delays a parked packet, and a park-age pair of entries 5 and 11 without a case yet); 26 of 30 and 18 of 20 on commit 0c79adc (run 019) | met, survivors listed |
+| bench mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 18 of 20 on commit 66e92cc and on run 019's RTL, with five survivors in the writeback logic (two argued equivalent; three failed a unit bench of the writeback when applied by hand, but that bench is not in the repository, since the mutants run mutates only the top) | met, survivors listed |
 | code coverage | 90% of lines and branches | 100% of lines and 99.8% of branches, 2 of 840 points excluded | met |
 
 ## State
@@ -64,26 +64,25 @@ flight per queue and used descriptors held per queue for the 64-byte rate
 (review row C1), `QSTATE.BUSY` for a queue reset with a packet in flight
 (M2, C11), the scatter's header register in eight copies for run 014's worst
 path, registered window write selects and writeback slot choice for the
-paths of runs 017 and 018, parked packets for the 64-byte rate (C1, reviewed
-afresh as Q1 to Q6), and a context sweep no longer gated by reset for run
-019's worst path.
+paths of runs 017 and 018, and a context sweep no longer gated by reset for
+run 019's worst path.
 
 Closed: the specification, interface and integration documents; the review
-tables (R1 to R13, S1 to S6, M1 to M7, P1 to P7, C1 to C14, N1 to N5, F1 to
-F14, Q1 to Q6); the full RTL at full size with all 14 macros; the
-self-checking testbench and a counter bench, all passing, the mutants check
-and code coverage; four Murphi models (`make model`); the constraints of both
-modes; the flow to GDS on a designed floorplan with a fixed outline, scan
-chains stitched by location, a designed clock trunk, global routing without
-overflow, detailed routing, and since run 019 a repair round on the routed
-database that finishes (64 minutes, of which the router's pin access over
-the whole block takes 15); `make signoff` with the project's own checks; CI.
-In run 019 the whole `signoff run` passed the bench on the RTL and on both
-netlists, coverage, mutants, equivalence of the synthesized netlist with the
-RTL, structure, crossings, placement, macros, the supply grid, power, DRC,
-LVS, the corners and parasitics, and, for the first time, the clocks (port
-register skew and clock slew), SDC, exceptions and constrained-endpoint
-checks, whose audits finished in the doubled time-out.
+tables (R1 to R13, S1 to S6, M1 to M7, P1, C1 to C14, N1 to N5, F1 to F14);
+the full RTL at full size with all 14 macros; the self-checking testbench and
+a counter bench, all passing, the mutants check and code coverage; three
+Murphi models (`make model`); the constraints of both modes; the flow to GDS
+on a designed floorplan with a fixed outline, scan chains stitched by
+location, a designed clock trunk, global routing without overflow, detailed
+routing, and since run 019 a repair round on the routed database that finishes
+(64 minutes, of which the router's pin access over the whole block takes 15);
+`make signoff` with the project's own checks; CI. In run 019 the whole
+`signoff run` passed the bench on the RTL and on both netlists, coverage,
+mutants, equivalence of the synthesized netlist with the RTL, structure,
+crossings, placement, macros, the supply grid, power, DRC, LVS, the corners
+and parasitics, and, for the first time, the clocks (port register skew and
+clock slew), SDC, exceptions and constrained-endpoint checks, whose audits
+finished in the doubled time-out.
 
 Open, with their figures above and in `signoff/pending`: setup on the reset
 path into the window SRAMs (-90.0 ps), whose RTL fix is not yet through the
@@ -92,21 +91,21 @@ flow, and 42 slew misses at SS; IR drop at the staging SRAMs, whose grid fix
 netlist's equivalence with the RTL, whose cause was found in synthesis
 (register arrays packed into words and renamed; fixed in commit 81f47ad, the
 rtl check passes on the fixed netlist through the floorplan stage) but no
-routed database has it yet; the 64-byte rate (38.18 of the 42 asked); the
-utilization of the fixed outline (54% routed, against 48%, review row F1); the
-cell count above the estimate; three routing markers (one at a window SRAM's
-edge, two between the clock trunk and a signal net). None of the latest RTL
-(parked packets and the sweep change), synthesis or grid has been through the
-flow: run 020, which had the synthesis and grid changes, was stopped in its
-detailed route for memory. The design is not signed off.
+routed database has it yet; the 64-byte rate (21.45 of the 42 asked; 38.18
+with parked packets, not taken in); the utilization of the fixed outline (54%
+routed, against 48%, review row F1); the cell count above the estimate; three
+routing markers (one at a window SRAM's edge, two between the clock trunk and
+a signal net). None of the latest RTL (the sweep change), synthesis or grid
+has been through the flow: run 020, which had the synthesis and grid changes,
+was stopped in its detailed route for memory. The design is not signed off.
 
-Known weaknesses, not yet tested or fixed: the read table of 24 entries is
-shared by all queues, so queues that hold many reads stop every queue's
-refills until the DMA engine answers (stated in the specification); one
-mutant of the park table's age order (entries 5 and 11) survives without a
-case; the ECO's first stage (`eco/place.tcl`) still ends in an incremental
-global route on the routed base, which stalled the base's round; the
-hand-off views and the ECO revision (release 1.0) wait for a closed base.
+Known weaknesses, not yet tested or fixed: the parked-packet change, kept
+outside the design, has one mutant of its park table's age order (entries 5
+and 11) without a case, and its probes showed that the read table of 24
+entries, shared by all queues, stops every queue's refills while queues hold
+24 reads; the ECO's first stage (`eco/place.tcl`) still ends in an incremental
+global route on the routed base, which stalled the base's round; the hand-off
+views and the ECO revision (release 1.0) wait for a closed base.
 
 ## Tools
 
