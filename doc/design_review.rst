@@ -6,15 +6,19 @@ covers it. Rows R1 to R13 come from the review of the plan and rows S1 to S6
 from the second review of the plan. Rows M1 to M4 are counterexamples that the
 ring protocol model found in the specification before the RTL was written,
 rows M5 to M7 what the model of several reads in flight and held used
-descriptors found before their RTL, and row P1 is what the pipeline model
-found. Rows C1 to C14 come from a review of the specification as built,
-against the requirements, and rows N1 to N5 from a review of the changes
-made after RTL freeze (several reads in flight, held used descriptors,
-``QSTATE.BUSY``), by a reviewer who read only the requirements, the changed
-specification and the RTL. Rows F1 to F14 come from a review of the
-changed floorplan (staging channels open, half of M2 kept for pin access, the
-outline fixed while the netlist grew), by a reviewer who read only the
-requirements and the changed plan.
+descriptors found before their RTL, row P1 what the pipeline model found,
+rows P2 to P6 what the model of parked packets found before their RTL, and
+row P7 a fault suspected from reading that RTL. Rows Q1 to Q6 come from a
+review of the parked-packet change by a reviewer who read only the
+requirements, the changed specification and interface, and the RTL. Rows C1
+to C14 come from a review of the specification as built, against the
+requirements, and rows N1 to N5 from a review of the changes made after RTL
+freeze (several reads in flight, held used descriptors, ``QSTATE.BUSY``), by
+a reviewer who read only the requirements, the changed specification and the
+RTL. Rows F1 to F14 come from a review of the changed floorplan (staging
+channels open, half of M2 kept for pin access, the outline fixed while the
+netlist grew), by a reviewer who read only the requirements and the changed
+plan.
 
 .. list-table::
    :header-rows: 1
@@ -271,11 +275,137 @@ requirements and the changed plan.
        unanswered.
      - pipeline model; testbench: timeout expiring while an answer is on its
        way
+   * - P2
+     - The park table was full and a new packet of a parked queue followed.
+       It replayed at the loop and cancelled the parked packet that would
+       have freed an entry, then issued again first, for ever.
+     - high
+     - A replay cancels only younger new packets. A parked packet already
+       in the pipeline goes on to the loop.
+     - park model; testbench: ``queue_reset`` run, park cases ``replayed`` and
+       ``replayed_timeout``
+   * - P3
+     - A parked packet was chosen only when its window held a buffer again.
+       After a failed read, a ring found empty or a disable, none came, and
+       the packet stayed parked.
+     - high
+     - A parked packet is chosen when its queue's entry has no open packet
+       and shows a buffer, an empty ring, an error or no read on its way.
+       The usual admission rules then admit or drop it.
+     - park model; testbench: ``queue_reset`` run, park cases ``disabled``,
+       ``error``, ``empty`` and ``reset_early``
+   * - P4
+     - A packet that stayed parked went to the back of the table, so the
+       younger packet of its queue was decided first.
+     - high
+     - A packet that stays parked keeps its entry and its place.
+     - park model; testbench: ``queue_reset`` run, park case ``place``
+   * - P5
+     - ``QCMD.RESET`` cleared the whole cache entry, its count of parked
+       packets included.
+     - medium
+     - The reset sets the ring state only and leaves the queue's parked
+       packets in the park table.
+     - park model; testbench: ``queue_reset`` run, park case ``reset_early``
+   * - P6
+     - Parked packets were left out of the command queue's room check, which
+       then overflowed.
+     - high
+     - A parked packet counts as a packet in every issue condition.
+     - park model; testbench: ``queue_reset`` run, park case ``commands``
+   * - P7
+     - A configuration write names its cache entry at the loop but is
+       applied only in its SRAM cycle, after any pending victim write. If
+       the entry is evicted and given to a queue that parks in between, the
+       write may overwrite that queue's copy of ``QWAIT``, and its packets
+       that park on arrival then use another queue's timeout.
+     - medium
+     - Found by reading the RTL and fixed with row Q2.
+     - testbench: ``queue_reset`` run, park case ``config_evict`` (see Q2)
+   * - Q1
+     - A two-beat packet with a gap in ``rx_tvalid`` between its beats: the
+       scatter read and freed beat 0, and beat 1 took the same staging
+       address, linked to itself. The scatter then read that address again
+       as the next beat, freed it twice and let the staging count drift,
+       until ``rx_tready`` stayed low.
+     - high
+     - While a packet is staged, the ingress leaves the address of its
+       previous beat out of the choice of the next one, and waits for
+       another free beat when that is the only one.
+     - testbench: ``queue_reset`` run, park cases ``staging_gaps`` (packets
+       with random gaps between beats, every byte compared, ``rx_tready``
+       and the empty-staging release checked after each) and
+       ``staging_parked`` (packets through the eight beats that five parked
+       packets leave). Run alone on the RTL without the fix, each fails on a
+       wrong payload byte; with it, each passes
+   * - Q2
+     - A register write to a cached queue named its cache entry at the loop
+       but reached the entry's copy of ``QWAIT`` only in its SRAM cycle. If
+       a packet of another queue took that entry and parked in between, it
+       got the first queue's timeout. A write to an uncached queue left a
+       later parking packet with the old value.
+     - medium
+     - A configuration write loads the ``QWAIT`` copy of every cache entry
+       that holds its queue in the write's SRAM cycle. A park at the loop
+       takes the written value when the write reached the SRAM after the
+       packet read the old one.
+     - testbench: ``queue_reset`` run, park cases ``config_evict`` (the
+       write drains behind two victim writes, after the entry was given to a
+       queue that parked; swept over 25 timings) and ``config_uncached``.
+       Run alone on the RTL without the matching half of the fix, each fails
+       with packets dropped on another queue's or the old timeout; with it,
+       each passes
+   * - Q3
+     - A packet parked into a slot in the cycle that the slot's previous
+       deadline expired was marked timed out at once and dropped.
+     - medium
+     - Only a slot that held a packet before the clock edge is marked timed
+       out.
+     - testbench: ``queue_reset`` run, park cases ``deadline_race`` (a park
+       stepped through the cycles around the freed slot's old deadline) and
+       ``park_random`` (bursts of random packets about ``QWAIT`` x 16 cycles
+       apart, ``CNT_DROP_TIMEOUT`` must not move). Run alone on the RTL
+       without the fix, each fails; with it, each passes
+   * - Q4
+     - ``QCMD.RESET`` with a packet parked and the issue stage held by
+       backpressure left the packet in the table, and it was later admitted
+       into the reset ring's buffers, where the interface says it is
+       dropped.
+     - low
+     - The reset marks every parked packet of its queue timed out a cycle
+       after it passes the loop, so each is dropped, unwritten, and counted
+       once.
+     - testbench: ``queue_reset`` run, park case ``reset_parked``. Run alone
+       on the RTL without the fix, it fails with the packet written into
+       the new ring; with it, it passes
+   * - Q5
+     - The interface said that waiting packets never stop other queues,
+       but full staging, a full park table or no free cache entry does.
+     - low
+     - The interface states the conditions (room in staging, a free park
+       entry, a free cache entry) and that ``rx_tready`` may stay 0 until a
+       waiting packet is admitted or dropped.
+     - testbench: ``queue_reset`` run, park cases ``staging_parked``,
+       ``full`` and ``entries``
+   * - Q6
+     - A parked packet that issues in the cycle a new packet arrives, or
+       the cycle before, delays the new packet by one or two cycles, past
+       the 10-cycle bound that the specification states for a packet with
+       no other packet ahead.
+     - low
+     - The specification states the bound for a packet with no parked
+       packet issuing in its arrival cycle or the cycle before. Parked
+       packets that cannot be decided are never chosen.
+     - testbench: ``queue_reset`` run, park cases ``park_latency`` (eight
+       packets of one queue, each 10 cycles at most, beside four parked
+       packets whose reads are held) and ``park_latency_seven`` (the same
+       beside seven parked queues, which hold seven of the eight cache
+       entries); the workload run's ``first_write_latency_cycles``
    * - C1
      - One read of the current generation in flight per queue refills at most four buffers per two round trips. One queue of 1,500-byte packets in 2 KB buffers is held to about 86% of the ingress rate at D = 48, and eight queues of 64-byte packets stay below the 33.3 write-channel bound.
      - high
-     - Changed in the RTL after freeze: up to four reads in flight per queue, joining the window in ring order; completions taken every other cycle; used descriptors held per queue until their 64-byte block is full or their queue's request is due. The workload's 64-byte figure rose from 13.95 to 21.45 per 100 cycles, short of the 42 asked. With queues picked at random a queue whose window is empty stops the packets behind it, and with queues in turn the run tracker's issue stage, which spends a cycle on each packet and each completion, holds it near 32 (run 017). A second change was built and measured but not taken into the design: a packet whose window is empty parks in a table of 16 entries while packets of other queues pass it, and a completion shares a packet's issue cycle. It gave 38.18 per 100 cycles (39.05 with 32 entries); the write channel then carried 92% of the cycles and used descriptors merged about three to a beat, not four. It is held back because its bench leaves 6 of 30 mutants alive (the bar is 26) and a review of it found a staging fault that loses data (a beat linked to itself).
-     - bench workload run and cache run; model of several reads
+     - Changed in the RTL after freeze: up to four reads in flight per queue, joining the window in ring order; completions taken every other cycle; used descriptors held per queue until their 64-byte block is full or their queue's request is due. The workload's 64-byte figure rose from 13.95 to 21.45 per 100 cycles, short of the 42 asked. With queues picked at random a queue whose window is empty stops the packets behind it, and with queues in turn the run tracker's issue stage, which spends a cycle on each packet and each completion, holds it near 32 (run 017). A second change parks a packet whose window is empty, so that packets of other queues pass it, and lets a completion share a packet's issue cycle: 38.18 per 100 cycles (39.05 with 32 park entries). The write channel then carries 92% of the cycles, and used descriptors merge about three to a beat, not four, so 42 would need nearly perfect merging.
+     - bench workload run and cache run; model of several reads; park model
    * - C2
      - For 1,500-byte packets the write channel, not the ingress, sets the rate: 24 payload beats plus a used descriptor beat of its own when queues take turns, so the ingress trails at about 96%.
      - medium

@@ -44,8 +44,8 @@ listed below are 0 from the fourth cycle after the pin falls.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - every ``clk`` register, the context cache, all per-queue state and
-       configuration (by the sweep that follows), the counters, the staging
-       FIFO, reads in flight, MSI-X coalescing
+       configuration (by the sweep that follows), the counters, staging,
+       waiting packets, reads in flight, MSI-X coalescing
      - ``rx_tready``, ``dmar_cpl_ready``, ``dmar_req_valid``, ``dmaw_valid``
        and ``msix_valid`` are 0
    * - ``ctl_rst_n``
@@ -214,9 +214,13 @@ DMA write (east edge, lower half)
 Every beat is a complete write of its own. Beats are issued in this order for
 each packet: the beats of its payload and header, in stream order, then, for a
 packet whose buffer count was not known at its first beat, one beat that
-rewrites ``num_buffers``, then its used descriptor. Packets are written in the
-order of their first beats at ingress. The DMA engine must make the beats
-visible to the host in the order in which they were taken.
+rewrites ``num_buffers``, then its used descriptor. The packets of one queue
+are written in the order of their first beats at ingress. Packets of
+different queues may be written in any order: a packet whose queue has no
+buffer yet waits in the block while later packets of other queues are
+written, as long as staging, the park table and the context cache have room
+for them (see Ordering where requests meet). The DMA engine must make the
+beats visible to the host in the order in which they were taken.
 
 A used descriptor beat writes one 64-byte block of a used ring and carries the
 used descriptors of up to four packets of one queue, in the lanes that their
@@ -224,11 +228,11 @@ ring positions give (strobes 0 elsewhere). A queue's used descriptors are held
 until the descriptor in the last lane of their 64-byte block has come, the
 next one falls in another block, the queue's coalescing timeout (``QCOAL``)
 has run out, its coalescing count is reached, or the queue leaves the context
-cache. Every held descriptor is also written whenever no payload beat is
-staged, so under light load a used descriptor follows its payload within a few
-cycles. The used descriptors of one queue are written in ring order, and the
-payload of later packets, of the same queue or others, may be written before
-them.
+cache. Every held descriptor is also written whenever staging holds no beat
+(the beats of a packet waiting for its first buffer count), so under light
+load a used descriptor follows its payload within a few cycles. The used
+descriptors of one queue are written in ring order, and the payload of later
+packets, of the same queue or others, may be written before them.
 
 MSI-X (south edge)
 ------------------
@@ -344,15 +348,20 @@ Global registers, at 0x0000 to 0x00FF:
    * - 0x028
      - ``CNT_DROP_DISABLED``
      - RO
-     - packets to a disabled queue or a queue in error
+     - packets dropped because their queue was disabled or in error, at the
+       first beat or while waiting for their first buffer (a packet whose
+       wait timeout had also run out included)
    * - 0x02C
      - ``CNT_DROP_EMPTY``
      - RO
-     - packets to a queue whose ring was seen empty with no doorbell since
+     - packets dropped because their queue's window held no buffer while its
+       ring was seen empty with no doorbell since, at the first beat or while
+       waiting for their first buffer
    * - 0x030
      - ``CNT_DROP_TIMEOUT``
      - RO
-     - packets dropped in mid-packet after the queue's wait timeout
+     - packets dropped after the queue's wait timeout, in mid-packet or while
+       waiting for their first buffer
    * - 0x034
      - ``CNT_CPL_UNEXPECTED``
      - RO
@@ -366,7 +375,8 @@ Global registers, at 0x0000 to 0x00FF:
      - RO
      - packets whose ``rx_tlast`` disagreed with their length
 
-Counters are 32 bits, wrap, and are cleared by ``rst_n``.
+Counters are 32 bits, wrap, and are cleared by ``rst_n``. A dropped packet
+counts in exactly one of the four drop counters.
 
 Per-queue registers, 32 bytes a queue at 0x1000 + 0x20 x Q, for Q = 0 to 255:
 
@@ -405,16 +415,18 @@ Per-queue registers, 32 bytes a queue at 0x1000 + 0x20 x Q, for Q = 0 to 255:
      - ``QWAIT``
      - RW
      - [15:0] buffer wait timeout, in units of 16 ``clk`` cycles (0 acts as
-       1); software must set it above the DMA read round trip, or every
-       packet that waits for a fetch is dropped
+       1), both for a packet waiting for its first buffer and for one waiting
+       in mid-packet; software must set it above the DMA read round trip, or
+       every packet that waits for a fetch is dropped
    * - 0x18
      - ``QSTATE``
      - RO
      - [14:0] next used position; [15] used wrap counter; [18:16] buffers in
        the window; [19] reads of the current generation in flight or waiting
-       to go out; [20] ring seen empty; [21] packet waiting for buffers;
-       [22] error; [23] held in the context cache; [24] BUSY, a packet or a
-       read of the queue is still in the block
+       to go out; [20] ring seen empty; [21] packet waiting for buffers in
+       mid-packet; [22] error; [23] held in the context cache; [24] BUSY, a
+       packet or a read of the queue is still in the block, a packet waiting
+       for its first buffer included
    * - 0x1C
      - ``QCMD``
      - WO
@@ -425,13 +437,25 @@ A ``QSTATE`` read shows the state before the read itself. A read of a queue
 that is not cached can send that queue's refill, so its bits 19 and 24 show
 the read in flight only from the next ``QSTATE`` read on.
 
-``BUSY`` is 1 while a packet of the queue is between its admission and the
-moment its used descriptor beat is taken on ``dmaw`` (a used descriptor held
-back for merging included), and while a read of the queue, of any
-generation, is requested or outstanding. A packet dropped on its wait
-timeout counts until its last payload beat is taken, and a packet dropped at
-its first beat does not count. Every packet admitted before a ``QSTATE``
-read is seen by it.
+``BUSY`` is 1 while a packet of the queue waits for its first buffer, while
+a packet is between its admission and the moment its used descriptor beat is
+taken on ``dmaw`` (a used descriptor held back for merging included), and
+while a read of the queue, of any generation, is requested or outstanding. A
+packet dropped on its wait timeout in mid-packet counts until its last
+payload beat is taken. A packet dropped at its first beat, or dropped while
+waiting for its first buffer, counts until that drop, and nothing of it is
+written. Every packet admitted, or waiting for its first buffer, before a
+``QSTATE`` read is seen by it. ``BUSY`` may still read 1 for one ``clk``
+cycle after the queue's last waiting packet has gone.
+
+A packet whose queue has no usable buffer while a read for it is on its way
+waits in the block for its first buffer, and every later packet of its queue
+waits behind it. A waiting packet's timeout runs out between
+``QWAIT`` x 16 + 1 and (``QWAIT`` + 1) x 16 ``clk`` cycles after it began to
+wait (cycle 4 of the latency table in the specification, section Pipeline
+and latency, when no other packet is ahead of it). The packet is then dropped when it is
+next decided, normally a few cycles later, or, while an older packet of its
+queue still waits, once that one has been admitted or dropped.
 
 All configuration fields reset to 0 through the sweep, so every queue starts
 disabled. The initial ring state is: next position 0, wrap counters 1, window
@@ -446,7 +470,10 @@ block. Software does this in three steps:
 
 1. Write ``QCTRL`` with ENABLE 0 and wait for the write response. From then
    on the queue's packets are dropped at their first beat and counted in
-   ``CNT_DROP_DISABLED``, and no new read is requested for it.
+   ``CNT_DROP_DISABLED``, and no new read is requested for it. Packets that
+   wait for their first buffer are dropped and counted the same way, when
+   the read that they wait for returns or at once when none is out, and a
+   packet that arrives behind them waits and is dropped after them.
 2. Read ``QSTATE`` until ``BUSY`` reads 0.
 3. Write ``QCMD`` with RESET 1, then set up the ring and enable the queue
    again.
@@ -569,11 +596,48 @@ Ordering where requests meet
        cache
      - the held descriptors are written, and the queue's coalescing entry
        keeps counting
-   * - a packet to a queue whose earlier packet still waits for buffers
+   * - packets of different queues
+     - written in any order. A packet whose queue's window is empty while a
+       read for it is on its way waits in the block, and later packets of
+       other queues are admitted and written past it while staging, the park
+       table and the context cache have room. A later packet waits too when
+       its beats find staging full, when all ``PARK_ENTRIES`` entries of the
+       park table (16) are taken and it would park, or when it needs a cache
+       entry and every entry holds a queue with an open or parked packet.
+       ``rx_tready`` can then stay 0 until a waiting packet is admitted or
+       dropped, at the latest at its queue's wait timeout
+   * - a packet to a queue whose earlier packet waits for its first buffer
+     - the later packet waits behind it, and is admitted or dropped, written
+       and used after it
+   * - a packet to a queue whose earlier packet still waits for buffers in
+       mid-packet
      - the later packet waits before its run update until the earlier one has
        taken its last buffer or has been dropped
+   * - a descriptor completion and a packet that waits for its first buffer
+       of that queue
+     - the packet takes the buffer if the completion reached the run
+       tracker's loop before the packet's speculative read; otherwise it goes
+       on waiting and tries again
+   * - ``QCTRL.ENABLE`` cleared, or a failed read or faulty descriptor, and a
+       packet of that queue waiting for its first buffer
+     - the packet is dropped (``CNT_DROP_DISABLED``) and nothing of it is
+       written. After a clear of ENABLE it may still be admitted when its
+       buffer came before the write applies (see the register write row)
+   * - the wait timeout of a packet waiting for its first buffer, and a
+       completion that brings the buffer
+     - either outcome: the packet is admitted if it tries again before the
+       timeout, dropped (``CNT_DROP_TIMEOUT``) if after
+   * - the wait timeout of a packet that waits behind an older packet of its
+       queue
+     - the packet is dropped (``CNT_DROP_TIMEOUT``) once the older one has
+       been admitted or dropped
    * - ``QCMD.RESET`` and packets or reads of that queue in flight
-     - not defined while ``QSTATE.BUSY`` is 1. Software clears
+     - not defined while ``QSTATE.BUSY`` is 1, except that a packet waiting
+       for its first buffer is dropped and nothing of it is written. It
+       counts in ``CNT_DROP_DISABLED`` when the queue is disabled or in
+       error when the packet is dropped, in ``CNT_DROP_EMPTY`` when the
+       packet was already being decided again as the reset applied, and
+       otherwise in ``CNT_DROP_TIMEOUT``. Software clears
        ``QCTRL.ENABLE`` and writes ``QCMD.RESET`` only after ``BUSY`` has
        read 0 (see Queue reset); the reset then meets no packet or read of
        the queue

@@ -12,16 +12,17 @@ Ports, registers and memory formats are in the interface document.
 Data flow
 ---------
 
-A packet moves west to east. The ingress takes its beats into the staging
-FIFO and passes its queue ID and length to the run tracker. The run tracker
-looks the queue up in its context cache, takes buffers from the queue's
-window of four prefetched descriptors, and hands the packet, with its buffers,
-to the scatter. The scatter reads the beats back out of staging, puts the
-header in front, cuts the stream at buffer boundaries, rotates it onto the
-64-byte blocks of the destination and issues DMA writes. After the last
-payload beat the writeback posts the used descriptor on the same channel and,
-coalesced, an MSI-X request. The descriptor fetch refills each window from the
-guest's ring as slots free up.
+A packet moves west to east. The ingress takes its beats into staging and
+passes its queue ID, length and staging location to the run tracker. The run
+tracker looks the queue up in its context cache, takes buffers from the
+queue's window of four prefetched descriptors, and hands the packet, with its
+buffers, to the scatter. A packet whose window is empty while a read for it is
+on its way is parked, and later packets of other queues pass it. The scatter
+reads the beats back out of staging, puts the header in front, cuts the stream
+at buffer boundaries, rotates it onto the 64-byte blocks of the destination
+and issues DMA writes. After the last payload beat the writeback posts the
+used descriptor on the same channel and, coalesced, an MSI-X request. The
+descriptor fetch refills each window from the guest's ring as slots free up.
 
 .. list-table::
    :header-rows: 1
@@ -30,14 +31,16 @@ guest's ring as slots free up.
      - job
      - memories
    * - ``vrx_ingress``
-     - AXI4-Stream slave, first-beat decode, length check, staging writes
+     - AXI4-Stream slave, first-beat decode, length check, staging beat
+       allocation, staging writes and links
      - none
    * - ``vrx_staging``
-     - 128-beat FIFO, byte lanes 8i to 8i+7 in SRAM i
+     - 128 beats, byte lanes 8i to 8i+7 in SRAM i, and the link from each
+       beat to the next beat of its packet
      - 8 x 128x64 two-port
    * - ``vrx_run_tracker``
-     - operation pipeline, context cache, admission, window use, run per
-       queue, refill requests, context sweep
+     - operation pipeline, context cache, admission, park table, window use,
+       run per queue, refill requests, context sweep
      - 1 x 256x128 (configuration), 1 x 256x64 (ring state)
    * - ``vrx_desc_fetch``
      - read requests, completion intake, availability check, window writes
@@ -178,7 +181,10 @@ tracker's pipeline. Every operation on a queue passes through it, one a cycle:
      - effect at the loop
    * - packet
      - ingress, first beat
-     - admission, buffer use, command to the scatter
+     - admission, buffer use, command to the scatter, or parking
+   * - parked packet
+     - park table, chosen a cycle ahead
+     - as a packet
    * - more buffers
      - scatter, waiting at a buffer boundary
      - buffer use for the queue's open packet, reply to the scatter
@@ -187,7 +193,8 @@ tracker's pipeline. Every operation on a queue passes through it, one a cycle:
      - ring state back to the open packet's first buffer, window flushed,
        generation raised
    * - completion
-     - descriptor fetch, in ring order per queue
+     - descriptor fetch, in ring order per queue, beside a packet when it
+       only adds descriptors
      - ``fill`` grows by the available count; younger reads discarded when
        the read brought fewer than it claimed; ring marked empty when it
        found a descriptor not available
@@ -236,41 +243,96 @@ the SRAM in the next free SRAM cycle, and stays visible to the loop for three
 more cycles, so no operation whose speculative read came before that write
 can take the older SRAM copy.
 
-The victim is a free entry, else the next entry, round robin, that is not
-open. Only an admitted packet allocates. Every other operation on a queue
-that is not cached changes the state in place and writes it through the
-victim buffer, so doorbells and completions do not churn the cache. A
-register read or a refill operation writes through only when it sends a
-refill. If all entries are open, a packet that misses is replayed.
+The victim is a free entry, else the next entry, round robin, that holds no
+open packet, no parked packet and no completion issued beside a packet (see
+below) that has not yet passed the loop. Only a packet that is admitted or
+parked allocates. Every other operation on a queue that is not cached changes
+the state in place and writes it through the victim buffer, so doorbells and
+completions do not churn the cache. A register read or a refill operation
+writes through only when it sends a refill. If no entry can be the victim, a
+packet that misses is replayed.
 
-The issue stage gives a packet the cycle whenever one may go (at most every
-other cycle, with room in the command queue and fewer than three requests in
-the refill queue). Otherwise a pending victim or configuration write takes
-the SRAM cycle, and otherwise one other operation issues, in the order
-rollback, more buffers, completion, refill, register access, doorbell. Only
-packets wait for room in the refill queue (review row C6). A packet that
-arrives while the packet queue is empty issues in the cycle that it arrives,
-which the latency table needs.
+The issue stage gives a packet the cycle whenever one may go. Every packet
+needs room in the command queue (commands queued and packets in the pipeline
+fewer than four) and fewer than three requests in the refill queue. A new
+packet also needs a cycle without a packet before it. A parked packet that
+the park table has chosen may issue right after a new packet, but never right
+after a parked one, so at most two packets issue in any three cycles, never
+three in a row. The parked packet goes ahead of a new one. Otherwise a
+pending victim or configuration write takes the SRAM cycle, and otherwise one
+other operation issues, in the order rollback, more buffers, completion,
+refill, register access, doorbell. Only packets wait for room in the refill
+queue (review row C6). Two operations on one queue never issue in consecutive
+cycles, which lets the loop use a cache match made a cycle ahead. A packet
+that arrives while the packet queue is empty issues in the cycle that it
+arrives, which the latency table needs, unless a parked packet takes that
+cycle or the one before (see Pipeline and latency).
+
+A completion result that brought every descriptor it claimed, without error,
+for a queue that is cached, does not need a cycle of its own. It issues
+beside a packet of another queue, reads no SRAM, and reaches the loop with
+that packet. There, if its generation is still the queue's current one, it
+adds its count to the ``fill`` of its cache entry, a second write of that
+entry beside the packet's own update. Nothing else changes, and it sends no
+refill, because such a result leaves ``reach`` as it was. Its entry is not
+chosen as a victim from its issue until it has passed the loop, and it does
+not issue while a new packet, which may allocate, is at the loop. Every other
+completion issues alone, as above.
 
 Packet admission
 ----------------
 
-A packet of length L needs L + 12 bytes of buffers. At the loop:
+A packet of length L needs L + 12 bytes of buffers. At the loop the first
+rule that applies decides it. A new packet is one from the ingress, a parked
+packet one that the park table has sent through the pipeline again.
 
-1. Disabled (enable 0 or size 0) or in error: dropped, ``CNT_DROP_DISABLED``.
-2. An open packet on the same queue: replayed until that packet has taken its
-   last buffer or has been dropped (review row R3 and second review case 3).
-3. No usable buffer: dropped (``CNT_DROP_EMPTY``) when ``empty`` is set,
-   replayed otherwise (a read is on its way).
-4. Otherwise admitted. The usable buffers are the valid window slots from the
-   head whose stored sequence numbers match, stopping at the first that does
-   not. The packet takes as many as cover L + 12 bytes. If they do not, it
-   takes all of them and the queue's run is opened.
+.. list-table::
+   :header-rows: 1
 
-A replayed packet goes back to the head of the packet queue, and every younger
-packet operation behind it in the pipeline is cancelled and replayed too, so
-commands reach the scatter in ingress order. A dropped packet still sends a
-command, with the drop flag, so the scatter skips its beats.
+   * - condition at the loop
+     - new packet
+     - parked packet
+   * - its queue has parked packets (older ones, for a parked packet)
+     - parked behind them
+     - never the case, only the oldest is chosen
+   * - queue disabled (enable 0 or size 0) or in error
+     - dropped, ``CNT_DROP_DISABLED``
+     - dropped, ``CNT_DROP_DISABLED``
+   * - its wait timer has expired
+     -
+     - dropped, ``CNT_DROP_TIMEOUT`` (counted by the scatter)
+   * - an open packet on the same queue
+     - replayed until that packet has taken its last buffer or has been
+       dropped (review row R3, second review case 3)
+     - stays parked
+   * - the queue misses and no cache entry can be the victim
+     - replayed
+     - never the case, its queue is cached
+   * - a usable buffer
+     - admitted
+     - admitted
+   * - no buffer in the window (``fill`` 0) and ``empty`` set
+     - dropped, ``CNT_DROP_EMPTY``
+     - dropped, ``CNT_DROP_EMPTY``
+   * - otherwise (a read is on its way, or a buffer came after the
+       speculative read)
+     - parked
+     - stays parked, in its place
+
+The usable buffers are the valid window slots from the head whose stored
+sequence numbers match, stopping at the first that does not. An admitted
+packet takes as many as cover L + 12 bytes. If they do not, it takes all of
+them and the queue's run is opened. A dropped packet still sends a command,
+with the drop flag, and the scatter frees its beats in staging. A packet
+dropped on its wait timer also carries the expired flag.
+
+Parking needs a free park entry and the queue's cache entry (allocated on a
+miss as for an admission). When the park table is full, or the queue misses
+and no cache entry can be the victim, the packet is replayed
+as before: it goes back to the head of the packet queue, and every younger
+new packet in the pipeline is cancelled and replayed too, so new packets
+reach the loop in ingress order. A parked packet in the pipeline is not
+cancelled (finding P2).
 
 The scatter asks for more buffers for an open run whenever it reaches the end
 of its last buffer, every 8 cycles while it waits. Each answer carries up to
@@ -281,6 +343,103 @@ descriptor and sends a rollback. The rollback sets ``seq``, ``pos`` and
 ``gen``, so the buffers are fetched again and used by the next packet. A read
 in flight at that moment keeps its tag busy in the descriptor fetch and its
 completion is dropped (second review case 5).
+
+Parked packets
+~~~~~~~~~~~~~~
+
+The park table has ``PARK_ENTRIES`` entries, a parameter of ``vrx`` (16 as
+built, 8 to 32 allowed). An entry holds what the loop needs to decide the
+packet again: its length, the staging address of its first beat, the cache
+entry of its queue (which gives the queue ID), its deadline and the next
+entry of its queue, with three flags: first of its queue, in the pipeline,
+and timed out. A matrix of age bits orders all entries. The parked packets
+of one queue form a list from the oldest, and the queue's cache entry keeps
+the last entry of the list and a copy of the queue's ``QWAIT``.
+
+A queue's cache entry is never evicted while the queue has parked packets,
+like one with an open packet, so at most ``CACHE_ENTRIES`` queues have
+parked packets at a time. Whether the queue of an operation has parked
+packets is looked up at the precompute stage, in the table and in the park
+that the loop decided a cycle before, and registered for the loop, so
+nothing is added to the loop's own path. The loop's decisions reach the
+table through registers: a packet parked at the loop takes its entry, and a
+packet admitted or dropped there frees its entry, at the second clock edge
+after its loop cycle. A packet that stays parked keeps its entry and its
+place. Because of the delay, an operation of the queue that reaches the loop
+two cycles after the queue's last parked packet left it, the earliest that
+one can, still finds the queue parked: a new packet parks and is decided again,
+and a ``QSTATE`` read sees ``BUSY`` at 1.
+
+Each cycle the table chooses, from registered state only, the oldest entry
+that is first of its queue, is not in the pipeline, and whose queue can be
+decided or which has timed out. A queue can be decided when its cache entry
+holds no open packet and shows a buffer in the window (``fill`` not 0), the
+ring found empty, the queue in error, or no read of the current generation
+on its way (``reach`` equal to ``fill``, as for a disabled queue or a refill
+that found no room). The choice is registered and issues in the next cycle
+if a parked packet may issue then and no operation of its queue issued in
+the cycle before. Otherwise it is made again. A choice made in the cycle
+that a parked packet issues may still name that packet, which is harmless
+because no parked packet issues in the next cycle. The chosen packet reads
+the SRAMs and the window like a new packet and is decided at the loop by the
+table above.
+
+A new packet that arrives while its queue has parked packets parks behind
+them on arrival, without an issue cycle, when it can do so without passing
+a packet of its own queue. This needs the packet queue to hold packets not
+yet issued (so the bypass of an idle packet queue stays as it is), no packet
+of its queue in the packet queue or the pipeline, no parked packet leaving
+the table in that cycle, and two free park entries, which leaves one for a
+park at the loop. Its deadline is counted from its arrival with the cache
+entry's copy of ``QWAIT``. A configuration write loads the copy of every
+entry that holds its queue in the write's SRAM cycle, and a park at the loop
+loads it with the ``QWAIT`` that the packet read at issue. When the write
+reached the SRAM after that read, the park loads the written value instead,
+so the copy follows the queue's register as the interface requires. When a
+park at the loop reaches the table in the same cycle,
+the loop's packet is the older and takes the place ahead. A packet that
+cannot park on arrival enters the packet queue and parks at the loop.
+
+Only a queue's oldest parked packet is chosen, and a new packet of a queue
+with parked packets parks behind them, so each queue's packets are admitted
+or dropped, written and used in ingress order. Across queues the order is
+free: in the normal case a packet of one queue parks for about a round trip
+while packets of other queues are admitted past it.
+
+Every parked packet leaves the table. Most leave when their read returns
+and the window holds a buffer, or when the ring is found empty. A failed
+read or a faulty descriptor puts the queue in error, and the packet is then
+chosen and dropped. ``QCMD.RESET`` marks every parked packet of its queue
+timed out a cycle after it passes the loop, so they are dropped even when the
+queue is enabled and given new buffers before they are chosen. A packet
+already in the pipeline then is decided on the reset ring state, which shows
+the ring empty, and is dropped as empty. A disabled queue asks
+for no read, so its parked packet is chosen when the read in flight returns,
+or at once when none is out, and dropped.
+
+A parked packet is also dropped after the queue's wait timeout, and nothing
+of it is written. The block counts ticks of 16 cycles. When a packet parks,
+at the loop or on arrival, its deadline is the current tick plus ``QWAIT``
+(0 counts as 1), and its entry is marked timed out at the end of that tick.
+Only an entry that held a packet before that edge is marked, so a packet
+that parks in the last cycle of a tick never inherits the deadline of the
+entry's previous packet, or the unreset deadline of an entry unused since
+reset.
+So a packet times out between ``QWAIT`` x 16 + 1 and (``QWAIT`` + 1) x 16
+cycles after it parked. A timed-out packet that is first of its queue is
+chosen whatever its queue shows, and one behind older packets of its queue
+once it becomes the first. At the loop it is dropped before its buffers are
+looked at, and counted as disabled instead when its queue is disabled or in
+error. A packet already in the pipeline when it times out is decided by its
+buffers, and if it stays parked it is dropped on its next pass. The timer
+of a younger packet of the same queue cannot expire first unless ``QWAIT``
+was lowered meanwhile, and such a packet then waits for the older one.
+
+The command of a packet dropped on its timer carries the drop and the
+expired flags, and the scatter counts it in ``CNT_DROP_TIMEOUT`` when it
+takes the command. The scatter's own timeouts come only while it waits with
+an open packet, never in a cycle in which it takes a command, so the counter
+goes up by one at most in any cycle.
 
 Refill
 ------
@@ -310,13 +469,18 @@ Reads and their tags
 ~~~~~~~~~~~~~~~~~~~~
 
 The descriptor fetch keeps a table of 24 outstanding reads. A request issues
-when an entry is free and its queue has a free read number. The tag is the
-queue ID and the read number (0 to 3): the first number, counting up from
-the request's generation, that no read of the queue holds. With one read at
-a time the number is the generation. A read holds its number from issue
-until its result has gone back to the run tracker, or, for a flushed read,
-until its completion has returned. Each entry also counts the older reads of
-its queue that are still in the table.
+when an entry is free and its queue has a free read number. The table is
+shared by all queues, so while 24 reads are outstanding no queue's refill
+goes out. For example, when the DMA engine holds the reads of six parked
+queues whose windows were each emptied by four one-buffer packets, the table
+is full, and a packet of any other queue that needs a refill parks until one
+of those reads returns. The tag is the queue ID and the read number (0 to
+3): the first number, counting up from the request's generation, that no
+read of the queue holds. With one read at a time the number is the
+generation. A read holds its number from issue until its result has gone
+back to the run tracker, or, for a flushed read, until its completion has
+returned. Each entry also counts the older reads of its queue that are still
+in the table.
 
 Completions may return in any order. Each is checked as before: the
 descriptors in ring order, up to the first that is not available or is
@@ -420,7 +584,8 @@ the block, which ``QSTATE.BUSY`` shows (ring protocol finding M2). Software
 disables the queue, reads ``QSTATE`` until ``BUSY`` is 0, and only then
 writes ``QCMD.RESET``. Once the queue is disabled no packet is admitted and
 no read is requested for it, so ``BUSY`` falls when the packets and reads
-already in the block have left.
+already in the block have left. Its parked packets are dropped when their
+read returns, or at once when none is on its way (see Parked packets).
 
 ``BUSY`` is looked up for the queue of a register read while the read is at
 the loop, from a copy of the loop's queue ID, and the result is registered
@@ -433,6 +598,9 @@ queue ID in every valid entry:
    * - unit
      - entries looked up
      - what they hold
+   * - run tracker
+     - park table, and the park that the loop decided a cycle before
+     - parked packets, also while one passes the pipeline again
    * - run tracker
      - command register and command queue behind the loop
      - admitted packets (drop flag clear) that the scatter has not taken
@@ -458,7 +626,14 @@ queue ID in every valid entry:
        looked up
 
 A packet admitted at the loop is in the command register at the next clock
-edge, so a register read that reaches the loop in any later cycle finds it.
+edge, and a packet parked at the loop is seen by the lookup from the next
+cycle on, so a register read that reaches the loop in any later cycle finds
+it. A parked packet keeps its entry until the second edge after the loop
+admits it, which moves it to the command register at the first, or drops
+it. ``BUSY`` may therefore still read 1 in the cycle after the queue's last
+parked packet has left the table (see Parked packets). A packet that parks on
+arrival joins a queue that already has parked packets, so the lookup sees the
+queue parked without a gap.
 Every hand-over between the entries above (command queue to scatter, scatter
 to the used descriptor register, that register to the writeback, writeback to
 the DMA write pipeline) happens at one clock edge, so in every cycle until
@@ -478,15 +653,49 @@ taken on ``dmaw``, not that it is visible, so the tile delivers the register
 read response behind every DMA write that the block issued before it, as it
 does for MSI-X requests.
 
+Staging
+-------
+
+Staging holds 128 beats. The ingress takes a free beat for every beat that it
+writes, the lowest free one in a map of 128 bits. The choice is made a cycle
+ahead, so a beat freed in one cycle can be taken again two cycles later at
+the earliest, and an arriving beat waits in the ingress while none is free.
+Every beat after the first of a packet is linked to the beat before it:
+staging keeps, for each beat, the address of the next beat of its packet and
+a valid bit, which is set when that next beat is written and cleared when
+the beat itself is written. The address of a packet's first beat goes with
+its record to the run tracker, into the park table if it parks, and into its
+command to the scatter.
+
+The scatter reads a packet from that address and follows the links. When it
+has loaded the last beat written so far, it waits for that beat's link. It
+frees each beat once the beat is loaded into its window, or as a drop passes
+it, so beats are freed in any order, and a parked packet holds only its own
+beats while later packets are read and freed.
+
+The scatter may have loaded and freed a packet's last beat written so far
+while it waits for that beat's link. The ingress therefore never gives a
+packet's next beat the address of the beat before it, even when that beat is
+free again, since a beat linked to itself would be read again as its own
+successor. When the beat before is the only free one, the next beat waits
+until another is freed, by a parked packet's decision at the latest.
+
+The ingress also counts the beats held, taken less freed. The count is 0
+exactly when staging holds no beat at all, a parked packet's included, which
+is what the writeback's ``staging_empty`` means.
+
 Scatter
 -------
 
-The scatter handles one packet at a time, in ingress order. The stream it
+The scatter handles one packet at a time, in the order in which the run
+tracker admits or drops them, which is ingress order within each queue. It
+reads the packet's beats from staging along their links. The stream it
 writes is the 12-byte header followed by the L packet bytes. For each output
-beat, at destination address A inside the current buffer, it writes
-min(64 - A mod 64, bytes left in the buffer, bytes left in the stream) bytes,
-so an aligned buffer takes one beat per cycle. The byte rotation takes two
-cycles (the 32, 16 and 8-byte steps, then the 4, 2 and 1-byte steps).
+beat, at destination address A inside the current
+buffer, it writes min(64 - A mod 64, bytes left in the buffer, bytes left in
+the stream) bytes, so an aligned buffer takes one beat per cycle. The byte
+rotation takes two cycles (the 32, 16 and 8-byte steps, then the 4, 2 and
+1-byte steps).
 
 The header's ``num_buffers`` is known at the first beat when the packet was
 admitted complete. Otherwise the header carries the count known then, and
@@ -530,7 +739,7 @@ A slot is released, and sent as one beat, when
   entry's timer has run out;
 * the run tracker evicts the queue's context cache entry (``evict_valid``);
 * a descriptor of its queue cannot join, or a queue without a slot needs it;
-* staging holds no payload beat.
+* staging holds no beat at all, a parked packet's beats included.
 
 The last rule keeps holding for load. When staging is empty the write channel
 has free cycles, a beat sent in one costs no bandwidth, and holding would only
@@ -640,12 +849,23 @@ Pipeline and latency
      - scatter
      - DMA write port register, ``dmaw_valid``
 
+The table holds for a packet with no other packet ahead of it: it arrives at
+an empty packet queue, so it issues in its arrival cycle, and no parked
+packet issues in that cycle or the cycle before. A parked packet chosen for
+its arrival cycle goes first, since parked packets go ahead of new ones, and
+one that issued in the cycle before leaves the spacing cycle that a new
+packet needs. Either delays the new packet by one or two cycles, to 11 or 12
+cycles. Parked packets whose queues cannot be decided yet, the usual case
+while their reads are on their way, are never chosen and do not delay it
+(design review row Q6).
+
 Throughput
 ----------
 
-The data path moves one beat a cycle and the run tracker starts one packet
-every two cycles. The window bounds each queue: a buffer that a packet takes
-is back in the window one refill round trip later, about D + 14 cycles, where
+The data path moves one beat a cycle, and the run tracker starts a new
+packet every two cycles at most, with a parked packet in the cycle between.
+The window bounds each queue: a buffer that a packet takes is back in the
+window one refill round trip later, about D + 14 cycles, where
 D is the DMA read round trip. Of the 14, six go from the claim at the loop to
 the read request and eight from the completion to the loop, when nothing
 waits. So packet i + 4 of one queue can start no earlier than about D + 14
@@ -668,21 +888,80 @@ With up to four reads in flight per queue, the window's four buffers can all
 be on their way back at once. A one-buffer packet sends a one-descriptor
 read, so the descriptor fetch takes a completion for every packet. It takes
 one every two cycles at most, which bounds one-buffer packets at 50 per 100
-cycles, above the write channel's bound. Each result then takes one cycle of
-the run tracker's issue stage, which the packets share. A packet and its
-result need two of those cycles, so the issue stage bounds one-buffer
-packets at 50 per 100 cycles as well, and it gets there only when no packet
-is replayed and the other operations never wait a cycle for a packet. A read
-stays in the table D + 4 cycles when nothing waits, so at 44.4 reads per 100
-cycles about 23 of the 24 entries are busy, and little is left to absorb the
-waits for the issue stage or for older reads. When each packet goes to a
-queue picked at random, as in the workload, the queues do not take turns. A
-packet whose queue's window is empty waits, and the packets behind it wait
-too, since packets pass in ingress order. At D = 48 this, and not the write
-channel, sets the rate of eight queues of 64-byte packets. A 1,500-byte
-packet takes 24 beats at ingress, and 24 beats of header and payload plus a
-quarter of a used descriptor beat at the write channel, so the ingress rate
-trails the write channel by about 1%.
+cycles, above the write channel's bound. A result that brought every
+descriptor it claimed issues beside a packet of another queue and takes no
+issue cycle of its own (see The operation pipeline), so a one-buffer packet
+and its result need one issue cycle, not two. A read stays in the table
+D + 4 cycles when nothing waits, so at 44.4 reads per 100 cycles about 23 of
+the 24 entries are busy, and little is left to absorb the waits for the
+issue stage or for older reads. A 1,500-byte packet takes 24
+beats at ingress, and 24 beats of header and payload plus a quarter of a used
+descriptor beat at the write channel, so the ingress rate trails the write
+channel by about 1%.
+
+When each packet goes to a queue picked at random, as in the workload, the
+queues do not take turns. At 44.4 packets per 100 cycles a round trip of 62
+cycles brings about 28 packets, 3.4 per queue on average, and a queue often
+gets a fifth before its first buffer is back. Before parked packets, such a
+packet stopped every packet behind it, since packets passed the loop in
+ingress order, and that set the rate of eight queues of 64-byte packets at
+D = 48 (21.45 per 100 cycles). A parked packet stops only its own queue. The
+others go on as long as the park table has room, so it must hold the
+packets that arrive for queues with empty windows during one round trip. A
+parked queue keeps its cache entry, which costs nothing while the active
+queues do not outnumber the entries.
+
+Parking costs issue cycles, since a parked packet passes the issue stage
+again each time it is chosen. Three rules keep that cost down: a parked
+packet may issue right after a new packet, a packet that arrives behind a
+parked packet of its queue parks without an issue cycle, and a completion
+that only adds descriptors shares a packet's issue cycle.
+
+The workload run of the testbench on this RTL (eight active queues picked at
+random, D = 48, ``PARK_ENTRIES`` 16) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+   * - ``small_packets_per_100_cycles``
+     - 38.18 (39.05 with ``PARK_ENTRIES`` 32; 21.45 before parked packets)
+   * - ``write_beats_per_100_cycles``
+     - 100
+   * - ``first_write_latency_cycles``
+     - 10
+
+The rules were also measured one by one. Each step below was built on its
+own, and its figure is the mean of the workload run over six seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - 64-byte packets per 100 cycles
+   * - parked packets alone
+     - 33.46
+   * - and a parked packet right after a new one
+     - 34.07
+   * - and the park on arrival
+     - 35.43
+   * - and completions beside packets
+     - 36.92
+   * - and the choice from the cache entry's state (finding P3)
+     - 37.65
+
+The rate stays below the 42 per 100 cycles set after RTL freeze, and the
+issue stage no longer holds it back: once completions share the packets'
+cycles, the issue stage is idle in about 30% of cycles. The write channel is
+nearly full instead. At 39 packets per 100 cycles it carries a beat in 92%
+of cycles (2,024 of 2,200). Used descriptors merge about three to a beat,
+not the four of the bound above, so a packet costs about 2.33 beats rather
+than 2.25. At that merging 42 packets per 100 cycles would need about 98
+beats, so 42 needs nearly perfect merging. Buffers sit unused in their
+windows for a median of 12 cycles (mean 25) before a packet takes them, so
+most are there before a packet needs them. The rate with queues taking turns
+was not measured on this RTL.
 
 Floorplan and clocks
 --------------------
@@ -739,8 +1018,8 @@ Ring protocol model
 -------------------
 
 The ring protocol of one queue is model-checked in Murphi (rumur) before the
-run tracker's RTL is written. ``make model`` runs it together with the other
-two models and fails when any finds an error, a deadlock or a state from
+run tracker's RTL is written. ``make model`` runs it together with the
+other models and fails when any finds an error, a deadlock or a state from
 which progress is lost. The model holds the driver, its ring and buffers
 in host memory, the DMA engine, the tile's MSI-X path and the block's units,
 and they talk only through messages:
@@ -1096,6 +1375,194 @@ never fires in the model, because completions pass the loop in issue order
 after their window writes; it stays as a second defence against a stale
 write.
 
+Since parked packets were added, the replay in this model of a packet whose
+window is empty stands for the replay of a packet that finds the park table
+full. The park model below checks parking itself.
+
+Park model
+----------
+
+The parked packets were model-checked in Murphi before their RTL, cycle by
+cycle like the pipeline model, and ``make model`` runs this model with the
+others. It holds the run tracker's issue stage (a packet at most every other
+cycle and only with room for its command, a parked packet ahead of a new one,
+then a configuration write, a completion, a register access, a doorbell),
+two pipeline stages, the loop, the command queue, the park table with its
+choice a cycle ahead, and the replay. Two queues are modelled in full, each
+with a ring, a window, one read at a time and a driver that posts and rings.
+The DMA engine samples the ring when a read issues and completes or fails it
+after any delay. In half of the start states a third queue holds one of the
+two cache entries for the whole run with a packet of its own, so the two
+queues share the other entry and a packet can find no entry. The scatter
+takes commands in order, frees the packet's staging and writes its used
+descriptor. Once a run, one parked packet may time out, and one register
+access (a clear of ``ENABLE``, a reset of a queue disabled long before, or a
+``QSTATE`` read) or one failed read may hit a queue with parked packets.
+
+.. list-table:: Model size
+   :header-rows: 1
+
+   * - item
+     - model
+     - block
+   * - queues
+     - 2, and one that holds an entry
+     - 256
+   * - cache entries
+     - 2
+     - 8
+   * - park entries
+     - 2
+     - 16
+   * - window slots, ring size
+     - 2, 2
+     - 4, 1 to 32,768
+   * - reads in flight per queue
+     - 1
+     - 4
+   * - staging
+     - 3 packets of one beat
+     - 128 beats
+   * - command queue
+     - 2
+     - 4
+   * - packets per run
+     - 3, of one buffer each
+     - any
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - property
+     - check
+   * - ownership
+     - A packet takes a buffer only where the driver posted it, in this lap,
+       at its queue's next ring position, and never one that another packet
+       holds. The scatter reads staging only for a packet whose beats are
+       there, and no beat is written over.
+   * - order
+     - Each queue's packets are admitted or dropped in ingress order. Used
+       descriptors land at the next used position of their queue. New
+       packets leave the packet queue in order.
+   * - park table
+     - Every parked packet's queue is cached and its entry's count matches
+       the table. An entry with parked packets is never evicted. Only a
+       queue's oldest parked packet is chosen, never one in the pipeline.
+   * - ``BUSY``
+     - A ``QSTATE`` read finds ``BUSY`` at 1 while a packet of the queue is
+       parked or admitted and not yet written.
+   * - progress
+     - From every state, also with the run's timeout spent, every packet is
+       admitted or dropped and the block empties.
+
+Cover properties show that the runs reach a completion arriving in the cycle
+that its queue's parked packet is chosen, a new packet of a queue in the
+pipeline while that queue's parked packet is admitted, a new packet admitted
+past a parked packet of the other queue, a full park table, a packet without
+a cache entry, a replay with a parked packet in the pipeline, and a parked
+packet dropped for each cause (disable, reset, error, ring found empty,
+timeout). A run reaches 3,455,606 states in 188 seconds on two threads, with
+no error (217 seconds in another run on the shared machine).
+
+The model leaves out packets of more than one buffer (so open runs,
+more-buffer requests and rollbacks, and the rule that a parked packet waits
+behind an open one), more than one read per queue, the victim buffer (the
+loop reads the SRAM copy as it is after every earlier write), the refill
+queue and its deferred refills, the rule that two operations on one queue
+never issue in consecutive cycles, the writeback and MSI-X, beats that
+arrive after a packet's first beat, and a park table larger than the cache.
+It was written before three rules of the RTL and does not hold them: a
+parked packet issued right after a new packet, the park on arrival, and a
+completion issued beside a packet.
+
+Findings
+~~~~~~~~
+
+P2 and P3 were found in the rules as first written. P4 to P6 are choices
+that the rules left open, shown wrong by a copy of the model that makes the
+other choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - rule
+     - testbench case
+   * - P2
+     - The park table is full and a new packet of the parked queue follows.
+       The oldest parked packet becomes eligible and issues two cycles behind
+       the new packet, which reaches the loop, finds no park entry and is
+       replayed. The replay cancels every younger packet, the parked one
+       included, the new packet issues again first, and this repeats for
+       ever.
+     - A replay cancels only younger new packets. A parked packet in the
+       pipeline goes on to the loop, which keeps each queue's order because
+       it is older than every new packet of its queue.
+     - park table full on one queue with its read held, the oldest parked
+       packet's read returned or its timer expired, a new packet of that
+       queue right behind; traffic must go on
+   * - P3
+     - A queue with parked packets goes into error on a failed read, or is
+       found empty, or is disabled and reset and then rung. Its window never
+       holds a buffer again, so a rule that lets a parked packet go only
+       then leaves it parked until its timeout.
+     - A parked packet may go again when its queue's cache entry shows a
+       buffer, the ring found empty, the queue in error, or no read of the
+       current generation on its way.
+     - parked packet behind a failed read; behind a read that finds the ring
+       empty; queue disabled with a packet parked, with and without a
+       doorbell after it; each dropped and counted well before the timeout
+   * - P4
+     - Two packets of a queue are parked. The ring is found empty and the
+       older one is chosen, but a doorbell passes the loop first and sends a
+       new read, so the packet stays parked. Put at the back of the table, it
+       lets the younger packet be decided first.
+     - A packet that stays parked keeps its entry and its place.
+     - two packets parked on one queue, a read that finds the ring empty and
+       a doorbell with one new descriptor in the same few cycles; packet 1
+       is never written after packet 2
+   * - P5
+     - ``QCMD.RESET`` of a queue with parked packets sets the whole cache
+       entry to its initial value, parked count included. The next parked
+       packet reaches the loop with a count of 0.
+     - The reset sets the ring state only. The queue's parked packets stay
+       in the table, and are then dropped.
+     - queue disabled with a packet parked and reset at once, then enabled
+       again with traffic on it and another queue
+   * - P6
+     - Only new packets count as packets in flight for the command queue's
+       room. A new and a parked packet in the pipeline, with one command
+       queued, overflow the command queue.
+     - A parked packet counts as a packet for every issue condition.
+     - ``dmaw_ready`` held low until the command queue fills while parked
+       packets become eligible and new packets of other queues arrive
+
+Undoing each of these rules in a copy brings its counterexample back, and so
+does undoing a rule of the change itself: a new packet of a queue with
+parked packets admitted past them, the eviction of a parked queue's entry,
+and a ``BUSY`` that leaves out the park table.
+
+Decisions of the model
+~~~~~~~~~~~~~~~~~~~~~~
+
+* A new packet of a queue with parked packets parks behind them even when
+  its queue is disabled, so each queue's packets are decided in ingress
+  order. A parked packet is decided by the same rules as a new one.
+* A packet is dropped as empty only when the window holds no buffer and
+  ``empty`` is set. A packet whose speculative read missed a buffer that
+  came in meanwhile parks and tries again, where before it was dropped.
+* The park table's choice is masked against the packet that issues in the
+  same cycle. While packets keep the every-other-cycle spacing the mask is
+  not needed. Without the spacing for parked packets, the model fails
+  without the mask and passes with it, so parked packets may be exempted.
+  The RTL has no mask. It exempts a parked packet from the spacing only
+  after a new packet, and never issues parked packets in consecutive cycles,
+  so a choice that still names the packet just issued is never used.
+* A parked packet that the timer has expired is dropped when it next
+  reaches the loop, before its buffers are looked at. One already in the
+  pipeline when its timer expires is decided by its buffers.
+
 Unit interfaces
 ---------------
 
@@ -1125,20 +1592,28 @@ element k in bits [W(k+1)-1:Wk].
    * - ``stage_write``, ``stage_write_address``, ``stage_write_data``
      - out
      - 1, 7, 512
-     - one staging beat
-   * - ``stage_write_pointer``
+     - one staging beat, at a free beat taken from the free map
+   * - ``stage_link``, ``stage_link_address``
      - out
-     - 8
-     - beats written since reset, modulo 256
-   * - ``stage_read_pointer``
+     - 1, 7
+     - with ``stage_write``: link the packet's previous beat, at
+       ``stage_link_address``, to the beat written
+   * - ``stage_free``, ``stage_free_address``
      - in
-     - 8
-     - beats released by the scatter, modulo 256; the FIFO is full at a
-       difference of 128
-   * - ``pkt_valid``, ``pkt_ready``, ``pkt_queue``, ``pkt_length``
+     - 1, 7
+     - a beat that the scatter has loaded or dropped returns to the free map
+   * - ``stage_empty``
      - out
+     - 1
+     - no staging beat is held, a parked packet's included
+   * - ``pkt_valid``, ``pkt_ready``, ``pkt_queue``, ``pkt_length``
+     - out, in, out, out
      - 1, 1, 8, 14
      - first beat of a staged packet
+   * - ``pkt_stage_address``
+     - out
+     - 7
+     - staging address of the packet's first beat
    * - ``count_drop_length``, ``count_length_mismatch``
      - out
      - 1
@@ -1154,7 +1629,12 @@ element k in bits [W(k+1)-1:Wk].
    * - ``write``, ``write_address``, ``write_data``
      - in
      - 1, 7, 512
-     - write port
+     - write port; a beat written has no link yet
+   * - ``link``, ``link_address``
+     - in
+     - 1, 7
+     - with ``write``: the beat at ``link_address``, never the beat
+       written, is linked to the beat written
    * - ``read``, ``read_address``
      - in
      - 1, 7
@@ -1164,8 +1644,17 @@ element k in bits [W(k+1)-1:Wk].
      - 512
      - valid in the cycle after ``read``; the same address is never read and
        written in one cycle
+   * - ``lookup_address``
+     - in
+     - 7
+     - beat whose link is looked up
+   * - ``lookup_valid``, ``lookup_next``
+     - out
+     - 1, 7
+     - that beat has a link, and the address of the next beat of its packet
+       (combinational)
 
-.. list-table:: ``vrx_run_tracker`` (parameter ``CACHE_ENTRIES``, 8 to 16)
+.. list-table:: ``vrx_run_tracker`` (parameters ``CACHE_ENTRIES``, 8 to 16, and ``PARK_ENTRIES``)
    :header-rows: 1
 
    * - signal
@@ -1176,10 +1665,19 @@ element k in bits [W(k+1)-1:Wk].
      - out
      - 1
      - the sweep has ended
+   * - ``sweep_write``, ``sweep_address``
+     - out
+     - 1, 8
+     - the sweep's write of one queue address, also made in the window SRAMs
+   * - ``flush_valid``, ``flush_queue``
+     - out
+     - 1, 8
+     - one-cycle pulse: the queue's reads and refill requests are stale
+       (rollback, queue reset, discard)
    * - ``pkt_*``
      - in
      -
-     - from the ingress
+     - from the ingress (``pkt_ready`` out)
    * - ``cmd_valid``, ``cmd_ready``
      - out, in
      - 1
@@ -1188,6 +1686,11 @@ element k in bits [W(k+1)-1:Wk].
      - out
      - 8, 14, 1
      - queue, length, skip the packet's beats
+   * - ``cmd_expired``, ``cmd_stage_address``
+     - out
+     - 1, 7
+     - with ``cmd_drop``: a parked packet dropped on its wait timer; staging
+       address of the packet's first beat
    * - ``cmd_count``, ``cmd_complete``
      - out
      - 3, 1
@@ -1281,14 +1784,14 @@ element k in bits [W(k+1)-1:Wk].
      - 1
      - lookups of the scatter, the writeback and the descriptor fetch
 
-.. list-table:: ``vrx_desc_fetch``
+.. list-table:: ``vrx_desc_fetch`` (parameter ``OUTSTANDING_READS``, 24)
    :header-rows: 1
 
    * - signal
      - dir
      - width
      - meaning
-   * - ``refill_*``, ``fetched_*``, ``window_read*``
+   * - ``sweep_*``, ``flush_*``, ``refill_*``, ``fetched_*``, ``window_read*``
      - 
      -
      - as at ``vrx_run_tracker``
@@ -1321,10 +1824,14 @@ element k in bits [W(k+1)-1:Wk].
      - out, out, in
      - 1, 7, 512
      - staging read port
-   * - ``stage_write_pointer``, ``stage_read_pointer``
-     - in, out
-     - 8
-     - beats written, beats released
+   * - ``stage_link_lookup``, ``stage_link_valid``, ``stage_link_next``
+     - out, in, in
+     - 7, 1, 7
+     - link lookup in staging, for the beat after the one named
+   * - ``stage_free``, ``stage_free_address``
+     - out
+     - 1, 7
+     - a beat loaded or dropped, to the ingress's free map
    * - ``used_valid``, ``used_ready``
      - out, in
      - 1
@@ -1355,7 +1862,8 @@ element k in bits [W(k+1)-1:Wk].
    * - ``count_drop_timeout``
      - out
      - 1
-     - event pulse
+     - event pulse: a mid-packet timeout, or a command taken with
+       ``cmd_drop`` and ``cmd_expired``
    * - ``busy_queue``, ``busy_payload``
      - in, out
      - 8, 1
@@ -1376,7 +1884,8 @@ element k in bits [W(k+1)-1:Wk].
    * - ``staging_empty``
      - in
      - 1
-     - the staging pointers are equal, so no payload beat is waiting
+     - ``stage_empty`` of the ingress: no staging beat is held, a parked
+       packet's included
    * - ``evict_valid``, ``evict_queue``
      - in
      - 1, 8
@@ -1391,7 +1900,7 @@ element k in bits [W(k+1)-1:Wk].
      -
      - MSI-X requests
 
-.. list-table:: ``vrx_csr``
+.. list-table:: ``vrx_csr`` (parameter ``CACHE_ENTRIES``, read in ``CONFIG``)
    :header-rows: 1
 
    * - signal

@@ -58,6 +58,10 @@ package vrx_ref_pkg;
   localparam int K_DROP_EMPTY    = 4;
   localparam int K_TIMEOUT       = 5;
 
+  // Parked packets that must be dropped unwritten, by the counter they go to
+  localparam int K_PARK_DISABLED = 6;
+  localparam int K_PARK_TIMEOUT  = 7;
+
   // Packet outcomes
   localparam int O_PENDING      = 0;
   localparam int O_WRITING      = 1;
@@ -92,6 +96,8 @@ package vrx_ref_pkg;
       K_DROP_LENGTH:   return "drop for length";
       K_DROP_DISABLED: return "drop for a disabled queue";
       K_DROP_EMPTY:    return "drop for an empty ring";
+      K_PARK_DISABLED: return "drop while parked, queue disabled or in error";
+      K_PARK_TIMEOUT:  return "drop while parked, wait timeout";
       default:         return "wait timeout";
     endcase
   endfunction
@@ -184,7 +190,8 @@ package vrx_ref_pkg;
     endfunction
 
     function bit must_drop_first();
-      return kind == K_DROP_LENGTH || kind == K_DROP_DISABLED || kind == K_DROP_EMPTY;
+      return kind == K_DROP_LENGTH || kind == K_DROP_DISABLED || kind == K_DROP_EMPTY
+             || kind == K_PARK_DISABLED || kind == K_PARK_TIMEOUT;
     endfunction
   endclass
 
@@ -334,7 +341,6 @@ package vrx_ref_pkg;
     vrx_queue_model queues[QUEUES];
     vrx_packet      sent[$];
     int             sent_base;
-    int             global_last;
     int             active_queue;
     int             vector_owner[2048];
     longint         cycle;
@@ -342,6 +348,12 @@ package vrx_ref_pkg;
 
     // Expected counters
     longint         expect_count[COUNTERS];
+
+    // Packets that may be dropped, dropped unwritten and known to be so only
+    // after their queue's wait timeout: parked past it (CNT_DROP_TIMEOUT) or
+    // found with an empty ring (CNT_DROP_EMPTY), which the bench cannot tell
+    // apart
+    longint         expect_either;
     longint         unresolved;
     longint         used_waiting;
 
@@ -389,10 +401,10 @@ package vrx_ref_pkg;
         vector_owner[v] = -1;
       sent.delete();
       sent_base    = 0;
-      global_last  = -1;
       active_queue = -1;
       foreach (expect_count[i])
         expect_count[i] = 0;
+      expect_either = 0;
       unresolved   = 0;
       used_waiting = 0;
       visible_cycle.delete();
@@ -605,12 +617,6 @@ package vrx_ref_pkg;
       return used_waiting != 0;
     endfunction
 
-    function vrx_packet packet_at(int index);
-      if (index < sent_base || index - sent_base >= sent.size())
-        return null;
-      return sent[index - sent_base];
-    endfunction
-
     // A packet that the block never started
     function void drop_first(vrx_packet packet, string why);
       vrx_queue_model queue_model = queues[packet.queue];
@@ -622,7 +628,14 @@ package vrx_ref_pkg;
       end
       packet.outcome = O_DROP_FIRST;
       packet.data    = new[0];
-      expect_count[CNT_DROP_EMPTY]++;
+      if (packet.kind == K_PARK_DISABLED)
+        expect_count[CNT_DROP_DISABLED]++;
+      else if (packet.kind == K_PARK_TIMEOUT)
+        expect_count[CNT_DROP_TIMEOUT]++;
+      else if (packet.kind == K_MAY_DROP && cycle - packet.ingress_cycle > 16 * longint'(queue_model.wait_units > 1 ? queue_model.wait_units : 1))
+        expect_either++;
+      else
+        expect_count[CNT_DROP_EMPTY]++;
       unresolved = unresolved - 1;
       foreach (queue_model.pending[i]) begin
         if (queue_model.pending[i] == packet) begin
@@ -630,6 +643,20 @@ package vrx_ref_pkg;
           break;
         end
       end
+    endfunction
+
+    // QSTATE.BUSY read 0: every packet of the queue sent before the read
+    // has left the block, so one still waiting to be written was dropped
+    function void drop_parked(int queue, longint issued);
+      vrx_queue_model queue_model = queues[queue];
+      vrx_packet gone[$];
+      foreach (queue_model.pending[i]) begin
+        vrx_packet p = queue_model.pending[i];
+        if (p.droppable() && p.kind != K_TIMEOUT && p.ingress_cycle < issued)
+          gone.push_back(p);
+      end
+      foreach (gone[i])
+        drop_first(gone[i], "the queue is idle");
     endfunction
 
     // The packet being written on a queue stopped: a wait timeout
@@ -683,21 +710,11 @@ package vrx_ref_pkg;
                         queue_model.id, first));
         return;
       end
+
+      // Packets of one queue are written in ingress order, so the ones
+      // passed were dropped. Packets of other queues may come in any order.
       for (int i = 0; i < skip; i++)
         drop_first(queue_model.pending[0], "a later packet of its queue was written");
-
-      // Ingress order across queues
-      if (found.index < global_last) begin
-        error($sformatf("packet %0d written after packet %0d, against ingress order",
-                        found.index, global_last));
-      end
-      for (int index = global_last + 1; index < found.index; index++) begin
-        vrx_packet other = packet_at(index);
-        if (other != null && other.outcome == O_PENDING)
-          drop_first(other, $sformatf("packet %0d behind it was written", found.index));
-      end
-      if (found.index > global_last)
-        global_last = found.index;
 
       void'(queue_model.pending.pop_front());
       queue_model.writing         = found;
@@ -1150,6 +1167,13 @@ package vrx_ref_pkg;
     endfunction
 
     function longint counter(int index);
+      return expect_count[index];
+    endfunction
+
+    // Highest value a counter may read
+    function longint counter_max(int index);
+      if (index == CNT_DROP_EMPTY || index == CNT_DROP_TIMEOUT)
+        return expect_count[index] + expect_either;
       return expect_count[index];
     endfunction
   endclass

@@ -1,6 +1,7 @@
 // WINDHOEK-VRX virtio-net receive engine, top level
 module vrx #(
-  parameter int CACHE_ENTRIES = 8
+  parameter int CACHE_ENTRIES = 8,
+  parameter int PARK_ENTRIES = 16
 ) (
   input  logic         clk,
   input  logic         ctl_clk,
@@ -99,17 +100,23 @@ module vrx #(
   logic         stage_write;
   logic [6:0]   stage_write_address;
   logic [511:0] stage_write_data;
-  logic [7:0]   stage_write_pointer;
-  logic [7:0]   stage_read_pointer;
+  logic         stage_link;
+  logic [6:0]   stage_link_address;
+  logic         stage_free;
+  logic [6:0]   stage_free_address;
   logic         pkt_valid;
   logic         pkt_ready;
   logic [7:0]   pkt_queue;
   logic [13:0]  pkt_length;
+  logic [6:0]   pkt_stage_address;
 
   // Staging to scatter
   logic         stage_read;
   logic [6:0]   stage_read_address;
   logic [511:0] stage_read_data;
+  logic [6:0]   stage_link_lookup;
+  logic         stage_link_valid;
+  logic [6:0]   stage_link_next;
 
   // Run tracker and scatter
   logic         cmd_valid;
@@ -117,6 +124,8 @@ module vrx #(
   logic [7:0]   cmd_queue;
   logic [13:0]  cmd_length;
   logic         cmd_drop;
+  logic         cmd_expired;
+  logic [6:0]   cmd_stage_address;
   logic [2:0]   cmd_count;
   logic         cmd_complete;
   logic [255:0] cmd_buffer_address;
@@ -228,29 +237,39 @@ module vrx #(
     .stage_write           (stage_write),
     .stage_write_address   (stage_write_address),
     .stage_write_data      (stage_write_data),
-    .stage_write_pointer   (stage_write_pointer),
-    .stage_read_pointer    (stage_read_pointer),
+    .stage_link            (stage_link),
+    .stage_link_address    (stage_link_address),
+    .stage_free            (stage_free),
+    .stage_free_address    (stage_free_address),
+    .stage_empty           (staging_empty),
     .pkt_valid             (pkt_valid),
     .pkt_ready             (pkt_ready),
     .pkt_queue             (pkt_queue),
     .pkt_length            (pkt_length),
+    .pkt_stage_address     (pkt_stage_address),
     .count_drop_length     (count_drop_length),
     .count_length_mismatch (count_length_mismatch)
   );
 
   vrx_staging u_staging (
-    .clk           (clk),
-    .reset         (reset),
-    .write         (stage_write),
-    .write_address (stage_write_address),
-    .write_data    (stage_write_data),
-    .read          (stage_read),
-    .read_address  (stage_read_address),
-    .read_data     (stage_read_data)
+    .clk            (clk),
+    .reset          (reset),
+    .write          (stage_write),
+    .write_address  (stage_write_address),
+    .write_data     (stage_write_data),
+    .link           (stage_link),
+    .link_address   (stage_link_address),
+    .read           (stage_read),
+    .read_address   (stage_read_address),
+    .read_data      (stage_read_data),
+    .lookup_address (stage_link_lookup),
+    .lookup_valid   (stage_link_valid),
+    .lookup_next    (stage_link_next)
   );
 
   vrx_run_tracker #(
-    .CACHE_ENTRIES (CACHE_ENTRIES)
+    .CACHE_ENTRIES (CACHE_ENTRIES),
+    .PARK_ENTRIES  (PARK_ENTRIES)
   ) u_run_tracker (
     .clk                 (clk),
     .reset               (reset),
@@ -263,11 +282,14 @@ module vrx #(
     .pkt_ready           (pkt_ready),
     .pkt_queue           (pkt_queue),
     .pkt_length          (pkt_length),
+    .pkt_stage_address   (pkt_stage_address),
     .cmd_valid           (cmd_valid),
     .cmd_ready           (cmd_ready),
     .cmd_queue           (cmd_queue),
     .cmd_length          (cmd_length),
     .cmd_drop            (cmd_drop),
+    .cmd_expired         (cmd_expired),
+    .cmd_stage_address   (cmd_stage_address),
     .cmd_count           (cmd_count),
     .cmd_complete        (cmd_complete),
     .cmd_buffer_address  (cmd_buffer_address),
@@ -388,6 +410,8 @@ module vrx #(
     .cmd_queue           (cmd_queue),
     .cmd_length          (cmd_length),
     .cmd_drop            (cmd_drop),
+    .cmd_expired         (cmd_expired),
+    .cmd_stage_address   (cmd_stage_address),
     .cmd_count           (cmd_count),
     .cmd_complete        (cmd_complete),
     .cmd_buffer_address  (cmd_buffer_address),
@@ -415,8 +439,11 @@ module vrx #(
     .stage_read          (stage_read),
     .stage_read_address  (stage_read_address),
     .stage_read_data     (stage_read_data),
-    .stage_write_pointer (stage_write_pointer),
-    .stage_read_pointer  (stage_read_pointer),
+    .stage_link_lookup   (stage_link_lookup),
+    .stage_link_valid    (stage_link_valid),
+    .stage_link_next     (stage_link_next),
+    .stage_free          (stage_free),
+    .stage_free_address  (stage_free_address),
     .used_valid          (used_valid),
     .used_ready          (used_ready),
     .used_queue          (used_queue),
@@ -442,10 +469,6 @@ module vrx #(
     .busy_queue          (busy_queue),
     .busy_payload        (busy_payload)
   );
-
-  // No payload beat staged, so the write channel has room for held used
-  // descriptors
-  assign staging_empty = stage_write_pointer == stage_read_pointer;
 
   vrx_writeback #(
     .CACHE_ENTRIES (CACHE_ENTRIES)

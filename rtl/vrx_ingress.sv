@@ -1,9 +1,11 @@
-// AXI4-Stream slave that writes each packet into the staging FIFO and hands
-// its record to the run tracker. Beats are written straight from the port
-// register, and a packet always takes ceil(L/64) staging beats: a short one is
-// padded with zero beats, while the extra beats of a long one and every beat
-// of a packet of illegal length are discarded. rx_tready is decided a cycle
-// ahead and keeps room for the beat already in flight.
+// AXI4-Stream slave that writes each packet into staging and hands its record,
+// with the address of its first beat, to the run tracker. Every beat takes a
+// free staging beat chosen a cycle ahead, is linked to the beat before it in
+// its packet, and is freed again by the scatter in any order. A packet always
+// takes ceil(L/64) staging beats: a short one is padded with zero beats, while
+// the extra beats of a long one and every beat of a packet of illegal length
+// are discarded. rx_tready is decided a cycle ahead and keeps room for the
+// beat already in flight.
 module vrx_ingress (
   input  logic         clk,
   input  logic         reset,
@@ -19,13 +21,17 @@ module vrx_ingress (
   output logic         stage_write,
   output logic [6:0]   stage_write_address,
   output logic [511:0] stage_write_data,
-  output logic [7:0]   stage_write_pointer,
-  input  logic [7:0]   stage_read_pointer,
+  output logic         stage_link,
+  output logic [6:0]   stage_link_address,
+  input  logic         stage_free,
+  input  logic [6:0]   stage_free_address,
+  output logic         stage_empty,
 
   output logic         pkt_valid,
   input  logic         pkt_ready,
   output logic [7:0]   pkt_queue,
   output logic [13:0]  pkt_length,
+  output logic [6:0]   pkt_stage_address,
 
   output logic         count_drop_length,
   output logic         count_length_mismatch
@@ -53,6 +59,7 @@ module vrx_ingress (
   logic [3:0]   record_valid;
   logic [7:0]   record_queue [4];
   logic [13:0]  record_length [4];
+  logic [6:0]   record_address [4];
 
   // Port register
   // It loads only while rx_tready is high, so a beat that cannot go on yet
@@ -82,32 +89,75 @@ module vrx_ingress (
 
   // Room in staging and in the record queue
   logic [7:0] staged_beats;
-  logic [7:0] write_pointer;
   logic       beat_write;
   logic       stage_room;
   logic       record_room;
 
-  // The count of staged beats is a register, loaded with one of two values
-  // made from the scatter's pointer of the cycle before, so neither the
-  // subtraction nor the pointer from across the block sits in front of the
-  // write decision. A release seen a cycle late only makes staging look
-  // fuller.
-  logic [7:0] staged_if_idle;
-  logic [7:0] staged_if_write;
-
-  assign staged_if_idle = write_pointer - stage_read_pointer;
-  assign staged_if_write = staged_if_idle + 8'd1;
-
+  // Staged beats are counted as they are taken and freed, so the count
+  // matches the free map in every cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       staged_beats <= 8'd0;
     end else begin
-      staged_beats <= beat_write ? staged_if_write : staged_if_idle;
+      staged_beats <= staged_beats + 8'(beat_write) - 8'(stage_free);
     end
   end
 
-  assign stage_room = ~staged_beats[7];
+  assign stage_empty = staged_beats == 8'd0;
   assign record_room = ~record_valid[3];
+
+  // Free map and the next beat to take
+  // The choice is registered, so the beat taken in this cycle is left out of
+  // the next choice, and a beat freed now is seen a cycle later.
+  // While a packet is staged, the beat before the next one is left out too,
+  // even when the scatter has already freed it. Taking it would link the
+  // beat to itself, and the scatter would then read it again.
+  logic [127:0] beat_free;
+  logic [127:0] free_candidates;
+  logic         free_found;
+  logic [6:0]   free_first;
+  logic         take_valid;
+  logic [6:0]   take_address;
+  logic [6:0]   previous_address;
+  logic         packet_staging;
+
+  assign packet_staging = (state == STAGE) | (state == PAD);
+
+  always_comb begin
+    free_candidates = beat_free;
+    if (beat_write) begin
+      free_candidates[take_address] = 1'b0;
+    end
+    if (packet_staging) begin
+      free_candidates[previous_address] = 1'b0;
+    end
+    free_found = 1'b0;
+    free_first = 7'd0;
+    for (int b = 127; b >= 0; b--) begin
+      if (free_candidates[b]) begin
+        free_found = 1'b1;
+        free_first = 7'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_free <= '1;
+      take_valid <= 1'b0;
+    end else begin
+      if (beat_write) begin
+        beat_free[take_address] <= 1'b0;
+      end
+      if (stage_free) begin
+        beat_free[stage_free_address] <= 1'b1;
+      end
+      take_valid <= free_found;
+    end
+    take_address <= free_first;
+  end
+
+  assign stage_room = take_valid;
 
   // Beat handling
   logic       beat_valid;
@@ -160,41 +210,41 @@ module vrx_ingress (
   end
 
   // Staging write, zeros while padding
+  // Every beat after the first of a packet is linked to the beat before it.
   assign beat_write = (take & stage_beat) | pad_write;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      write_pointer <= 8'd0;
-    end else if (beat_write) begin
-      write_pointer <= write_pointer + 8'd1;
+    if (beat_write) begin
+      previous_address <= take_address;
     end
   end
 
-  // Transport register toward the staging SRAMs in the south-east. The
-  // pointer that the scatter reads follows it, so a beat is announced only
-  // once it is in the SRAM.
+  // Transport register toward the staging SRAMs in the south-east
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_write <= 1'b0;
-      stage_write_pointer <= 8'd0;
+      stage_link <= 1'b0;
     end else begin
       stage_write <= beat_write;
-      stage_write_pointer <= write_pointer;
+      stage_link <= beat_write & ~first_beat;
     end
-    stage_write_address <= write_pointer[6:0];
+    stage_write_address <= take_address;
+    stage_link_address <= previous_address;
     stage_write_data <= port_data & {512{state != PAD}};
   end
 
   // Ready for the next cycle
   // A beat accepted now is in the port register next cycle and must go on
   // then, so the checks keep room for one beat more than the next one.
+  // free_found covers the one case the count misses, when the only other
+  // free beat is the one left out before a packet's next beat.
   logic stage_margin;
   logic record_margin;
   logic beat_room;
 
   assign stage_margin = staged_beats < 8'd127;
   assign record_margin = ~record_valid[2];
-  assign beat_room = (state_next == DISCARD) | (stage_margin & ((state_next == STAGE) | record_margin));
+  assign beat_room = (state_next == DISCARD) | (stage_margin & free_found & ((state_next == STAGE) | record_margin));
 
   always_ff @(posedge clk) begin
     rx_tready <= ~reset & ready_in & (state_next != PAD) & beat_room;
@@ -207,6 +257,7 @@ module vrx_ingress (
   logic [3:0]  shifted_valid;
   logic [7:0]  shifted_queue [4];
   logic [13:0] shifted_length [4];
+  logic [6:0]  shifted_address [4];
   logic [3:0]  record_load;
 
   assign record_pop = record_valid[0] & pkt_ready;
@@ -218,9 +269,11 @@ module vrx_ingress (
     for (int i = 0; i < 3; i++) begin
       shifted_queue[i] = record_pop ? record_queue[i+1] : record_queue[i];
       shifted_length[i] = record_pop ? record_length[i+1] : record_length[i];
+      shifted_address[i] = record_pop ? record_address[i+1] : record_address[i];
     end
     shifted_queue[3] = record_queue[3];
     shifted_length[3] = record_length[3];
+    shifted_address[3] = record_address[3];
   end
 
   always_ff @(posedge clk) begin
@@ -232,12 +285,14 @@ module vrx_ingress (
     for (int i = 0; i < 4; i++) begin
       record_queue[i] <= record_load[i] ? port_user[7:0] : shifted_queue[i];
       record_length[i] <= record_load[i] ? length : shifted_length[i];
+      record_address[i] <= record_load[i] ? take_address : shifted_address[i];
     end
   end
 
   assign pkt_valid = record_valid[0];
   assign pkt_queue = record_queue[0];
   assign pkt_length = record_length[0];
+  assign pkt_stage_address = record_address[0];
 
   // Event pulses
   always_ff @(posedge clk) begin

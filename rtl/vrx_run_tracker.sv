@@ -2,10 +2,14 @@
 // buffers, rollback, completion, doorbell, register access) passes one
 // pipeline, and the queue's ring state changes in one stage only, the loop,
 // where the context cache is matched, buffers are taken from the window and
-// the run is opened or closed. Configuration and evicted ring state live in
-// two single-port SRAMs that every operation reads when it issues.
+// the run is opened or closed. A packet whose window is empty while refills
+// are on their way is parked, later packets of its queue park behind it, and
+// parked packets issue again, ahead of new ones, once their queue has buffers.
+// Configuration and evicted ring state live in two single-port SRAMs that
+// every operation reads when it issues.
 module vrx_run_tracker #(
-  parameter int CACHE_ENTRIES = 12
+  parameter int CACHE_ENTRIES = 12,
+  parameter int PARK_ENTRIES = 16
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -20,12 +24,15 @@ module vrx_run_tracker #(
   output logic         pkt_ready,
   input  logic [7:0]   pkt_queue,
   input  logic [13:0]  pkt_length,
+  input  logic [6:0]   pkt_stage_address,
 
   output logic         cmd_valid,
   input  logic         cmd_ready,
   output logic [7:0]   cmd_queue,
   output logic [13:0]  cmd_length,
   output logic         cmd_drop,
+  output logic         cmd_expired,
+  output logic [6:0]   cmd_stage_address,
   output logic [2:0]   cmd_count,
   output logic         cmd_complete,
   output logic [255:0] cmd_buffer_address,
@@ -117,6 +124,9 @@ module vrx_run_tracker #(
 
   localparam logic [2:0] NOT_COVERED = 3'd7;
 
+  localparam int ENTRY_BITS = $clog2(CACHE_ENTRIES);
+  localparam int SLOT_BITS = $clog2(PARK_ENTRIES);
+
   typedef struct packed {
     logic        error;
     logic        empty;
@@ -151,6 +161,10 @@ module vrx_run_tracker #(
     logic [2:0]  kind;
     logic [7:0]  queue_id;
     logic [13:0] length;
+    logic [6:0]  stage_address;
+    logic        parked;
+    logic        expired;
+    logic [SLOT_BITS-1:0] slot;
     logic [1:0]  gen;
     logic [2:0]  claimed;
     logic [2:0]  available;
@@ -208,6 +222,7 @@ module vrx_run_tracker #(
   // rewind the issue pointer to the oldest uncommitted packet.
   logic [7:0]  packet_queue_id [4];
   logic [13:0] packet_length [4];
+  logic [6:0]  packet_stage_address [4];
   logic [2:0]  packet_write_pointer;
   logic [2:0]  packet_issue_pointer;
   logic [2:0]  packet_commit_pointer;
@@ -225,11 +240,42 @@ module vrx_run_tracker #(
   assign packet_pending = (packet_issue_pointer != packet_write_pointer) | packet_bypass;
 
   always_ff @(posedge clk) begin
-    if (pkt_valid & pkt_ready) begin
+    if (pkt_valid & pkt_ready & ~direct_park) begin
       packet_queue_id[packet_write_pointer[1:0]] <= pkt_queue;
       packet_length[packet_write_pointer[1:0]] <= pkt_length;
+      packet_stage_address[packet_write_pointer[1:0]] <= pkt_stage_address;
     end
   end
+
+  // Park table
+  // A slot holds a parked packet and the cache entry of its queue, which is
+  // not evicted while the queue has a parked packet. The slots of one queue
+  // form a list from its oldest, the head, and only heads issue. The loop's
+  // decisions reach the table through registers, a cycle later.
+  logic [PARK_ENTRIES-1:0] slot_valid;
+  logic [PARK_ENTRIES-1:0] slot_head;
+  logic [PARK_ENTRIES-1:0] slot_issued;
+  logic [PARK_ENTRIES-1:0] slot_expired;
+  logic [13:0]             slot_length [PARK_ENTRIES];
+  logic [6:0]              slot_stage_address [PARK_ENTRIES];
+  logic [ENTRY_BITS-1:0]   slot_entry [PARK_ENTRIES];
+  logic [15:0]             slot_deadline [PARK_ENTRIES];
+  logic [SLOT_BITS-1:0]    slot_next [PARK_ENTRIES];
+  logic [SLOT_BITS-1:0]    entry_tail [CACHE_ENTRIES];
+  logic [15:0]             entry_wait [CACHE_ENTRIES];
+  logic                    direct_park;
+  logic                    reset_park_drop;
+  logic [ENTRY_BITS-1:0]   reset_park_entry;
+
+  logic                    park_insert;
+  logic                    park_release;
+  logic                    park_return;
+  logic [SLOT_BITS-1:0]    park_slot;
+  logic [ENTRY_BITS-1:0]   park_entry;
+  logic [13:0]             park_length;
+  logic [6:0]              park_stage_address;
+  logic [15:0]             park_deadline;
+  logic [15:0]             park_wait;
 
   // Stage registers
   logic   d_valid;
@@ -239,11 +285,38 @@ module vrx_run_tracker #(
   logic   l_valid;
   op_t    l_op;
 
+  // A completion that only adds to the window of a cached queue can issue
+  // beside a packet of another queue. It needs no SRAM read and reaches the
+  // loop stage with the packet, where its entry takes the added count in a
+  // write of its own.
+  logic                  side_issue;
+  logic                  d_side_valid;
+  logic [7:0]            d_side_queue;
+  logic [ENTRY_BITS-1:0] d_side_entry;
+  logic [1:0]            d_side_gen;
+  logic [2:0]            d_side_available;
+  logic                  p_side_valid;
+  logic [ENTRY_BITS-1:0] p_side_entry;
+  logic [1:0]            p_side_gen;
+  logic [2:0]            p_side_available;
+  logic                  l_side_valid;
+  logic [ENTRY_BITS-1:0] l_side_entry;
+  logic [1:0]            l_side_gen;
+  logic [2:0]            l_side_available;
+  logic                  side_add;
+  logic [CACHE_ENTRIES-1:0] side_held;
+
   // Issue
   logic   issue_stall;
   logic   issue_packet;
+  logic   issue_new;
+  logic   issue_parked;
   logic   issue_any;
   logic   packet_spacing;
+  logic   packet_spacing_old;
+  logic   parked_spacing;
+  logic   parked_slot;
+  logic   packet_slot;
   logic   packet_allowed;
   logic [2:0] packets_in_flight;
   logic [2:0] command_occupancy;
@@ -273,8 +346,17 @@ module vrx_run_tracker #(
   logic   other_issue;
   logic   other_capture;
   logic   blocked_other;
+  logic [7:0] packet_queued;
   logic [7:0] packet_candidate;
   logic       blocked_packet;
+  logic       blocked_parked;
+  logic [7:0] packet_issue_queue;
+  logic                 pick_valid;
+  logic [SLOT_BITS-1:0] pick_slot;
+  logic [7:0]           pick_queue;
+  logic [13:0]          pick_length;
+  logic [6:0]           pick_stage_address;
+  logic                 pick_expired;
   logic   victim_write_pending;
   logic [7:0] victim_write_queue;
   ring_t  victim_write_ring;
@@ -286,31 +368,72 @@ module vrx_run_tracker #(
                            + 3'((l_valid & (l_op.kind == OP_PACKET)));
 
   // A packet takes the SRAM cycle ahead of a pending victim or configuration
-  // write; packets come at most every other cycle, so the writes still drain.
+  // write. Packets take at most two cycles in three, so the writes still drain.
   assign sram_write_wanted = victim_write_pending | config_pending;
   assign issue_stall = ~init_done | victims_full;
 
   // Only packets wait for room in the refill queue. A completion must never
   // wait for it, because the descriptor fetch frees its read table only as
-  // completions are taken (review row C6).
+  // completions are taken (review row C6). A new packet issues only after a
+  // cycle without a packet. A parked packet may follow a new one at once,
+  // but not another parked packet, whose choice would be a cycle old, and it
+  // never makes a third packet in a row.
   assign packet_stall = refill_occupancy >= 4'd3;
-  assign packet_allowed = packet_pending & ~packet_spacing & ~replay_now & ~packet_stall
-                        & ((command_occupancy + packets_in_flight) < 3'(COMMANDS));
+  assign packet_slot = ~issue_stall & ~packet_spacing & ~packet_stall
+                     & ((command_occupancy + packets_in_flight) < 3'(COMMANDS));
+  assign parked_slot = ~issue_stall & ~(packet_spacing & packet_spacing_old) & ~parked_spacing & ~packet_stall
+                     & ((command_occupancy + packets_in_flight) < 3'(COMMANDS));
+  assign packet_allowed = packet_slot & packet_pending & ~replay_now;
 
   // Two operations on one queue never issue in consecutive cycles, which
   // lets the loop use a match made a cycle ahead.
 
-  assign packet_candidate = packet_bypass ? pkt_queue : packet_queue_id[packet_issue_pointer[1:0]];
-  assign blocked_packet = d_valid & (packet_bypass ? (d_op.queue_id == pkt_queue)
-                                                   : (d_op.queue_id == packet_queue_id[packet_issue_pointer[1:0]]));
-  assign blocked_other = d_valid & (d_op.queue_id == other_op.queue_id);
+  assign packet_queued = packet_queue_id[packet_issue_pointer[1:0]];
+  assign packet_candidate = packet_bypass ? pkt_queue : packet_queued;
+  assign blocked_packet = packet_bypass
+                        ? ((d_valid & (d_op.queue_id == pkt_queue)) | (d_side_valid & (d_side_queue == pkt_queue)))
+                        : ((d_valid & (d_op.queue_id == packet_queued))
+                           | (d_side_valid & (d_side_queue == packet_queued)));
+  assign blocked_parked = (d_valid & (d_op.queue_id == pick_queue)) | (d_side_valid & (d_side_queue == pick_queue));
+  assign blocked_other = (d_valid & (d_op.queue_id == other_op.queue_id))
+                       | (d_side_valid & (d_side_queue == other_op.queue_id));
 
   // Other operations are chosen a cycle ahead into one register, so that
   // only a packet decides late which queue ID goes to the SRAMs. The
   // register takes a new operation only when it is empty, which keeps the
-  // ready outputs off the issue decision.
-  assign issue_packet = ~issue_stall & packet_allowed & ~blocked_packet;
+  // ready outputs off the issue decision. A parked packet, chosen a cycle
+  // ahead as well, goes ahead of a new one.
+  assign issue_parked = parked_slot & pick_valid & ~blocked_parked;
+  assign issue_new = packet_allowed & ~blocked_packet & ~issue_parked;
+  assign issue_packet = issue_parked | issue_new;
+  assign packet_issue_queue = issue_parked ? pick_queue : packet_candidate;
   assign other_issue = other_valid & ~issue_stall & ~sram_write_wanted & ~issue_packet & ~blocked_other;
+
+  // Completion beside a packet
+  // Only a result that brought every descriptor it claimed, without error,
+  // qualifies. Its entry is held from the victim choice until the result
+  // has passed the loop stage, and no packet may allocate at the loop in
+  // the cycle that it issues.
+  logic                  other_simple;
+  logic [CACHE_ENTRIES-1:0] other_match;
+  logic [ENTRY_BITS-1:0] other_entry;
+  logic                  loop_new_packet;
+
+  always_comb begin
+    other_entry = '0;
+    for (int k = 0; k < CACHE_ENTRIES; k++) begin
+      other_match[k] = entry_valid[k] & (entry_queue[k] == other_op.queue_id);
+      if (other_match[k]) begin
+        other_entry = other_entry | ENTRY_BITS'(k);
+      end
+    end
+  end
+
+  assign other_simple = (other_op.kind == OP_FETCHED) & (other_op.available == other_op.claimed) & ~other_op.short_read
+                      & ~other_op.error & (|other_match);
+  assign loop_new_packet = l_valid & (l_op.kind == OP_PACKET) & ~l_op.parked;
+  assign side_issue = issue_packet & other_valid & other_simple & ~blocked_other & ~loop_new_packet
+                    & (other_op.queue_id != packet_issue_queue);
   assign other_capture = ~other_valid;
 
   always_comb begin
@@ -380,7 +503,7 @@ module vrx_run_tracker #(
       if (other_capture) begin
         other_valid <= rollback_valid | more_valid | fetched_valid | (refill_pick_valid & refill_room) | qreg_valid
                      | doorbell_valid;
-      end else if (other_issue) begin
+      end else if (other_issue | side_issue) begin
         other_valid <= 1'b0;
       end
       victims_full <= (victims_live + 4'(push_pending)) > 4'(VICTIMS - 5);
@@ -402,8 +525,17 @@ module vrx_run_tracker #(
     if (issue_packet) begin
       issue_op = '0;
       issue_op.kind = OP_PACKET;
-      issue_op.queue_id = packet_candidate;
-      issue_op.length = packet_bypass ? pkt_length : packet_length[packet_issue_pointer[1:0]];
+      issue_op.queue_id = packet_issue_queue;
+      if (issue_parked) begin
+        issue_op.length = pick_length;
+        issue_op.stage_address = pick_stage_address;
+        issue_op.parked = 1'b1;
+        issue_op.expired = pick_expired;
+        issue_op.slot = pick_slot;
+      end else begin
+        issue_op.length = packet_bypass ? pkt_length : packet_length[packet_issue_pointer[1:0]];
+        issue_op.stage_address = packet_bypass ? pkt_stage_address : packet_stage_address[packet_issue_pointer[1:0]];
+      end
     end
   end
 
@@ -413,19 +545,23 @@ module vrx_run_tracker #(
       packet_issue_pointer <= 3'd0;
       packet_commit_pointer <= 3'd0;
       packet_spacing <= 1'b0;
+      packet_spacing_old <= 1'b0;
+      parked_spacing <= 1'b0;
     end else begin
-      if (pkt_valid & pkt_ready) begin
+      if (pkt_valid & pkt_ready & ~direct_park) begin
         packet_write_pointer <= packet_write_pointer + 3'd1;
       end
       if (replay_now) begin
         packet_issue_pointer <= packet_commit_pointer;
-      end else if (issue_packet) begin
+      end else if (issue_new) begin
         packet_issue_pointer <= packet_issue_pointer + 3'd1;
       end
       if (packet_commit) begin
         packet_commit_pointer <= packet_commit_pointer + 3'd1;
       end
       packet_spacing <= issue_packet;
+      packet_spacing_old <= packet_spacing;
+      parked_spacing <= issue_parked;
     end
   end
 
@@ -442,7 +578,7 @@ module vrx_run_tracker #(
     .clk        (clk),
     .enable     (sweep_write | config_write_now | issue_any),
     .write      (sweep_write | config_write_now),
-    .address    (issue_packet ? packet_candidate : (sweep_write ? sweep_address : (config_write_now ? config_pending_queue : other_op.queue_id))),
+    .address    (issue_packet ? packet_issue_queue : (sweep_write ? sweep_address : (config_write_now ? config_pending_queue : other_op.queue_id))),
     .write_data (sweep_write ? 128'd0 : config_pending_word),
     .read_data  (config_read)
   );
@@ -451,13 +587,13 @@ module vrx_run_tracker #(
     .clk        (clk),
     .enable     (sweep_write | victim_write_now | issue_any),
     .write      (sweep_write | victim_write_now),
-    .address    (issue_packet ? packet_candidate : (sweep_write ? sweep_address : (victim_write_now ? victim_write_queue : other_op.queue_id))),
+    .address    (issue_packet ? packet_issue_queue : (sweep_write ? sweep_address : (victim_write_now ? victim_write_queue : other_op.queue_id))),
     .write_data (sweep_write ? {29'd0, RING_INITIAL} : {29'd0, victim_write_ring}),
     .read_data  (ring_read_word)
   );
 
   assign window_read = issue_packet | (other_issue & (other_op.kind == OP_MORE));
-  assign window_read_queue = issue_packet ? packet_candidate : other_op.queue_id;
+  assign window_read_queue = issue_packet ? packet_issue_queue : other_op.queue_id;
 
   // Stage D: SRAM data out
   always_ff @(posedge clk) begin
@@ -467,6 +603,36 @@ module vrx_run_tracker #(
       d_valid <= issue_any;
     end
     d_op <= issue_op;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      d_side_valid <= 1'b0;
+      p_side_valid <= 1'b0;
+      l_side_valid <= 1'b0;
+    end else begin
+      d_side_valid <= side_issue;
+      p_side_valid <= d_side_valid;
+      l_side_valid <= p_side_valid;
+    end
+    d_side_queue <= other_op.queue_id;
+    d_side_entry <= other_entry;
+    d_side_gen <= other_op.gen;
+    d_side_available <= other_op.available;
+    p_side_entry <= d_side_entry;
+    p_side_gen <= d_side_gen;
+    p_side_available <= d_side_available;
+    l_side_entry <= p_side_entry;
+    l_side_gen <= p_side_gen;
+    l_side_available <= p_side_available;
+  end
+
+  always_comb begin
+    for (int k = 0; k < CACHE_ENTRIES; k++) begin
+      side_held[k] = (d_side_valid & (d_side_entry == ENTRY_BITS'(k)))
+                   | (p_side_valid & (p_side_entry == ENTRY_BITS'(k)))
+                   | (l_side_valid & (l_side_entry == ENTRY_BITS'(k)));
+    end
   end
 
   // Context cache
@@ -499,7 +665,7 @@ module vrx_run_tracker #(
     if (reset) begin
       p_valid <= 1'b0;
     end else begin
-      p_valid <= d_valid & ~(replay_now & (d_op.kind == OP_PACKET));
+      p_valid <= d_valid & ~(replay_now & (d_op.kind == OP_PACKET) & ~d_op.parked);
     end
     p_op <= d_op;
     p_config <= config_read;
@@ -512,7 +678,7 @@ module vrx_run_tracker #(
     end
   end
 
-  assign p_packet_squash = replay_now & (p_op.kind == OP_PACKET);
+  assign p_packet_squash = replay_now & (p_op.kind == OP_PACKET) & ~p_op.parked;
 
   logic [14:0] p_need;
   logic [17:0] p_sum [4][4];
@@ -531,6 +697,9 @@ module vrx_run_tracker #(
   ring_t                    p_other_ring;
   logic [2:0]               p_usable [CACHE_ENTRIES];
   logic [2:0]               p_usable_other;
+  logic [CACHE_ENTRIES-1:0] entry_parked;
+  logic [CACHE_ENTRIES-1:0] parked_view;
+  logic                     p_parked;
 
   always_comb begin
     p_victim_hit = 1'b0;
@@ -554,6 +723,17 @@ module vrx_run_tracker #(
     end
     p_usable_other = usable_count(p_other_ring.seq, p_other_ring.fill, p_tag);
   end
+
+  // Queues with parked packets, from the park table and the insert that the
+  // loop decided a cycle ago, which the table takes only at the next edge.
+  // A release not yet in the table only keeps a queue parked a cycle longer.
+  always_comb begin
+    for (int k = 0; k < CACHE_ENTRIES; k++) begin
+      parked_view[k] = entry_parked[k] | (park_insert & (park_entry == ENTRY_BITS'(k)));
+    end
+  end
+
+  assign p_parked = |(p_match & parked_view);
 
   // p_sum[h][k]: bytes in the k + 1 buffers from head slot h, as a tree of
   // pair sums so that no sum is more than two adders deep
@@ -587,6 +767,7 @@ module vrx_run_tracker #(
   logic [2:0] l_cover [4];
   logic      l_config_ok;
   logic      l_refill_ok;
+  logic      l_parked;
   logic [3:0] l_claim_allowed;
   logic      l_write_always;
   logic [15:0] l_size_less [5];
@@ -607,6 +788,7 @@ module vrx_run_tracker #(
     l_cover <= p_cover;
     l_config_ok <= p_config_ok;
     l_refill_ok <= p_config_ok & refill_room;
+    l_parked <= p_parked;
     busy_queue <= p_op.queue_id;
     for (int k = 0; k < 4; k++) begin
       l_claim_allowed[k] <= p_config.size >= 16'(k);
@@ -690,12 +872,24 @@ module vrx_run_tracker #(
 
   // Operation effects
   logic   is_packet;
+  logic   is_new;
+  logic   is_parked;
   logic   is_more;
   logic   queue_usable;
+  logic   window_dry;
+  logic   buffers_due;
+  logic   park_wanted;
+  logic   packet_clear;
+  logic   entry_ready;
   logic   packet_drop_disabled;
   logic   packet_drop_empty;
+  logic   packet_drop_expired;
   logic   packet_admit;
   logic   packet_wait;
+  logic   packet_park;
+  logic   parked_hold;
+  logic   packet_command;
+  logic   park_room;
   logic   allocate;
   logic   no_victim;
   logic   take_buffers;
@@ -712,16 +906,39 @@ module vrx_run_tracker #(
   config_t config_next;
   logic   config_changed;
 
-  assign is_packet = l_valid & (l_op.kind == OP_PACKET) & ~replay_now;
+  // A new packet parks behind a parked packet of its queue, whatever its
+  // queue's state, and otherwise when no usable buffer is in its window
+  // while the ring is not known empty. It waits as before on an open run of
+  // its queue, on a miss with every entry held, or on a full park table. A
+  // packet is dropped as empty only when the window holds nothing at all, so
+  // one whose speculative read missed a new buffer parks and is decided
+  // again. A parked packet that still finds no buffer stays in its place.
+  assign is_packet = l_valid & (l_op.kind == OP_PACKET) & ~(replay_now & ~l_op.parked);
+  assign is_new = is_packet & ~l_op.parked;
+  assign is_parked = is_packet & l_op.parked;
   assign is_more = l_valid & (l_op.kind == OP_MORE);
   assign queue_usable = l_config_ok & ~state.ring.error;
-  assign packet_drop_disabled = is_packet & ~queue_usable;
-  assign packet_wait = is_packet & queue_usable & (state.open | ((usable == 3'd0) & ~state.ring.empty)
-                                                   | (~hit & no_victim));
-  assign packet_drop_empty = is_packet & queue_usable & ~state.open & (usable == 3'd0) & state.ring.empty;
-  assign packet_admit = is_packet & queue_usable & ~packet_wait & ~packet_drop_empty;
-  assign allocate = packet_admit & ~hit;
+  assign window_dry = (state.ring.fill == 3'd0) & state.ring.empty;
+  assign buffers_due = (usable == 3'd0) & ~window_dry;
+  assign park_wanted = l_parked | (queue_usable & ~state.open & buffers_due);
+  assign packet_clear = l_op.parked ? ~l_op.expired : ~l_parked;
+  assign entry_ready = hit | ~no_victim;
+  assign park_room = ~&slot_valid;
+  assign packet_drop_disabled = is_packet & ~queue_usable & ~(is_new & l_parked);
+  assign packet_drop_expired = is_parked & queue_usable & l_op.expired;
+  assign packet_wait = is_new & ((queue_usable & ~l_parked & (state.open | ~entry_ready)) | (park_wanted & ~park_room));
+  assign packet_park = is_new & park_wanted & park_room & entry_ready;
+  assign parked_hold = is_parked & queue_usable & ~l_op.expired & (state.open | buffers_due);
+  assign packet_drop_empty = is_packet & queue_usable & packet_clear & ~state.open & (usable == 3'd0) & window_dry
+                           & entry_ready;
+  assign packet_admit = is_packet & queue_usable & packet_clear & ~state.open & (usable != 3'd0) & entry_ready;
+  assign packet_command = packet_admit | packet_drop_disabled | packet_drop_empty | packet_drop_expired;
+  assign allocate = (packet_admit | packet_park) & ~hit;
   assign take_buffers = packet_admit | (is_more & hit & state.open);
+
+  // A completion beside the packet adds its descriptors when it is of the
+  // queue's generation. Its entry is neither the packet's nor a victim.
+  assign side_add = l_side_valid & (entry_state[l_side_entry].ring.gen == l_side_gen);
 
   // Reads of the current generation cover the slots from fill up to reach.
   // Results come back in ring order, so a result's slots start at fill. One
@@ -851,7 +1068,9 @@ module vrx_run_tracker #(
   end
 
   // Victim choice: a free entry first, else the next entry round robin that
-  // holds no open packet
+  // holds no open or parked packet and no completion on its way beside a
+  // packet. A park decided in the cycle before is not in the table yet, but
+  // new packets, the only operations that allocate, are two cycles apart.
   logic [$clog2(CACHE_ENTRIES)-1:0] round_robin;
   logic [$clog2(CACHE_ENTRIES)-1:0] victim_index;
   logic                             free_found;
@@ -870,7 +1089,8 @@ module vrx_run_tracker #(
     if (~free_found) begin
       for (int j = 2 * CACHE_ENTRIES - 1; j >= 0; j--) begin
         if ((j >= int'(round_robin)) & (j < int'(round_robin) + CACHE_ENTRIES)
-            & ~entry_state[j % CACHE_ENTRIES].open) begin
+            & ~entry_state[j % CACHE_ENTRIES].open & ~entry_parked[j % CACHE_ENTRIES]
+            & ~side_held[j % CACHE_ENTRIES]) begin
           victim_index = $clog2(CACHE_ENTRIES)'(j % CACHE_ENTRIES);
           no_victim = 1'b0;
         end
@@ -910,6 +1130,9 @@ module vrx_run_tracker #(
       if (s_advance) begin
         entry_state[s_index].ring.pos <= s_pos_new;
         entry_state[s_index].ring.wrap <= s_wrap_new;
+      end
+      if (side_add) begin
+        entry_state[l_side_entry].ring.fill <= entry_state[l_side_entry].ring.fill + l_side_available;
       end
       if (l_valid & hit) begin
         entry_state[hit_index] <= next;
@@ -1012,10 +1235,12 @@ module vrx_run_tracker #(
 
   // Packet commit and replay
   // A replay takes effect in the next cycle, which keeps the loop off the
-  // issue stage: the packet queue rewinds, and every younger packet in the
-  // pipeline, the one then at the loop included, is cancelled.
-  assign packet_commit = is_packet & ~packet_wait;
-  assign packet_replay = is_packet & packet_wait;
+  // issue stage: the packet queue rewinds, and every younger new packet in
+  // the pipeline, the one then at the loop included, is cancelled. Parked
+  // packets go on, since a parked packet is older than every new packet of
+  // its queue.
+  assign packet_commit = is_new & ~packet_wait;
+  assign packet_replay = packet_wait;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1023,6 +1248,324 @@ module vrx_run_tracker #(
     end else begin
       replay_now <= packet_replay;
     end
+  end
+
+  // Park outcomes, captured every cycle, with valid bits from the loop
+  logic [3:0]  tick_prescale;
+  logic [15:0] tick;
+  logic        tick_step;
+  logic [15:0] wait_limit;
+
+  assign wait_limit = (l_config.wait_timeout == 16'd0) ? 16'd1 : l_config.wait_timeout;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      park_insert <= 1'b0;
+      park_release <= 1'b0;
+      park_return <= 1'b0;
+    end else begin
+      park_insert <= packet_park;
+      park_release <= is_parked & ~parked_hold;
+      park_return <= parked_hold;
+    end
+    park_slot <= l_op.slot;
+    park_entry <= allocate ? victim_index : hit_index;
+    park_length <= l_op.length;
+    park_stage_address <= l_op.stage_address;
+    park_deadline <= tick + wait_limit;
+    park_wait <= wait_limit;
+  end
+
+  // Last configuration write, for the wait timeout copies
+  // A packet parked at the loop carries the QWAIT that it read at issue. When
+  // a configuration write to its queue reached the SRAM after that read, in
+  // one of the three cycles before the park reaches the table, the copy takes
+  // the written value instead. A write in the table's own cycle sets the copy
+  // itself.
+  logic [2:0]  wait_written_recent;
+  logic [7:0]  wait_written_queue;
+  logic [15:0] wait_written_value;
+  logic [15:0] config_wait_limit;
+  logic        park_wait_stale;
+  logic [15:0] insert_wait;
+
+  assign config_wait_limit = (config_pending_word.wait_timeout == 16'd0) ? 16'd1 : config_pending_word.wait_timeout;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_written_recent <= 3'd0;
+    end else begin
+      wait_written_recent <= {wait_written_recent[1:0], config_write_now};
+    end
+    if (config_write_now) begin
+      wait_written_queue <= config_pending_queue;
+      wait_written_value <= config_wait_limit;
+    end
+  end
+
+  assign park_wait_stale = (|wait_written_recent) & (wait_written_queue == entry_queue[park_entry]);
+  assign insert_wait = park_wait_stale ? wait_written_value : park_wait;
+
+  // Wait timeout in units of 16 cycles. A slot expires at the end of the
+  // tick named by its deadline, so it is never dropped early.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tick_prescale <= 4'd0;
+      tick <= 16'd0;
+    end else begin
+      tick_prescale <= tick_prescale + 4'd1;
+      if (tick_step) begin
+        tick <= tick + 16'd1;
+      end
+    end
+  end
+
+  assign tick_step = &tick_prescale;
+
+  // Direct park
+  // A packet that arrives behind a parked packet of its queue goes straight
+  // into the table and takes no issue cycle. It must not pass a packet of
+  // its queue still in the packet queue or the pipeline, nor meet a release
+  // that may empty its queue's list, and it leaves room for the loop's
+  // inserts. Only packets that find the packet queue in use park so, which
+  // keeps the bypass of an idle queue as it is.
+  logic [CACHE_ENTRIES-1:0] arrival_match;
+  logic [ENTRY_BITS-1:0]    arrival_entry;
+  logic                     arrival_behind;
+  logic                     arrival_after;
+  logic [SLOT_BITS:0]       free_count;
+
+  always_comb begin
+    logic [1:0] offset;
+    arrival_entry = '0;
+    for (int k = 0; k < CACHE_ENTRIES; k++) begin
+      arrival_match[k] = entry_valid[k] & (entry_queue[k] == pkt_queue);
+      if (arrival_match[k]) begin
+        arrival_entry = arrival_entry | ENTRY_BITS'(k);
+      end
+    end
+    arrival_behind = |(arrival_match & parked_view);
+    arrival_after = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      offset = 2'(i) - packet_commit_pointer[1:0];
+      arrival_after = arrival_after | (({1'b0, offset} < (packet_write_pointer - packet_commit_pointer))
+                                       & (packet_queue_id[i] == pkt_queue));
+    end
+    free_count = '0;
+    for (int n = 0; n < PARK_ENTRIES; n++) begin
+      free_count = free_count + (SLOT_BITS + 1)'(~slot_valid[n]);
+    end
+  end
+
+  assign direct_park = pkt_valid & pkt_ready & (packet_issue_pointer != packet_write_pointer) & arrival_behind
+                     & ~arrival_after & ~park_release & (free_count >= (SLOT_BITS + 1)'(2));
+
+  // Park table updates
+  // The loop's insert and a direct park can come in one cycle. The loop's
+  // packet is the older of the two, so it takes the lower free slot and,
+  // on one queue, the place ahead of the direct one.
+  logic [SLOT_BITS-1:0]  loop_slot;
+  logic [SLOT_BITS-1:0]  direct_slot;
+  logic                  direct_behind_loop;
+  logic [SLOT_BITS-1:0]  direct_before;
+  logic [15:0]           direct_deadline;
+  logic [PARK_ENTRIES-1:0] valid_before_direct;
+  logic [SLOT_BITS-1:0]  release_next;
+  logic                  release_last;
+  logic                  slot_older [PARK_ENTRIES][PARK_ENTRIES];
+
+  always_comb begin
+    logic found;
+    loop_slot = '0;
+    direct_slot = '0;
+    found = 1'b0;
+    for (int n = PARK_ENTRIES - 1; n >= 0; n--) begin
+      if (~slot_valid[n]) begin
+        loop_slot = SLOT_BITS'(n);
+      end
+    end
+    for (int n = 0; n < PARK_ENTRIES; n++) begin
+      if (~slot_valid[n] & ~found & ~(park_insert & (loop_slot == SLOT_BITS'(n)))) begin
+        direct_slot = SLOT_BITS'(n);
+        found = 1'b1;
+      end
+    end
+    for (int k = 0; k < CACHE_ENTRIES; k++) begin
+      entry_parked[k] = 1'b0;
+      for (int n = 0; n < PARK_ENTRIES; n++) begin
+        entry_parked[k] = entry_parked[k] | (slot_valid[n] & (slot_entry[n] == ENTRY_BITS'(k)));
+      end
+    end
+    valid_before_direct = slot_valid;
+    if (park_insert) begin
+      valid_before_direct[loop_slot] = 1'b1;
+    end
+  end
+
+  assign direct_behind_loop = park_insert & (park_entry == arrival_entry);
+  assign direct_before = direct_behind_loop ? loop_slot : entry_tail[arrival_entry];
+  assign direct_deadline = tick + (direct_behind_loop ? insert_wait : entry_wait[arrival_entry]);
+
+  assign release_next = slot_next[park_slot];
+  assign release_last = entry_tail[slot_entry[park_slot]] == park_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_valid <= '0;
+    end else begin
+      if (issue_parked) begin
+        slot_issued[pick_slot] <= 1'b1;
+      end
+      if (park_insert) begin
+        slot_valid[loop_slot] <= 1'b1;
+        slot_head[loop_slot] <= ~entry_parked[park_entry];
+        slot_issued[loop_slot] <= 1'b0;
+        slot_expired[loop_slot] <= 1'b0;
+        slot_length[loop_slot] <= park_length;
+        slot_stage_address[loop_slot] <= park_stage_address;
+        slot_entry[loop_slot] <= park_entry;
+        slot_deadline[loop_slot] <= park_deadline;
+        entry_tail[park_entry] <= loop_slot;
+        if (entry_parked[park_entry]) begin
+          slot_next[entry_tail[park_entry]] <= loop_slot;
+        end
+      end
+      if (direct_park) begin
+        slot_valid[direct_slot] <= 1'b1;
+        slot_head[direct_slot] <= 1'b0;
+        slot_issued[direct_slot] <= 1'b0;
+        slot_expired[direct_slot] <= 1'b0;
+        slot_length[direct_slot] <= pkt_length;
+        slot_stage_address[direct_slot] <= pkt_stage_address;
+        slot_entry[direct_slot] <= arrival_entry;
+        slot_deadline[direct_slot] <= direct_deadline;
+        entry_tail[arrival_entry] <= direct_slot;
+        slot_next[direct_before] <= direct_slot;
+      end
+      if (park_release) begin
+        slot_valid[park_slot] <= 1'b0;
+        if (~release_last) begin
+          slot_head[release_next] <= 1'b1;
+        end
+      end
+      if (park_return) begin
+        slot_issued[park_slot] <= 1'b0;
+      end
+      // Only slots valid before this edge expire, so a packet parked now
+      // never takes the deadline of the slot's last packet, or an unreset one.
+      // A queue reset drops its parked packets as if they had timed out.
+      for (int n = 0; n < PARK_ENTRIES; n++) begin
+        if (slot_valid[n] & tick_step & (slot_deadline[n] == tick)) begin
+          slot_expired[n] <= 1'b1;
+        end
+        if (slot_valid[n] & reset_park_drop & (slot_entry[n] == reset_park_entry)) begin
+          slot_expired[n] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Wait timeout of each queue with parked packets, for the direct park
+  // A configuration write matches the entries' queues in its SRAM cycle, so
+  // an entry that changed queue since the write passed the loop keeps its own.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CACHE_ENTRIES; k++) begin
+      if (config_write_now & entry_valid[k] & (entry_queue[k] == config_pending_queue)) begin
+        entry_wait[k] <= config_wait_limit;
+      end else if (park_insert & (park_entry == ENTRY_BITS'(k))) begin
+        entry_wait[k] <= insert_wait;
+      end
+    end
+  end
+
+  // Age order: slot_older[i][j], for i below j, is set when slot i holds the
+  // older packet. A new packet is younger than every valid slot, and the
+  // direct one also than the loop's.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
+      for (int j = i + 1; j < PARK_ENTRIES; j++) begin
+        if (park_insert & (j == int'(loop_slot))) begin
+          slot_older[i][j] <= slot_valid[i];
+        end
+        if (park_insert & (i == int'(loop_slot))) begin
+          slot_older[i][j] <= ~slot_valid[j];
+        end
+        if (direct_park & (j == int'(direct_slot))) begin
+          slot_older[i][j] <= valid_before_direct[i];
+        end
+        if (direct_park & (i == int'(direct_slot))) begin
+          slot_older[i][j] <= ~valid_before_direct[j];
+        end
+      end
+    end
+  end
+
+  // Next parked packet to issue: the oldest head whose queue can be decided
+  // or whose wait has expired. A queue can be decided when its entry shows a
+  // buffer in the window, the ring found empty, an error, or no read of the
+  // current generation on its way, which also covers a disabled queue. An
+  // open run of the queue waits for its close.
+  logic [CACHE_ENTRIES-1:0] entry_decided;
+  logic [PARK_ENTRIES-1:0] pick_candidate;
+  logic [PARK_ENTRIES-1:0] pick_win;
+  logic                    pick_found;
+  logic [SLOT_BITS-1:0]    pick_next_slot;
+  logic [ENTRY_BITS-1:0]   pick_next_entry;
+  logic [13:0]             pick_next_length;
+  logic [6:0]              pick_next_stage_address;
+  logic                    pick_next_expired;
+
+  always_comb begin
+    for (int k = 0; k < CACHE_ENTRIES; k++) begin
+      entry_decided[k] = ~entry_state[k].open & ((entry_state[k].ring.fill != 3'd0) | entry_state[k].ring.empty
+                                                 | entry_state[k].ring.error
+                                                 | (entry_state[k].ring.reach == entry_state[k].ring.fill));
+    end
+    for (int n = 0; n < PARK_ENTRIES; n++) begin
+      pick_candidate[n] = slot_valid[n] & slot_head[n] & ~slot_issued[n]
+                        & (entry_decided[slot_entry[n]] | slot_expired[n]);
+    end
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
+      pick_win[i] = pick_candidate[i];
+      for (int j = 0; j < PARK_ENTRIES; j++) begin
+        if (j < i) begin
+          pick_win[i] = pick_win[i] & ~(pick_candidate[j] & slot_older[j][i]);
+        end
+        if (j > i) begin
+          pick_win[i] = pick_win[i] & ~(pick_candidate[j] & ~slot_older[i][j]);
+        end
+      end
+    end
+    pick_found = |pick_candidate;
+    pick_next_slot = '0;
+    pick_next_entry = '0;
+    pick_next_length = '0;
+    pick_next_stage_address = '0;
+    pick_next_expired = 1'b0;
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
+      if (pick_win[i]) begin
+        pick_next_slot = pick_next_slot | SLOT_BITS'(i);
+        pick_next_entry = pick_next_entry | slot_entry[i];
+        pick_next_length = pick_next_length | slot_length[i];
+        pick_next_stage_address = pick_next_stage_address | slot_stage_address[i];
+        pick_next_expired = pick_next_expired | slot_expired[i];
+      end
+    end
+  end
+
+  // The choice made in the cycle of an issue still names the issued slot,
+  // which is harmless because no parked packet issues in the next cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= pick_found;
+    end
+    pick_slot <= pick_next_slot;
+    pick_queue <= entry_queue[pick_next_entry];
+    pick_length <= pick_next_length;
+    pick_stage_address <= pick_next_stage_address;
+    pick_expired <= pick_next_expired;
   end
 
   // Buffers taken, in ring order from the head
@@ -1043,6 +1586,8 @@ module vrx_run_tracker #(
     logic [7:0]   queue_id;
     logic [13:0]  length;
     logic         drop;
+    logic         expired;
+    logic [6:0]   stage_address;
     logic [2:0]   count;
     logic         complete;
     logic [255:0] address;
@@ -1079,6 +1624,8 @@ module vrx_run_tracker #(
     command_new.queue_id = l_op.queue_id;
     command_new.length = l_op.length;
     command_new.drop = ~packet_admit;
+    command_new.expired = packet_drop_expired;
+    command_new.stage_address = l_op.stage_address;
     command_new.count = packet_admit ? take : 3'd0;
     command_new.complete = ~packet_admit | covered;
     command_new.address = taken_address;
@@ -1108,7 +1655,7 @@ module vrx_run_tracker #(
       command_write_pointer <= 3'd0;
       command_read_pointer <= 3'd0;
     end else begin
-      command_last_valid <= packet_commit;
+      command_last_valid <= packet_command;
       if (command_push) begin
         command_write_pointer <= command_write_pointer + 3'd1;
       end
@@ -1123,6 +1670,8 @@ module vrx_run_tracker #(
   assign cmd_queue = command_head.queue_id;
   assign cmd_length = command_head.length;
   assign cmd_drop = command_head.drop;
+  assign cmd_expired = command_head.expired;
+  assign cmd_stage_address = command_head.stage_address;
   assign cmd_count = command_head.count;
   assign cmd_complete = command_head.complete;
   assign cmd_buffer_address = command_head.address;
@@ -1147,11 +1696,14 @@ module vrx_run_tracker #(
     if (reset) begin
       flush_valid <= 1'b0;
       give_back <= 1'b0;
+      reset_park_drop <= 1'b0;
     end else begin
       flush_valid <= (l_valid & (l_op.kind == OP_ROLLBACK)) | queue_reset | read_discard;
       give_back <= read_current & read_partial;
+      reset_park_drop <= queue_reset & hit;
     end
     flush_queue <= l_op.queue_id;
+    reset_park_entry <= hit_index;
   end
 
   // More-buffers reply, register answer, event pulses
@@ -1500,7 +2052,7 @@ module vrx_run_tracker #(
     end
   end
 
-  assign queue_busy = command_busy | refill_busy | busy_payload | busy_used | busy_reads;
+  assign queue_busy = l_parked | command_busy | refill_busy | busy_payload | busy_used | busy_reads;
 
   assign refill_valid = (refill_occupancy != 4'd0) & ~refill_head_stale;
   assign refill_queue = refill_entry[refill_read_pointer[2:0]].queue_id;

@@ -1,10 +1,12 @@
 // Writes each packet, behind its 12-byte virtio-net header, into the packet's
-// buffers on the DMA write channel. The cut stage issues one output beat a
-// cycle, up to the nearest end of the 64-byte block, the buffer or the stream,
-// and keeps the last two staging beats in a window, with the header standing
-// in for the beat before the first. The merge stage picks each byte from one of
-// the two and rotates in steps of 8 bytes, and the shift stage rotates the
-// rest. Used descriptor beats from the writeback take a slot of the cut stage.
+// buffers on the DMA write channel, reading its staging beats along their
+// links from the first beat's address and freeing each as it is loaded or
+// dropped. The cut stage issues one output beat a cycle, up to the nearest end
+// of the 64-byte block, the buffer or the stream, and keeps the last two
+// staging beats in a window, with the header standing in for the beat before
+// the first. The merge stage picks each byte from one of the two and rotates in
+// steps of 8 bytes, and the shift stage rotates the rest. Used descriptor beats
+// from the writeback take a slot of the cut stage.
 module vrx_scatter (
   input  logic          clk,
   input  logic          reset,
@@ -15,6 +17,8 @@ module vrx_scatter (
   input  logic [7:0]    cmd_queue,
   input  logic [13:0]   cmd_length,
   input  logic          cmd_drop,
+  input  logic          cmd_expired,
+  input  logic [6:0]    cmd_stage_address,
   input  logic [2:0]    cmd_count,
   input  logic          cmd_complete,
   input  logic [255:0]  cmd_buffer_address,
@@ -45,8 +49,11 @@ module vrx_scatter (
   output logic          stage_read,
   output logic [6:0]    stage_read_address,
   input  logic [511:0]  stage_read_data,
-  input  logic [7:0]    stage_write_pointer,
-  output logic [7:0]    stage_read_pointer,
+  output logic [6:0]    stage_link_lookup,
+  input  logic          stage_link_valid,
+  input  logic [6:0]    stage_link_next,
+  output logic          stage_free,
+  output logic [6:0]    stage_free_address,
 
   output logic          used_valid,
   input  logic          used_ready,
@@ -129,8 +136,9 @@ module vrx_scatter (
   logic              packet_open;
   logic              packet_admitted;
 
-  logic [7:0]        read_pointer;
-  logic [7:0]        end_pointer;
+  logic [6:0]        head_address;
+  logic              head_valid;
+  logic [7:0]        load_left;
   logic              stage_valid;
 
   logic [58:0]       header10_block;
@@ -230,7 +238,7 @@ module vrx_scatter (
 
   // A beat waits for the next staging beat while the packet has one unloaded,
   // whether it needs it or not, so that issue does not wait for advance
-  assign packet_loaded = read_pointer == end_pointer;
+  assign packet_loaded = load_left == 8'd0;
   assign beat_ready    = (run_phase & (stage_valid | packet_loaded)) | rewrite_phase;
   assign beat_token    = run_phase ? (take_stream & ~packet_open) : rewrite_last;
 
@@ -531,46 +539,70 @@ module vrx_scatter (
       end else if (rollback_ready) begin
         rollback_valid <= 1'b0;
       end
-      count_drop_timeout <= timeout_now;
+      // A packet dropped while parked past its wait timeout counts here too
+      count_drop_timeout <= timeout_now | (cmd_accept & cmd_drop & cmd_expired);
     end
   end
 
   assign rollback_queue = packet_queue;
 
   // Staging reads
-  logic [7:0]        read_pointer_next;
-  logic [7:0]        pending_beats;
-  logic [7:0]        written_beats;
-  logic [7:0]        drop_target;
+  // head_address is the next beat to load while head_valid is set, and
+  // otherwise the last beat loaded, whose link is followed as soon as the
+  // ingress writes the next beat. Staging read data is valid only in the
+  // cycle after the read, so the head beat is read again in every cycle
+  // until the window takes it.
+  logic              drop_step;
+  logic              follow;
+  logic              head_last;
+  logic              head_again;
 
-  assign pending_beats     = end_pointer - read_pointer;
-  assign written_beats     = stage_write_pointer - read_pointer;
-  assign drop_target       = (pending_beats <= written_beats) ? end_pointer : stage_write_pointer;
-  assign drop_done         = (read_pointer == end_pointer) & ~rollback_valid;
-  assign read_pointer_next = read_pointer + 8'd1;
+  assign drop_step  = (phase == PHASE_DROP) & head_valid;
+  assign follow     = ~head_valid & ~packet_loaded & stage_link_valid;
+  assign head_last  = head_valid ? (load_left == 8'd1) : packet_loaded;
+  assign head_again = head_valid & ~advance_taken;
+  assign drop_done  = packet_loaded & ~rollback_valid;
 
-  // Staging read data is valid only in the cycle after the read, so the beat at
-  // the read pointer is read again in every cycle until the window takes it.
-  assign stage_read         = (phase != PHASE_DROP) & (advance_taken ? (read_pointer_next != stage_write_pointer) : (read_pointer != stage_write_pointer));
-  assign stage_read_address = advance_taken ? read_pointer_next[6:0] : read_pointer[6:0];
-  assign stage_read_pointer = read_pointer;
+  // A command is accepted only once the packet before has no beat left to
+  // read, so the new packet's first beat takes the read port then.
+  assign stage_link_lookup  = head_address;
+  assign stage_read_address = head_again ? head_address : (head_last ? cmd_stage_address : stage_link_next);
+  assign stage_read         = head_again ? (phase != PHASE_DROP)
+                                         : (head_last ? (cmd_accept & ~cmd_drop)
+                                                      : ((phase != PHASE_DROP) & stage_link_valid));
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_pointer <= 8'd0;
-      end_pointer  <= 8'd0;
-      stage_valid  <= 1'b0;
+      head_valid  <= 1'b0;
+      load_left   <= 8'd0;
+      stage_valid <= 1'b0;
     end else begin
-      if (phase == PHASE_DROP) begin
-        read_pointer <= drop_target;
-      end else if (advance_taken) begin
-        read_pointer <= read_pointer_next;
-      end
       if (cmd_accept) begin
-        end_pointer <= end_pointer + packet_beats;
+        head_address <= cmd_stage_address;
+        head_valid   <= 1'b1;
+        load_left    <= packet_beats;
+      end else if (advance_taken | drop_step) begin
+        if (stage_link_valid) begin
+          head_address <= stage_link_next;
+        end
+        head_valid <= stage_link_valid;
+        load_left  <= load_left - 8'd1;
+      end else if (follow) begin
+        head_address <= stage_link_next;
+        head_valid   <= 1'b1;
       end
       stage_valid <= stage_read;
     end
+  end
+
+  // A beat is freed once the window has taken it or the drop has passed it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_free <= 1'b0;
+    end else begin
+      stage_free <= advance_taken | drop_step;
+    end
+    stage_free_address <= head_address;
   end
 
   // Header bytes 10 and 11, for the num_buffers rewrite

@@ -1,4 +1,5 @@
-// Staging FIFO storage, byte lanes 8i to 8i+7 in register file i
+// Staging storage, byte lanes 8i to 8i+7 in register file i, and the link
+// from each staged beat to the next beat of its packet
 module vrx_staging (
   input  logic         clk,
   input  logic         reset,
@@ -6,10 +7,16 @@ module vrx_staging (
   input  logic         write,
   input  logic [6:0]   write_address,
   input  logic [511:0] write_data,
+  input  logic         link,
+  input  logic [6:0]   link_address,
 
   input  logic         read,
   input  logic [6:0]   read_address,
-  output logic [511:0] read_data
+  output logic [511:0] read_data,
+
+  input  logic [6:0]   lookup_address,
+  output logic         lookup_valid,
+  output logic [6:0]   lookup_next
 );
 
   // The enables of the units in front come out of their random start state
@@ -31,5 +38,24 @@ module vrx_staging (
       .read_data     (read_data[64*lane +: 64])
     );
   end
+
+  // Links
+  // A beat written has no successor yet, and its predecessor, never at the
+  // same address, is linked to it in the same cycle.
+  logic       next_valid [128];
+  logic [6:0] next_address [128];
+
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      next_valid[write_address] <= 1'b0;
+    end
+    if (write_enable & link) begin
+      next_valid[link_address] <= 1'b1;
+      next_address[link_address] <= write_address;
+    end
+  end
+
+  assign lookup_valid = next_valid[lookup_address];
+  assign lookup_next = next_address[lookup_address];
 
 endmodule

@@ -391,6 +391,8 @@ module vrx_tb;
         tx_current = null;
         tx_busy = 0;
         tx_beat    = 0;
+      end else if (tx_current.gap_max > 0) begin
+        tx_current.gap_left = random.range(0, tx_current.gap_max);
       end
     end
 
@@ -540,8 +542,12 @@ module vrx_tb;
         tx_busy    = 1;
         tx_beat    = 0;
       end
-      if (tx_busy && (rx_gap_percent == 0 || !random.chance(rx_gap_percent)))
-        drive_rx_beat();
+      if (tx_busy) begin
+        if (tx_current.gap_left > 0)
+          tx_current.gap_left = tx_current.gap_left - 1;
+        else if (rx_gap_percent == 0 || !random.chance(rx_gap_percent))
+          drive_rx_beat();
+      end
     end
 
     // DMA read engine
@@ -795,6 +801,9 @@ module vrx_tb;
   endfunction
 
   function automatic void report_errors();
+    string either = csr_port::check_either();
+    if (either != "")
+      fail(either);
     if (trace && cycle % 1000 == 0)
       trace_status();
     if (cycle > max_cycles)
@@ -1334,6 +1343,31 @@ module vrx_tb;
   task automatic send_covered(int queue, int length);
     longint start = cycle;
     while (queue_in_flight(queue) || !covered(queue, length)) begin
+      @(tick_done);
+      if (cycle - start > 20000) begin
+        fail($sformatf("bench: queue %0d never covered a packet of %0d bytes", queue, length));
+        return;
+      end
+    end
+    void'(send(queue, length));
+  endtask
+
+  // Packets of the queue at the source, which claim no buffers yet
+  function automatic int queue_waiting(int queue);
+    int count = 0;
+    foreach (tx_queue[i])
+      if (tx_queue[i].packet.queue == queue)
+        count = count + 1;
+    if (tx_busy && tx_beat == 0 && tx_current.packet.queue == queue)
+      count = count + 1;
+    return count;
+  endfunction
+
+  // Send once the queue's announced buffers cover this packet and those of
+  // the queue still at the source, without waiting for them to go
+  task automatic send_when_covered(int queue, int length);
+    longint start = cycle;
+    while (!covered(queue, length, queue_waiting(queue) + 1)) begin
       @(tick_done);
       if (cycle - start > 20000) begin
         fail($sformatf("bench: queue %0d never covered a packet of %0d bytes", queue, length));
@@ -2151,6 +2185,8 @@ module vrx_tb;
   // with reads in flight, errors
   task automatic run_fetch();
     read_item stray;
+    read_item rollback_read;
+    longint rollback_from;
     max_cycles = 40000;
     dma_latency = 24;
     cpl_reorder_percent = 50;
@@ -2233,13 +2269,20 @@ module vrx_tb;
 
     // Rollback with reads in flight, and packets behind the open one. The
     // read before the rollback returns while the one after it is still out,
-    // so a completion of the old generation must not fill the window.
+    // so a completion of the old generation must not fill the window. The
+    // held reads return soon after the rollback's read has gone out, since
+    // the packet behind waits for them parked, and parked longer than the
+    // wait timeout it would be dropped.
     wait_cycles(100);
     hold_reads[3] = 2;
+    rollback_from = cycle;
     void'(send(3, 1500, K_TIMEOUT));
     void'(send(3, 64));
     void'(send(8, 64));
-    wait_cycles(500);
+    wait_generation(3, -1, rollback_from + 16 * 16, 600, rollback_read);
+    if (rollback_read == null || !rollback_read.held)
+      fail("bench: queue 3 sent no read to hold after its rollback");
+    wait_cycles(20);
     release_oldest(3);
     wait_cycles(60);
     release_held(3);
@@ -2425,11 +2468,11 @@ module vrx_tb;
     for (int round = 0; round < 40; round++) begin
       int first = random.range(0, queues - 1);
       int second = random.range(0, queues - 1);
-      void'(send(first, 64));
-      void'(send(second, random.range(1, 200)));
-      void'(send(second, 64));
-      void'(send(first, random.range(1, 300)));
-      void'(send(random.range(0, queues - 1), 64));
+      send_when_covered(first, 64);
+      send_when_covered(second, random.range(1, 200));
+      send_when_covered(second, 64);
+      send_when_covered(first, random.range(1, 300));
+      send_when_covered(random.range(0, queues - 1), 64);
     end
     wait_packets_done();
 
@@ -2939,9 +2982,9 @@ module vrx_tb;
         1: begin
           int index = random.range(0, COUNTERS - 1);
           csr_read(REG_COUNTER + 16'(4 * index), data);
-          if (longint'(data) < counter_seen[index] || longint'(data) > model.counter(index) + 64)
-            fail($sformatf("counter %0d reads %0d, before %0d, model %0d", index, data,
-                           counter_seen[index], model.counter(index)));
+          if (longint'(data) < counter_seen[index] || longint'(data) > model.counter_max(index) + 64)
+            fail($sformatf("counter %0d reads %0d, before %0d, model at most %0d", index, data,
+                           counter_seen[index], model.counter_max(index)));
           counter_seen[index] = longint'(data);
         end
         2: begin
@@ -3304,10 +3347,13 @@ module vrx_tb;
   task automatic read_busy(int queue, output bit busy);
     csr_request request;
     bit idle_before = queue_idle(queue);
+    longint issued = cycle;
     request = csr_port::read(qreg(queue, QSTATE), '0, '0, OKAY);
     while (!request.done)
       @(tick_done);
     busy = request.read_data[24];
+    if (!busy)
+      model.drop_parked(queue, issued);
     if (!busy && !queue_idle(queue))
       fail_late($sformatf("queue %0d: QSTATE.BUSY reads 0 while its packet or read is in the block (QSTATE %h)",
                           queue, request.read_data));
@@ -3371,7 +3417,7 @@ module vrx_tb;
 
   // Queue reset while a packet of the queue is in the block. After the
   // reset nothing may be written to the queue's buffers or ring, which the
-  // driver has taken back.
+  // driver has taken back. The parked packet cases follow.
   task automatic run_queue_reset();
     bit busy;
     int busy_reads;
@@ -3448,6 +3494,8 @@ module vrx_tb;
     check_counters();
     for (int q = 1; q < 5; q++)
       check_qstate(q);
+
+    max_cycles = 200000;
   endtask
 
   // Register map, strobes, errors, order of a write and a read, from a
@@ -3729,6 +3777,1324 @@ module vrx_tb;
     check_qstate(251);
   endtask
 
+  // Parked packets
+
+  string park_case;
+
+  // Park table size as built
+  localparam int PARK_ENTRIES = 16;
+
+  function automatic bit park_selected(string name);
+    return park_case == "" || park_case == name;
+  endfunction
+
+  function automatic bit written(tx_item item);
+    return item.packet.outcome inside {O_WRITING, O_COMPLETE, O_USED};
+  endfunction
+
+  task automatic expect_written(tx_item item, int limit, string why);
+    longint start = cycle;
+    while (!written(item) && cycle - start <= limit)
+      @(tick_done);
+    if (!written(item))
+      fail($sformatf("packet %0d of queue %0d not written %0d cycles after %s",
+                     item.packet.index, item.packet.queue, limit, why));
+  endtask
+
+  // Packets sent taken by ingress, or fail rather than wait for the watchdog
+  task automatic wait_taken(int limit, string why);
+    longint start = cycle;
+    while ((tx_queue.size() != 0 || tx_busy) && cycle - start <= limit)
+      @(tick_done);
+    if (tx_queue.size() != 0 || tx_busy)
+      fail($sformatf("packets sent not taken by ingress after %0d cycles %s", limit, why));
+  endtask
+
+  task automatic expect_unwritten(tx_item item, int cycles, string why);
+    wait_cycles(cycles);
+    if (written(item))
+      fail($sformatf("packet %0d of queue %0d written while %s",
+                     item.packet.index, item.packet.queue, why));
+  endtask
+
+  // The queue's four window buffers are taken by four packets and the reads
+  // that refill them are held, so its next packets find the window empty
+  // with refills in flight
+  task automatic empty_window(int queue);
+    wait_reads_returned(queue);
+    hold_queue[queue] = 1;
+    repeat (4)
+      void'(send(queue, 64));
+    wait_packets_done();
+    wait_cycles(20);
+  endtask
+
+  // Hold each read of the queue on its own, so that they can be released one
+  // at a time
+  function automatic void hold_each(int queue);
+    foreach (reads[i])
+      if (reads[i].queue == queue)
+        reads[i].held = 1;
+    hold_queue[queue] = 0;
+  endfunction
+
+  task automatic wait_not_busy(int queue);
+    bit busy = 1;
+    longint start = cycle;
+    while (busy) begin
+      read_busy(queue, busy);
+      if (cycle - start > 4000) begin
+        fail($sformatf("queue %0d: QSTATE.BUSY still 1 after 4000 cycles", queue));
+        return;
+      end
+    end
+    report_late();
+  endtask
+
+  // A later packet of another queue passes the parked one. In ingress order
+  // it would wait for the parked packet's refills, which stay held.
+  task automatic park_passed(int queue, int other);
+    tx_item parked;
+    tx_item later;
+    empty_window(queue);
+    parked = send(queue, 64);
+    later = send(other, 64);
+    wait_sent();
+    expect_written(later, 200, $sformatf("its first beat, behind a packet of queue %0d whose window is empty", queue));
+    if (written(parked))
+      fail($sformatf("bench: queue %0d packet written with its refills held", queue));
+    hold_queue[queue] = 0;
+    wait_packets_done();
+  endtask
+
+  // A second packet of a parked queue parks behind the first, also when it
+  // comes just as a refill lands. One held read is released, and the second
+  // packet follows delta cycles later, or comes delta cycles before it. The
+  // model checks the buffers that each takes and the order of the two.
+  task automatic park_behind(int queue, int other);
+    for (int delta = -6; delta <= 12; delta++) begin
+      tx_item later;
+      empty_window(queue);
+      hold_each(queue);
+      void'(send(queue, 64));
+      later = send(other, 64);
+      wait_sent();
+      expect_written(later, 200, $sformatf("its first beat, behind a packet of queue %0d whose window is empty", queue));
+      if (delta < 0) begin
+        void'(send(queue, 64));
+        wait_cycles(-delta);
+        release_oldest(queue);
+      end else begin
+        release_oldest(queue);
+        wait_cycles(delta);
+        void'(send(queue, 64));
+      end
+      wait_cycles(60);
+      release_held(queue);
+      wait_packets_done();
+    end
+  endtask
+
+  // A refill lands as a parked packet is chosen. Two packets of the queue are
+  // parked, one held read is released, and the next one delta cycles later,
+  // with packets of other queues around them. Every other round the first
+  // packet needs two buffers, so it takes one and waits for the next.
+  task automatic park_chosen(int queue, int other, int third);
+    for (int delta = 0; delta <= 16; delta++) begin
+      empty_window(queue);
+      hold_each(queue);
+      void'(send(queue, delta % 2 == 0 ? 64 : 3000));
+      void'(send(queue, 64));
+      void'(send(other, 64));
+      wait_sent();
+      wait_cycles(40);
+      release_oldest(queue);
+      void'(send(other, 64));
+      void'(send(third, 64));
+      wait_cycles(delta);
+      release_oldest(queue);
+      void'(send(third, 64));
+      wait_cycles(60);
+      release_held(queue);
+      wait_packets_done();
+    end
+  endtask
+
+  // PARK_ENTRIES parked packets of four queues fill the park table. A packet
+  // that takes the last entry lets the packet behind it pass. One more
+  // packet that has to park finds the table full and waits at the loop as
+  // before parking, and the packet behind it waits too, until the packets
+  // of one queue are admitted and free their entries.
+  task automatic park_full(int first_queue, int other);
+    tx_item passing;
+    tx_item blocked;
+    for (int q = first_queue; q < first_queue + 4; q++)
+      empty_window(q);
+    for (int i = 0; i < PARK_ENTRIES - 1; i++)
+      void'(send(first_queue + i % 4, 64));
+    wait_taken(400, "while packets parked");
+    wait_cycles(40);
+    void'(send(first_queue + (PARK_ENTRIES - 1) % 4, 64));
+    passing = send(other, 64);
+    wait_taken(400, "while packets parked");
+    expect_written(passing, 200, $sformatf("its first beat, behind the packet parked in the last of %0d entries",
+                                           PARK_ENTRIES));
+    void'(send(first_queue + 1, 64));
+    blocked = send(other, 64);
+    wait_taken(400, "with the park table full");
+    expect_unwritten(blocked, 300, $sformatf("the packet ahead of it found all %0d park entries taken", PARK_ENTRIES));
+    hold_queue[first_queue] = 0;
+    expect_written(blocked, 300, "parked packets were admitted");
+    for (int q = first_queue + 1; q < first_queue + 4; q++)
+      hold_queue[q] = 0;
+    wait_packets_done();
+  endtask
+
+  // A parked queue keeps its context cache entry. With every entry held by a
+  // parked queue, a packet of a queue that is not cached waits at the loop;
+  // with one entry free it passes. Each parked queue's window is taken by
+  // one packet of four buffers, so it sends a single read of a whole block
+  // and the held reads stay well inside the read table.
+  task automatic park_entries(int first_queue, int newcomer, int late);
+    tx_item passing;
+    tx_item blocked;
+    for (int q = first_queue; q < first_queue + cache_entries; q++) begin
+      tx_item wide;
+      wait_reads_returned(q);
+      hold_queue[q] = 1;
+      wide = send(q, 4 * 2048 - HEADER_BYTES);
+      wait_taken(400, "while packets parked");
+      expect_written(wide, 400, "its first beat, with its window full");
+      while (wide.packet.outcome == O_WRITING)
+        @(tick_done);
+      if (q == first_queue + cache_entries - 1) begin
+        passing = send(newcomer, 64);
+        wait_taken(400, "with a packet parked in all but one cache entry");
+        expect_written(passing, 200, "its first beat, with one cache entry not held by a parked queue");
+      end
+      void'(send(q, 64));
+      wait_taken(400, "while packets parked");
+    end
+    wait_cycles(40);
+    blocked = send(late, 64);
+    wait_taken(400, "with every cache entry held by a parked queue");
+    expect_unwritten(blocked, 300, "every cache entry was held by a parked queue");
+    hold_queue[first_queue] = 0;
+    expect_written(blocked, 300, "a parked queue left its cache entry");
+    for (int q = first_queue + 1; q < first_queue + cache_entries; q++)
+      hold_queue[q] = 0;
+    wait_packets_done();
+  endtask
+
+  // A parked queue disabled: the packet is dropped unwritten and counted in
+  // CNT_DROP_DISABLED. The buffers that come back serve the packets after
+  // the queue is enabled again.
+  task automatic park_disabled(int queue);
+    tx_item item;
+    empty_window(queue);
+    item = send(queue, 64, K_PARK_DISABLED);
+    wait_sent();
+    wait_cycles(40);
+    set_enable(queue, 0);
+    wait_cycles(100);
+    hold_queue[queue] = 0;
+    wait_not_busy(queue);
+    if (item.packet.outcome != O_DROP_FIRST)
+      fail($sformatf("bench: queue %0d parked packet not dropped when BUSY fell", queue));
+    set_enable(queue, 1);
+    for (int i = 0; i < 4; i++)
+      send_covered(queue, 64);
+    wait_packets_done();
+  endtask
+
+  // The queue goes in as an argument. Verilator keeps the automatic
+  // variables that a forked block names in a class, and a testbench module
+  // that holds a class is not merged into the top, so the bench build then
+  // optimizes its long processes, which takes about half an hour.
+  task automatic release_later(int queue, int cycles);
+    wait_cycles(cycles);
+    hold_queue[queue] = 0;
+  endtask
+
+  // Queue reset by the interface's procedure with a packet parked: BUSY reads
+  // 1 while it is parked, the packet is dropped unwritten, and the ring works
+  // again from its start
+  task automatic park_reset(int queue);
+    tx_item item;
+    int busy_reads;
+    empty_window(queue);
+    item = send(queue, 64, K_PARK_DISABLED);
+    wait_sent();
+    wait_cycles(40);
+    fork
+      release_later(queue, 200);
+    join_none
+    reset_by_procedure(queue, busy_reads);
+    if (busy_reads == 0)
+      fail_late($sformatf("queue %0d: QSTATE.BUSY never read 1 with a packet parked", queue));
+    report_late();
+    if (item.packet.outcome != O_DROP_FIRST)
+      fail($sformatf("bench: queue %0d parked packet not dropped when BUSY fell", queue));
+    wait_interrupts();
+    restart_queue(queue, 16);
+  endtask
+
+  // A parked queue put in error by a failed refill: the packet is dropped
+  // unwritten and counted in CNT_DROP_DISABLED
+  task automatic park_error(int queue);
+    tx_item item;
+    read_item oldest = null;
+    empty_window(queue);
+    foreach (reads[i])
+      if (reads[i].queue == queue && oldest == null)
+        oldest = reads[i];
+    if (oldest == null) begin
+      fail($sformatf("bench: queue %0d has no read to fail", queue));
+      return;
+    end
+    oldest.error = 1;
+    item = send(queue, 64, K_PARK_DISABLED);
+    wait_sent();
+    wait_cycles(40);
+    hold_queue[queue] = 0;
+    wait_error(queue);
+    model.expect_count[CNT_DESC_ERROR]++;
+    wait_not_busy(queue);
+    if (item.packet.outcome != O_DROP_FIRST)
+      fail($sformatf("bench: queue %0d parked packet not dropped when BUSY fell", queue));
+    recover_queue(queue, 32);
+    for (int i = 0; i < 4; i++)
+      send_covered(queue, 64);
+    wait_packets_done();
+  endtask
+
+  // A packet parked for QWAIT units of 16 cycles is dropped unwritten and
+  // counted in CNT_DROP_TIMEOUT. Released at three quarters of the timeout
+  // it is written; held for the timeout and 96 cycles more it is not, and the
+  // next packet takes its buffer.
+  task automatic park_timeout(int queue, int units);
+    tx_item item;
+    setup_queue(queue, 64, 2048, 2048, 0, 8, 400, units);
+    wait_doorbells();
+    empty_window(queue);
+    item = send(queue, 64);
+    wait_sent();
+    wait_cycles(units * 12 - int'(cycle - item.packet.ingress_cycle));
+    if (written(item))
+      fail($sformatf("bench: queue %0d packet written with its refills held", queue));
+    hold_queue[queue] = 0;
+    wait_packets_done();
+
+    empty_window(queue);
+    item = send(queue, 64, K_PARK_TIMEOUT);
+    wait_sent();
+    while (cycle < item.packet.ingress_cycle + 16 * units + 96)
+      @(tick_done);
+    hold_queue[queue] = 0;
+    wait_reads_returned(queue);
+    for (int i = 0; i < 2; i++)
+      send_covered(queue, 64);
+    wait_packets_done();
+    if (item.packet.outcome != O_DROP_FIRST)
+      fail($sformatf("queue %0d: packet parked past its wait timeout of %0d units not dropped", queue, units));
+  endtask
+
+  // A mid-packet wait timeout and a parked packet's timeout close together,
+  // at offsets that bring both into one cycle. CNT_DROP_TIMEOUT must count
+  // both. The first queue's packet is wider than its window of four 256-byte
+  // buffers and waits for held reads in mid-packet; the second queue's packet
+  // is parked behind held reads.
+  task automatic park_timeout_pair(int open_queue, int parked_queue, int units);
+    setup_queue(open_queue, 64, 256, 256, 0, 8, 400, units);
+    setup_queue(parked_queue, 64, 2048, 2048, 0, 8, 400, units);
+    wait_doorbells();
+    for (int delta = 0; delta <= 30; delta += 3) begin
+      tx_item parked;
+      empty_window(parked_queue);
+      wait_reads_returned(open_queue);
+      hold_queue[open_queue] = 1;
+      void'(send(open_queue, 1500, K_TIMEOUT));
+      wait_cycles(delta);
+      parked = send(parked_queue, 64, K_PARK_TIMEOUT);
+      wait_sent();
+      while (cycle < parked.packet.ingress_cycle + 16 * units + 96)
+        @(tick_done);
+      hold_queue[open_queue] = 0;
+      hold_queue[parked_queue] = 0;
+      wait_reads_returned(open_queue);
+      wait_reads_returned(parked_queue);
+      void'(send(open_queue, 64));
+      void'(send(parked_queue, 64));
+      wait_packets_done();
+    end
+  endtask
+
+  // The refills of a parked packet find the ring empty: the packet is
+  // dropped unwritten and counted in CNT_DROP_EMPTY. With a doorbell while
+  // they are out, the block reads again and the packet is written. The
+  // driver is stopped, so only the case posts buffers.
+  task automatic park_empty(int queue);
+    tx_item item;
+    read_order_queue[queue] = 1;
+    setup_queue(queue, 16, 2048, 2048, 0, 8, 400, 16'hFFFF, 4, 0);
+    wait_doorbells();
+    driver_on[queue] = 0;
+    empty_window(queue);
+    item = send(queue, 64, K_DROP_EMPTY);
+    wait_sent();
+    wait_cycles(40);
+    hold_queue[queue] = 0;
+    wait_not_busy(queue);
+    if (item.packet.outcome != O_DROP_FIRST)
+      fail($sformatf("bench: queue %0d parked packet not dropped when BUSY fell", queue));
+
+    // The held read of the packet's buffer comes back without it, after a
+    // doorbell that posted it
+    repeat (4)
+      post_buffer(queue);
+    doorbell(queue);
+    wait_reads_returned(queue);
+    empty_window(queue);
+    repeat (4)
+      post_buffer(queue);
+    doorbell(queue);
+    wait_cycles(8);
+    hide_next[queue] = model.queues[queue].position_of(model.queues[queue].next_total);
+    item = send(queue, 64);
+    wait_sent();
+    wait_cycles(40);
+    hold_queue[queue] = 0;
+    wait_packets_done();
+    wait_window(queue, 1000);
+    driver_on[queue] = 1;
+  endtask
+
+  // A parked packet must reach the loop while a new packet that finds the
+  // park table full is replayed (model finding P2). PARK_ENTRIES packets of
+  // one queue fill the table, a new packet of the queue is replayed with a
+  // packet of another queue behind it, and one held read is released delta
+  // cycles after the new packet, or before it. The oldest parked packet is
+  // then admitted and frees its entry, so the packet of the other queue must
+  // get through.
+  task automatic park_replayed(int queue, int other);
+    for (int delta = -4; delta <= 8; delta += 2) begin
+      tx_item later;
+      empty_window(queue);
+      hold_each(queue);
+      for (int i = 0; i < PARK_ENTRIES; i++)
+        void'(send(queue, 64));
+      wait_taken(400, "while packets parked");
+      wait_cycles(40);
+      if (delta < 0) begin
+        release_oldest(queue);
+        wait_cycles(-delta);
+        void'(send(queue, 64));
+        later = send(other, 64);
+      end else begin
+        void'(send(queue, 64));
+        later = send(other, 64);
+        wait_cycles(delta);
+        release_oldest(queue);
+      end
+      wait_taken(400, "with the park table full");
+      expect_written(later, 300, "its first beat, behind a packet replayed on a full park table");
+      release_held(queue);
+      wait_packets_done();
+    end
+  endtask
+
+  // The same with the oldest parked packet timed out instead of served. The
+  // new packet comes just before the first timeout and is replayed until an
+  // entry frees; the timed-out packets are dropped unwritten, and the new
+  // one is written once the held reads return.
+  task automatic park_replayed_timeout(int queue, int other, int units);
+    tx_item first;
+    tx_item later;
+    setup_queue(queue, 64, 2048, 2048, 0, 8, 400, units);
+    wait_doorbells();
+    empty_window(queue);
+    first = send(queue, 64, K_PARK_TIMEOUT);
+    for (int i = 1; i < PARK_ENTRIES; i++)
+      void'(send(queue, 64, K_PARK_TIMEOUT));
+    wait_taken(400, "while packets parked");
+    while (cycle < first.packet.ingress_cycle + 16 * units - 8)
+      @(tick_done);
+    void'(send(queue, 64));
+    later = send(other, 64);
+    wait_taken(400, "with the park table full");
+    expect_written(later, int'(first.packet.ingress_cycle + 16 * units + 64 - cycle),
+                   "its first beat, behind a packet replayed until the oldest parked packet timed out");
+    while (cycle < first.packet.ingress_cycle + 16 * units + 96)
+      @(tick_done);
+    hold_queue[queue] = 0;
+    wait_packets_done();
+  endtask
+
+  // A parked packet that passes the loop again and stays parked keeps its
+  // place (model finding P4). Two packets of a queue are parked behind
+  // reads of descriptors that are not posted yet. The first read comes back
+  // without its descriptor, so the ring may be seen empty, and a doorbell
+  // for one or two new descriptors comes delta cycles after it, or before
+  // it. Each packet is admitted or dropped as empty, but the second is never
+  // written ahead of the first. The driver is stopped, so only the case
+  // posts buffers.
+  task automatic park_place(int queue);
+    setup_queue(queue, 64, 2048, 2048, 0, 8, 400, 16'hFFFF, 4, 0);
+    wait_doorbells();
+    driver_on[queue] = 0;
+    for (int delta = -16; delta <= 16; delta += 2) begin
+      int posted = 1 + ((delta + 16) / 2) % 2;
+      if (delta > -16) begin
+        wait_cycles(40);
+        void'(model.reclaim(queue));
+        repeat (4)
+          post_buffer(queue);
+        doorbell(queue);
+        wait_reads_returned(queue);
+      end
+      empty_window(queue);
+      void'(send(queue, 64, K_MAY_DROP));
+      void'(send(queue, 64, K_MAY_DROP));
+      wait_sent();
+      wait_cycles(40);
+      hide_next[queue] = model.queues[queue].position_of(model.queues[queue].next_total);
+      if (delta < 0) begin
+        repeat (posted)
+          post_buffer(queue);
+        csr_push_doorbell(queue);
+        wait_cycles(-delta);
+        hold_queue[queue] = 0;
+      end else begin
+        hold_queue[queue] = 0;
+        wait_cycles(delta);
+        repeat (posted)
+          post_buffer(queue);
+        csr_push_doorbell(queue);
+      end
+      wait_not_busy(queue);
+    end
+    wait_cycles(40);
+    driver_on[queue] = 1;
+  endtask
+
+  // Parked packets become eligible while dmaw_ready is low and new packets
+  // of other queues fill the command queue (model finding P6). Every packet
+  // must be written once, with the buffers that the model predicts.
+  task automatic park_commands(int queue, int other, int third);
+    for (int delta = 0; delta <= 8; delta += 2) begin
+      empty_window(queue);
+      repeat (3)
+        void'(send(queue, 64));
+      wait_sent();
+      wait_cycles(40);
+      dmaw_ready_hold_low = 1;
+      repeat (6) begin
+        void'(send(other, 64));
+        void'(send(third, 64));
+      end
+      wait_cycles(60);
+      hold_queue[queue] = 0;
+      wait_cycles(delta);
+      repeat (4) begin
+        void'(send(other, 64));
+        void'(send(third, 64));
+      end
+      wait_cycles(80);
+      dmaw_ready_hold_low = 0;
+      wait_packets_done();
+    end
+  endtask
+
+  // QCMD.RESET right after the disable, without waiting for BUSY, with a
+  // packet parked (model findings P5 and P3). The reads in flight go stale,
+  // and a doorbell comes delta cycles after the reset, or none for delta
+  // below 0. The parked packet is dropped unwritten and counted in
+  // CNT_DROP_DISABLED, BUSY falls, and the ring then works from its start.
+  task automatic park_reset_early(int queue, int other);
+    int deltas[$] = '{-1, 0, 2, 4, 8, 16};
+    setup_queue(queue, 16, 2048, 2048, 0, 8, 400, 16'hFFFF, -1, 0);
+    wait_doorbells();
+    foreach (deltas[k]) begin
+      tx_item item;
+      empty_window(queue);
+      item = send(queue, 64, K_PARK_DISABLED);
+      wait_sent();
+      wait_cycles(40);
+      set_enable(queue, 0);
+      csr_write(qreg(queue, QCMD), 32'h1);
+      csr_sync();
+      if (deltas[k] >= 0) begin
+        wait_cycles(deltas[k]);
+        csr_push_doorbell(queue);
+      end
+      wait_cycles(100);
+      hold_queue[queue] = 0;
+      wait_not_busy(queue);
+      if (item.packet.outcome != O_DROP_FIRST)
+        fail($sformatf("bench: queue %0d parked packet not dropped when BUSY fell", queue));
+      take_back(queue);
+      report_late();
+      wait_interrupts();
+      setup_queue(queue, 16, 2048, 2048, 0, 8, 400, 16'hFFFF, -1, 0);
+      wait_doorbells();
+      for (int i = 0; i < 3; i++) begin
+        send_covered(queue, 64);
+        void'(send(other, 64));
+      end
+      wait_used_done();
+    end
+  endtask
+
+  // Staging links, wait timeout copies, deadlines and queue reset
+
+  // The block has drained: rx_tready is high again, and the used
+  // descriptors still held leave because staging is empty, long before the
+  // coalescing timeout of these cases' queues
+  task automatic expect_drained(string why);
+    longint start;
+    wait_packets_done();
+    start = cycle;
+    while ((model.any_used_waiting() || !seen_rx_tready) && cycle - start <= 200)
+      @(tick_done);
+    if (!seen_rx_tready)
+      fail($sformatf("rx_tready still 0 200 cycles after the block drained %s", why));
+    if (model.any_used_waiting())
+      fail($sformatf("used descriptors still held 200 cycles after staging emptied %s", why));
+  endtask
+
+  // Wait until each packet has been written, with only these packets of the
+  // queue in the block, while packets of other queues may stay parked
+  task automatic wait_items_done(tx_item items[$], int limit, string why);
+    longint start = cycle;
+    bit open = 1;
+    while (open && cycle - start <= limit) begin
+      open = 0;
+      foreach (items[i])
+        if (!(items[i].packet.outcome inside {O_COMPLETE, O_USED}))
+          open = 1;
+      @(tick_done);
+    end
+    if (open)
+      fail($sformatf("packets of queue %0d not written %0d cycles after %s", items[0].packet.queue, limit, why));
+  endtask
+
+  // As empty_window, while packets of other queues stay parked
+  task automatic empty_window_alone(int queue);
+    tx_item items[$];
+    wait_reads_returned(queue);
+    hold_queue[queue] = 1;
+    repeat (4)
+      items.push_back(send(queue, 64));
+    wait_items_done(items, 1000, "their first beat, with buffers in the window");
+    wait_cycles(20);
+  endtask
+
+  // Hold each read of the queue, serve the oldest, and hold the reads that
+  // follow, so that the queue's next packets find its window empty again
+  task automatic serve_oldest(int queue);
+    int held = 0;
+    int left;
+    foreach (reads[i])
+      if (reads[i].queue == queue)
+        held = held + 1;
+    hold_each(queue);
+    release_oldest(queue);
+    left = held;
+    while (left == held) begin
+      @(tick_done);
+      left = 0;
+      foreach (reads[i])
+        if (reads[i].queue == queue)
+          left = left + 1;
+    end
+    hold_queue[queue] = 1;
+  endtask
+
+  // One packet takes all four buffers, so the queue sends a single read of
+  // a whole block and the held reads stay well inside the read table
+  task automatic empty_window_wide(int queue);
+    tx_item wide;
+    wait_reads_returned(queue);
+    hold_queue[queue] = 1;
+    wide = send(queue, 4 * 2048 - HEADER_BYTES);
+    wait_items_done('{wide}, 1000, "its first beat, with its window full");
+    wait_cycles(20);
+  endtask
+
+  // One packet of each filler queue takes a cache entry, so a queue without
+  // a parked packet leaves the cache
+  task automatic evict_by(int first_filler);
+    for (int q = first_filler; q < first_filler + cache_entries; q++) begin
+      tx_item item = send(q, 64);
+      wait_items_done('{item}, 1000, "their first beat, with buffers in the window");
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic read_counter(int index, output logic [31:0] value);
+    csr_read(REG_COUNTER + 16'(4 * index), value);
+  endtask
+
+  // Multi-beat packets with idle cycles between beats, each into an empty
+  // block, then three at a time (design review row Q1). The scatter frees a
+  // beat as soon as it is loaded, so the next beat of the packet often takes
+  // the same address. The model compares every payload byte.
+  task automatic staging_gaps(int queue);
+    int lengths[$] = '{120, 128, 200, 300, 320, 700, 1500, 3000};
+    foreach (lengths[i]) begin
+      for (int round = 0; round < 3; round++) begin
+        tx_item item = send(queue, lengths[i]);
+        item.gap_max = 20;
+        wait_taken(2000, $sformatf("with gaps in a packet of %0d bytes", lengths[i]));
+        expect_drained($sformatf("after a packet of %0d bytes with gaps between its beats", lengths[i]));
+      end
+    end
+
+    // A two-beat packet with a gap between its beats, and the next packet
+    // right behind it
+    for (int gap = 2; gap <= 20; gap += 2) begin
+      tx_item item = send(queue, 120);
+      item.gap_max = gap;
+      void'(send(queue, 64 + gap));
+      wait_taken(2000, "behind a two-beat packet with a gap");
+      expect_drained("after a two-beat packet with a gap and one right behind it");
+    end
+
+    for (int round = 0; round < 8; round++) begin
+      repeat (3) begin
+        tx_item item = send(queue, lengths[random.range(0, lengths.size() - 1)]);
+        item.gap_max = 20;
+      end
+      wait_taken(4000, "with gaps between beats");
+      expect_drained("after packets with gaps between their beats, back to back");
+    end
+  endtask
+
+  // Five parked packets of 1,500 bytes hold 120 of the 128 staging beats.
+  // Multi-beat packets of a queue with buffers then pass through the eight
+  // beats left, each beat freed and taken again.
+  task automatic staging_parked(int first_queue, int second_queue, int queue);
+    int lengths[$] = '{1000, 2000, 300, 130};
+    tx_item items[$];
+    empty_window(first_queue);
+    empty_window(second_queue);
+    for (int i = 0; i < 5; i++)
+      void'(send(i % 2 == 0 ? first_queue : second_queue, 1500));
+    wait_taken(1000, "while packets parked");
+    wait_cycles(40);
+    foreach (lengths[i]) begin
+      tx_item item = send(queue, lengths[i]);
+      item.gap_max = i % 2 == 0 ? 20 : 0;
+      items.push_back(item);
+    end
+    wait_taken(4000, "with staging held by parked packets");
+    wait_items_done(items, 2000, "their first beat, with staging held by parked packets");
+    hold_queue[first_queue] = 0;
+    hold_queue[second_queue] = 0;
+    expect_drained("after staging was held by parked packets");
+  endtask
+
+  // A configuration write to a cached queue meets the eviction of its cache
+  // entry by a packet of another queue that parks (design review row Q2).
+  // All entries but two hold parked queues, so the two left take turns as
+  // victims: two filler packets and one of the written queue leave the
+  // written queue's entry as the next victim but one. A packet of a third
+  // filler takes the other entry and queues its victim write, the write's
+  // operation passes the loop behind it, and the packet of the parked queue
+  // then takes the written queue's entry and parks. With packets of the
+  // written queue issuing in the free cycles, the configuration write
+  // reaches the SRAM only after that park, behind both victim writes. The
+  // later packets of the parked queue arrive behind two packets of the
+  // written queue and park on arrival, with the entry's copy of QWAIT. None
+  // may time out before its own queue's QWAIT x 16 + 1 cycles. The sweep
+  // steps the packets through the cycles around the write's loop cycle.
+  task automatic config_evict(int first_parked, int written_queue, int parked_queue, int first_filler,
+                              int written_units, int parked_units);
+    int parked_queues = cache_entries - 2;
+    for (int q = first_parked; q < first_parked + parked_queues; q++)
+      empty_window_wide(q);
+    for (int q = first_parked; q < first_parked + parked_queues; q++)
+      void'(send(q, 64));
+    wait_taken(1000, "while packets parked");
+    wait_cycles(40);
+    for (int delta = 0; delta <= 24; delta++) begin
+      tx_item touch[$];
+      tx_item behind[$];
+      tx_item later[$];
+      empty_window_alone(parked_queue);
+      for (int i = 0; i < 2; i++)
+        touch.push_back(send(first_filler + i, 64));
+      touch.push_back(send(written_queue, 64));
+      wait_items_done(touch, 1000, "their first beat, with buffers in the window");
+      wait_cycles(20);
+
+      // The write goes out on an idle port at a fixed clock phase
+      csr_sync();
+      wait_ctl_phase();
+      csr_write(qreg(written_queue, QWAIT), 32'(written_units));
+      model.queues[written_queue].wait_units = written_units;
+      wait_cycles(delta);
+      later.push_back(send(first_filler + 2, 64));
+      behind.push_back(send(parked_queue, 64));
+      repeat (2)
+        later.push_back(send(written_queue, 64));
+      wait_cycles(20);
+      repeat (3) begin
+        repeat (2)
+          later.push_back(send(written_queue, 64));
+        behind.push_back(send(parked_queue, 64));
+        wait_cycles(8);
+      end
+      wait_taken(400, "behind a parked packet");
+      wait_items_done(later, 400, "their first beat, beside a parked queue");
+      csr_sync();
+      wait_cycles(16 * (written_units + 1) + 120);
+      hold_queue[parked_queue] = 0;
+      wait_items_done(behind, 16 * parked_units - 16 * (written_units + 1) - 200,
+                      $sformatf("their first beat, parked with a wait timeout of %0d units", parked_units));
+    end
+    for (int q = first_parked; q < first_parked + parked_queues; q++)
+      hold_queue[q] = 0;
+    wait_packets_done();
+  endtask
+
+  // QWAIT of a queue that is not cached is raised while a packet of it is on
+  // its way to the loop, then its later packets park behind that packet on
+  // arrival (design review row Q2). Those that begin four or more cycles
+  // after the write's acknowledge must wait by the new value. The first
+  // packet is admitted before the old timeout, since it may see either.
+  task automatic config_uncached(int queue, int first_filler, int disabled_queue, int old_units);
+    for (int delta = 0; delta <= 40; delta++) begin
+      tx_item early;
+      tx_item behind[$];
+      csr_request request;
+      longint ack;
+      empty_window_alone(queue);
+      evict_by(first_filler);
+      csr_sync();
+      wait_ctl_phase();
+      csr_write(qreg(queue, QWAIT), 32'hFFFF);
+      request = csr_port::last;
+      wait_cycles(delta);
+      early = send(queue, 64);
+      while (!request.done)
+        @(tick_done);
+      ack = cycle;
+      model.queues[queue].wait_units = 16'hFFFF;
+      wait_taken(400, "while its queue waits for a read");
+      while (cycle < ack + 8)
+        @(tick_done);
+      repeat (3) begin
+        void'(send(disabled_queue, 64));
+        void'(send(disabled_queue, 64));
+        behind.push_back(send(queue, 64));
+      end
+      wait_taken(400, "behind a parked packet");
+      while (cycle < early.packet.ingress_cycle + 16 * old_units - 40)
+        @(tick_done);
+      serve_oldest(queue);
+      wait_items_done('{early}, 200, "one read released before its old wait timeout");
+      while (cycle < behind[0].packet.ingress_cycle + 16 * (old_units + 1) + 100)
+        @(tick_done);
+      hold_queue[queue] = 0;
+      release_held(queue);
+      wait_items_done(behind, 400, $sformatf("their first beat, parked after QWAIT was raised from %0d", old_units));
+      csr_write(qreg(queue, QWAIT), 32'(old_units));
+      csr_sync();
+      wait_cycles(8);
+      model.queues[queue].wait_units = old_units;
+    end
+  endtask
+
+  // A packet parks in the slot that another packet left, in the cycles
+  // around that packet's old deadline (design review row Q3). The new
+  // packet's timeout counts from its own park.
+  task automatic deadline_race(int queue, int units);
+    for (int offset = -16; offset <= 24; offset++) begin
+      tx_item first;
+      tx_item second;
+      empty_window(queue);
+
+      // The block counts its 16-cycle ticks from reset, so a fixed phase
+      // from reset lets the offsets step the second park through every
+      // cycle around the first packet's deadline
+      while ((cycle - core_rise) % 16 != 0)
+        @(tick_done);
+      first = send(queue, 64);
+      wait_sent();
+      wait_cycles(20);
+      serve_oldest(queue);
+      expect_written(first, 200, "one read released");
+      if (cycle >= first.packet.ingress_cycle + 16 * units + offset)
+        fail($sformatf("bench: queue %0d second packet late for offset %0d", queue, offset));
+      while (cycle < first.packet.ingress_cycle + 16 * units + offset)
+        @(tick_done);
+      second = send(queue, 64);
+      wait_sent();
+      wait_cycles(16 * units - 56);
+      hold_queue[queue] = 0;
+      release_held(queue);
+      expect_written(second, 200, "its reads were released inside its wait timeout");
+      wait_packets_done();
+    end
+  endtask
+
+  // Bursts of random packets on two queues with small rings park many
+  // packets, and their reads return well inside QWAIT, so no packet may time
+  // out (design review row Q3). A burst starts QWAIT x 16 cycles after the
+  // one before, give or take 16, so packets park into entries that the last
+  // burst's packets left, in the cycles around those packets' old deadlines.
+  task automatic park_random(int first_queue, int units, int cycles);
+    logic [31:0] first_count;
+    logic [31:0] last_count;
+    longint stop;
+    int saved_reorder = cpl_reorder_percent;
+    int saved_jitter = dma_jitter;
+    read_counter(CNT_DROP_TIMEOUT, first_count);
+    cpl_reorder_percent = 50;
+    dma_jitter = 16;
+    stop = cycle + cycles;
+    while (cycle < stop) begin
+      longint burst_start = cycle;
+      while (cycle < burst_start + 80) begin
+        if (tx_queue.size() < 4) begin
+          int queue = first_queue + random.range(0, 1);
+          int length = random.chance(80) ? random.range(1, 128) : random.range(129, 1500);
+          if (!queue_in_flight(queue) && covered(queue, length))
+            void'(send(queue, length));
+        end
+        @(tick_done);
+      end
+      while (cycle < burst_start + 16 * units + random.range(-16, 16))
+        @(tick_done);
+    end
+    wait_packets_done();
+    cpl_reorder_percent = saved_reorder;
+    dma_jitter = saved_jitter;
+    read_counter(CNT_DROP_TIMEOUT, last_count);
+    if (last_count != first_count)
+      fail($sformatf("CNT_DROP_TIMEOUT rose from %0d to %0d in parks far inside their wait timeout", first_count, last_count));
+  endtask
+
+  // QCMD.RESET of a queue with a packet parked, the queue still enabled and
+  // dmaw_ready held low, so that the command queue is full and no parked
+  // packet can issue. The ring is then set up again, enabled and rung before
+  // the backpressure ends (design review row Q4). The parked packet is
+  // dropped and never written, and exactly one drop counter counts it,
+  // CNT_DROP_TIMEOUT since the queue is enabled again when it is dropped.
+  task automatic reset_parked(int queue, int other, int third);
+    int counters[$] = '{CNT_DROP_DISABLED, CNT_DROP_EMPTY, CNT_DROP_TIMEOUT};
+    logic [31:0] first_count[3];
+    logic [31:0] last_count[3];
+    int moved = 0;
+    tx_item item;
+    empty_window(queue);
+    wait_used_done();
+    wait_interrupts();
+    item = send(queue, 64, K_PARK_TIMEOUT);
+    wait_sent();
+    wait_cycles(40);
+    foreach (counters[i])
+      read_counter(counters[i], first_count[i]);
+    dmaw_ready_hold_low = 1;
+    repeat (4) begin
+      void'(send(other, 64));
+      void'(send(third, 64));
+    end
+    wait_taken(400, "with dmaw_ready low");
+    wait_cycles(40);
+    csr_write(qreg(queue, QCMD), 32'h1);
+    csr_sync();
+    model.drop_first(item.packet, "its queue was reset");
+    hold_queue[queue] = 0;
+    setup_queue(queue, 16, 2048, 2048, 0, 1, 0, 16'hFFFF, -1, 0);
+    wait_doorbells();
+    wait_cycles(150);
+    dmaw_ready_hold_low = 0;
+    wait_packets_done();
+    wait_cycles(100);
+    foreach (counters[i]) begin
+      read_counter(counters[i], last_count[i]);
+      moved = moved + int'(last_count[i] - first_count[i]);
+    end
+    if (moved != 1)
+      fail($sformatf("queue %0d: drop counters moved by %0d for one parked packet at its queue reset", queue, moved));
+    for (int i = 0; i < 3; i++)
+      send_covered(queue, 64);
+    wait_used_done();
+  endtask
+
+  // Parked packets whose reads are held cannot be decided, so they stay in
+  // the table and take no issue cycle. A packet of another queue with no
+  // other packet ahead then meets the latency bound of 10 cycles from its
+  // first ingress beat to its first write beat. With more than five parked
+  // queues each window is taken by one packet of four buffers. Four
+  // one-buffer packets leave four reads held per queue, and six such queues
+  // fill the 24 entries of the read table, which stops every other queue's
+  // refills until the DMA engine answers.
+  task automatic park_latency(int first_parked, int parked_queues, int queue);
+    for (int q = first_parked; q < first_parked + parked_queues; q++)
+      if (parked_queues > 5)
+        empty_window_wide(q);
+      else
+        empty_window(q);
+    wait_used_done();
+    for (int q = first_parked; q < first_parked + parked_queues; q++)
+      void'(send(q, 64));
+    wait_taken(400, "while packets parked");
+    wait_cycles(40);
+    for (int i = 0; i < 8; i++) begin
+      tx_item item = send(queue, 64 + 200 * i);
+      wait_items_done('{item}, 400, "its first beat, beside parked packets that cannot be decided");
+      if (item.packet.write_cycle - item.packet.ingress_cycle > 10)
+        fail($sformatf("queue %0d: first write beat %0d cycles after the first ingress beat, beside parked packets that cannot be decided",
+                       queue, item.packet.write_cycle - item.packet.ingress_cycle));
+      while (item.packet.outcome != O_USED)
+        @(tick_done);
+      wait_cycles(24);
+    end
+    for (int q = first_parked; q < first_parked + parked_queues; q++)
+      hold_queue[q] = 0;
+    wait_packets_done();
+  endtask
+
+  // Two parked packets of different queues become eligible together: the
+  // older goes first. The low queue parks low_count packets, which stay in
+  // the lowest entries, and the first queue then parks first_count packets,
+  // so the older sits in the entry after both. The younger takes entry
+  // low_count once the first queue's packets have left, and a fourth packet
+  // parks after both. The command queue is kept full while their reads
+  // return, so that neither issues before both are eligible.
+  task automatic park_age(int first_queue, int first_count, int filler, int other_filler,
+                          int low_queue, int low_count);
+    tx_item first[$];
+    tx_item older;
+    tx_item younger;
+    for (int q = first_queue; q < first_queue + 4; q++)
+      empty_window(q);
+    if (low_count > 0)
+      empty_window_wide(low_queue);
+    wait_used_done();
+    if (low_count > 0) begin
+      repeat (low_count)
+        void'(send(low_queue, 64));
+      wait_taken(400, "while packets parked");
+      wait_cycles(20);
+    end
+    repeat (first_count)
+      first.push_back(send(first_queue, 64));
+    wait_taken(400, "while packets parked");
+    wait_cycles(20);
+    older = send(first_queue + 1, 64);
+    wait_taken(400, "while packets parked");
+    wait_cycles(20);
+    hold_queue[first_queue] = 0;
+    wait_items_done(first, 1000, "their reads were released");
+    younger = send(first_queue + 2, 64);
+    wait_taken(400, "while packets parked");
+    wait_cycles(20);
+    void'(send(first_queue + 3, 64));
+    wait_taken(400, "while packets parked");
+    wait_interrupts();
+    dmaw_ready_hold_low = 1;
+    repeat (4) begin
+      void'(send(filler, 64));
+      void'(send(other_filler, 64));
+    end
+    wait_taken(400, "with dmaw_ready low");
+    wait_cycles(40);
+    hold_queue[first_queue + 1] = 0;
+    hold_queue[first_queue + 2] = 0;
+    wait_cycles(200);
+    dmaw_ready_hold_low = 0;
+    wait_items_done('{older, younger}, 1000, "their reads returned");
+    if (younger.packet.write_cycle < older.packet.write_cycle)
+      fail($sformatf("queue %0d: parked packet written before the older parked packet of queue %0d, both eligible",
+                     younger.packet.queue, older.packet.queue));
+    hold_queue[first_queue + 3] = 0;
+    if (low_count > 0)
+      hold_queue[low_queue] = 0;
+    wait_packets_done();
+  endtask
+
+  // The hold timers of all eight hold slots run out while dmaw_ready is low.
+  // The first slot waits on offer, the others for their turn, and every one
+  // must be written once the write channel is free again. A parked packet
+  // keeps staging from running empty, so nothing else releases them. The
+  // parked queue holds the first slot with the used descriptor of a packet
+  // that took its whole window, and seven more queues hold one each.
+  task automatic hold_expired(int parked, int first_holder, int timeout);
+    tx_item wide;
+    tx_item holders[$];
+    // One packet first, so that the wide packet's used descriptor does not
+    // end a 64-byte block of the ring
+    void'(send(parked, 64));
+    wait_used_done();
+    wait_interrupts();
+    wait_reads_returned(parked);
+    hold_queue[parked] = 1;
+    wide = send(parked, 4 * 2048 - HEADER_BYTES);
+    void'(send(parked, 64));
+    wait_items_done('{wide}, 1000, "its first beat, with its window full");
+    for (int q = first_holder; q < first_holder + 7; q++)
+      holders.push_back(send(q, 64));
+    wait_items_done(holders, 400, "their first beat, beside a parked packet");
+    while (cycle < wide.packet.complete_cycle + timeout - 24)
+      @(tick_done);
+    dmaw_ready_hold_low = 1;
+    while (cycle < holders[6].packet.complete_cycle + timeout + 24)
+      @(tick_done);
+    dmaw_ready_hold_low = 0;
+    wait_cycles(timeout);
+    hold_queue[parked] = 0;
+    wait_used_done();
+    wait_interrupts();
+  endtask
+
+  // A used descriptor held while its queue's coalescing timer runs out is
+  // released by it, so the queue's MSI-X request is not held back to the
+  // descriptor's own hold timer. The queue takes the fourth coalescing entry,
+  // four more queues hold the first four hold slots, so its descriptor takes
+  // the fifth, and a parked packet keeps staging from running empty.
+  task automatic coal_expired(int parked, int first_queue, int first_holder, int timeout);
+    tx_item holders[$];
+    tx_item late;
+    empty_window(parked);
+    wait_used_done();
+    wait_interrupts();
+    for (int q = first_queue; q < first_queue + 3; q++)
+      void'(send(q, 64));
+    wait_used_done();
+    void'(send(first_queue + 3, 64));
+    wait_used_done();
+    void'(send(parked, 64));
+    wait_taken(400, "while a packet parked");
+    wait_cycles(20);
+    for (int q = first_holder; q < first_holder + 4; q++)
+      holders.push_back(send(q, 64));
+    wait_items_done(holders, 400, "their first beat, beside a parked packet");
+    wait_cycles(40);
+    late = send(first_queue + 3, 64);
+    wait_items_done('{late}, 400, "its first beat, beside a parked packet");
+    wait_cycles(timeout + 100);
+    hold_queue[parked] = 0;
+    wait_used_done();
+    wait_interrupts();
+  endtask
+
+  // A queue holds two used descriptors, and its third reaches its coalescing
+  // count of 3, so all three are released at once. The third comes right
+  // behind a descriptor of another queue that starts the next 64-byte block
+  // of its ring, so it cannot join its queue's slot and waits at the head of
+  // the intake queue until that slot has been written. The packets are of
+  // one beat each, so the third is in the intake queue by then. A parked
+  // packet keeps staging from running empty, so only the count releases the
+  // three.
+  task automatic count_behind(int parked, int other, int queue);
+    tx_item held[$];
+    tx_item crossing;
+    tx_item third;
+    longint start;
+    empty_window(parked);
+    repeat (2)
+      void'(send(other, 40));
+    wait_used_done();
+    wait_interrupts();
+    void'(send(parked, 64));
+    wait_taken(400, "while a packet parked");
+    wait_cycles(40);
+    repeat (2)
+      held.push_back(send(queue, 40));
+    held.push_back(send(other, 3000));
+    wait_items_done(held, 400, "their first beat, beside a parked packet");
+    wait_cycles(20);
+    crossing = send(other, 40);
+    third = send(queue, 40);
+    wait_items_done('{crossing, third}, 400, "their first beat, beside a parked packet");
+    start = cycle;
+    while (third.packet.outcome != O_USED && cycle - start <= 64)
+      @(tick_done);
+    if (third.packet.outcome != O_USED)
+      fail($sformatf("queue %0d: used descriptors not written 64 cycles after three were held against a coalescing count of 3",
+                     queue));
+    hold_queue[parked] = 0;
+    wait_used_done();
+    wait_interrupts();
+  endtask
+
+  // Queues of the park cases, set up in this order: from first on, count,
+  // ring size, coalescing count and timeout, wait units, ring offset (-1 at
+  // random)
+  typedef struct {
+    int first;
+    int count;
+    int size;
+    int coal_count;
+    int coal_timeout;
+    int wait_units;
+    int ring_offset;
+  } queue_setup;
+
+  // Park cases, on queues 100 and up
+  task automatic park_cases();
+    longint downgrades = model.downgrades;
+    queue_setup setups[$] = '{
+      '{100, 6, 64, 8, 400, 16'hFFFF, -1},
+      '{110, 3, 64, 8, 400, 16'hFFFF, 0},
+      '{115, 2, 64, 8, 400, 16'hFFFF, -1},
+      '{120, cache_entries, 64, 8, 400, 16'hFFFF, 0},
+      '{130, 2, 64, 8, 400, 16'hFFFF, -1},
+      '{134, 3, 64, 8, 400, 16'hFFFF, -1},
+      '{140, 4, 64, 8, 3000, 16'hFFFF, -1},
+      '{150, cache_entries - 2, 64, 8, 400, 16'hFFFF, 0},
+      '{170, 1, 64, 8, 400, 16'hFFFF, -1},
+      '{171, 1, 64, 8, 400, 50, -1},
+      '{172, 1, 64, 8, 400, 8, -1},
+      '{176, 3, 64, 8, 400, 16'hFFFF, -1},
+      '{180, cache_entries, 64, 8, 400, 16'hFFFF, -1},
+      '{200, 1, 64, 8, 400, 12, -1},
+      '{220, 2, 16, 4, 200, 12, -1},
+      '{210, 1, 16, 1, 0, 16'hFFFF, 0},
+      '{230, 4, 64, 8, 400, 16'hFFFF, -1},
+      '{234, 1, 64, 1, 0, 16'hFFFF, -1},
+      '{222, 7, 64, 8, 400, 16'hFFFF, 0},
+      '{235, 1, 64, 1, 0, 16'hFFFF, -1},
+      '{236, 6, 64, 8, 400, 16'hFFFF, -1},
+      '{252, 4, 64, 8, 400, 16'hFFFF, -1},
+      '{242, 2, 64, 8, 400, 16'hFFFF, -1},
+      '{213, 4, 64, 8, 300, 16'hFFFF, 0},
+      '{244, 8, 64, 8, 300, 16'hFFFF, 0},
+      '{160, 5, 64, 8, 300, 16'hFFFF, 0},
+      '{166, 2, 64, 8, 600, 16'hFFFF, 0},
+      '{168, 1, 64, 3, 600, 16'hFFFF, 0},
+      '{211, 2, 64, 8, 400, 16'hFFFF, -1},
+      '{201, 7, 64, 8, 400, 16'hFFFF, -1}
+    };
+    void'($value$plusargs("case=%s", park_case));
+    dma_latency = 24;
+    foreach (setups[i])
+      for (int q = setups[i].first; q < setups[i].first + setups[i].count; q++)
+        setup_queue(q, setups[i].size, 2048, 2048, 0, setups[i].coal_count, setups[i].coal_timeout,
+                    setups[i].wait_units, -1, setups[i].ring_offset);
+    wait_doorbells();
+    if (park_selected("passed"))
+      park_passed(100, 101);
+    if (park_selected("behind"))
+      park_behind(100, 101);
+    if (park_selected("chosen"))
+      park_chosen(102, 101, 103);
+    if (park_selected("full"))
+      park_full(100, 105);
+    if (park_selected("disabled"))
+      park_disabled(110);
+    if (park_selected("reset"))
+      park_reset(111);
+    if (park_selected("error"))
+      park_error(112);
+    if (park_selected("timeout"))
+      park_timeout(113, 16);
+    if (park_selected("empty"))
+      park_empty(114);
+    if (park_selected("timeout_pair"))
+      park_timeout_pair(117, 118, 4);
+    if (park_selected("entries"))
+      park_entries(120, 115, 116);
+    if (park_selected("replayed"))
+      park_replayed(130, 131);
+    if (park_selected("replayed_timeout"))
+      park_replayed_timeout(132, 131, 16);
+    if (park_selected("place"))
+      park_place(133);
+    if (park_selected("commands"))
+      park_commands(134, 135, 136);
+    if (park_selected("reset_early"))
+      park_reset_early(137, 131);
+    if (park_selected("staging_gaps"))
+      staging_gaps(140);
+    if (park_selected("staging_parked"))
+      staging_parked(141, 142, 143);
+    if (park_selected("config_evict"))
+      config_evict(150, 170, 171, 176, 4, 50);
+    if (park_selected("config_uncached"))
+      config_uncached(172, 180, 175, 8);
+    if (park_selected("deadline_race"))
+      deadline_race(200, 12);
+    if (park_selected("park_random"))
+      park_random(220, 12, 20000);
+    if (park_selected("reset_parked"))
+      reset_parked(210, 211, 212);
+    if (park_selected("park_latency"))
+      park_latency(230, 4, 234);
+    if (park_selected("park_latency_seven"))
+      park_latency(222, 7, 235);
+    if (park_selected("park_age"))
+      park_age(236, 1, 240, 241, 0, 0);
+    if (park_selected("park_age_high"))
+      park_age(252, 11, 242, 243, 0, 0);
+    if (park_selected("park_age_middle"))
+      park_age(201, 6, 206, 207, 205, 5);
+    if (park_selected("hold_expired"))
+      hold_expired(244, 245, 300);
+    if (park_selected("coal_expired"))
+      coal_expired(160, 161, 213, 300);
+    if (park_selected("count_behind"))
+      count_behind(166, 167, 168);
+    quiesce();
+    wait_interrupts();
+    settle();
+
+    // The packets that may be dropped make their queue's buffers
+    // unpredictable, once
+    if (model.downgrades - downgrades != (park_selected("place") ? 1 : 0))
+      fail($sformatf("bench: %0d packets in the park cases were sent without their buffers announced, last on queue %0d",
+                     model.downgrades - downgrades, model.downgrade_queue));
+    check_counters();
+    for (int q = 100; q < 106; q++)
+      check_qstate(q);
+    for (int q = 110; q < 119; q++)
+      check_qstate(q);
+    for (int q = 120; q < 120 + cache_entries; q++)
+      check_qstate(q);
+    for (int q = 130; q < 138; q++)
+      check_qstate(q);
+    for (int q = 140; q < 144; q++)
+      check_qstate(q);
+    for (int q = 150; q < 150 + cache_entries - 2; q++)
+      check_qstate(q);
+    for (int q = 170; q < 173; q++)
+      check_qstate(q);
+    for (int q = 176; q < 179; q++)
+      check_qstate(q);
+    for (int q = 180; q < 180 + cache_entries; q++)
+      check_qstate(q);
+    for (int q = 200; q < 208; q++)
+      check_qstate(q);
+    for (int q = 220; q < 222; q++)
+      check_qstate(q);
+    for (int q = 210; q < 213; q++)
+      check_qstate(q);
+    for (int q = 222; q < 236; q++)
+      if (q != 229)
+        check_qstate(q);
+    for (int q = 236; q < 244; q++)
+      check_qstate(q);
+    for (int q = 252; q < 256; q++)
+      check_qstate(q);
+    for (int q = 213; q < 217; q++)
+      check_qstate(q);
+    for (int q = 244; q < 252; q++)
+      check_qstate(q);
+    for (int q = 160; q < 169; q++)
+      if (q != 165)
+        check_qstate(q);
+  endtask
+
+  task automatic run_park();
+    max_cycles = 200000;
+    dma_latency = 24;
+    bench_start();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -3742,14 +5108,24 @@ module vrx_tb;
       "csr":      run_csr();
       "refills":  run_refills();
       "queue_reset": run_queue_reset();
+      "park":     run_park();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
+
+    // The park cases close the queue reset run, or run alone. Verilator
+    // inlines every task into its process, so the cases run in a fork of
+    // their own, which becomes a second function that compiles beside the
+    // one holding the other runs.
+    if (test_name == "queue_reset" || test_name == "park")
+      fork
+        park_cases();
+      join
     csr_sync();
     wait_cycles(2);
-    $display("SUMMARY packets %0d used %0d drops %0d %0d %0d %0d write beats %0d MSI-X %0d random %h",
+    $display("SUMMARY packets %0d used %0d drops %0d %0d %0d %0d (%0d empty or timeout) write beats %0d MSI-X %0d random %h",
              model.sent_base + model.sent.size(), model.expect_count[CNT_RX_PACKETS],
              model.expect_count[CNT_DROP_LENGTH], model.expect_count[CNT_DROP_DISABLED],
-             model.expect_count[CNT_DROP_EMPTY], model.expect_count[CNT_DROP_TIMEOUT],
+             model.expect_count[CNT_DROP_EMPTY], model.expect_count[CNT_DROP_TIMEOUT], model.expect_either,
              model.write_beats, model.msix_taken, random.state);
     $display("FIGURE cycles %0d", cycle);
     if (model.errors.size() == 0)

@@ -11,6 +11,10 @@ package vrx_tb_pkg;
     int           beats;
     byte unsigned beat_bytes[];
 
+    // Idle cycles of rx_tvalid between beats, drawn from 0 to gap_max
+    int           gap_max;
+    int           gap_left;
+
     // A checked register read queued before the packet, which must be
     // answered before the packet's first beat
     csr_request   read_before;
@@ -21,6 +25,8 @@ package vrx_tb_pkg;
       this.beats         = beats;
       this.beat_bytes    = new[beats * 64];
       this.read_before   = null;
+      this.gap_max       = 0;
+      this.gap_left      = 0;
     endfunction
 
     // A packet with random bytes. Beats other than ceil(length / 64) model an
@@ -234,9 +240,47 @@ package vrx_tb_pkg;
                  (expect_error ? 32'hFF60_FFFF : 32'hFF7F_FFFF) & (idle ? 32'hFFFF_FFFF : 32'hF0FF_FFFF), 2'b00));
     endfunction
 
+    // Drops that may have gone to either of CNT_DROP_EMPTY and
+    // CNT_DROP_TIMEOUT are checked on the pair, once both reads are answered
+    static csr_request either_reads[$];
+    static longint     either_floor[$];
+    static longint     either_total[$];
+
     static function void check_counters(vrx_ref_model model);
-      for (int i = 0; i < COUNTERS; i++)
-        void'(read(REG_COUNTER + 16'(4 * i), 32'(model.counter(i)), '1, 2'b00));
+      for (int i = 0; i < COUNTERS; i++) begin
+        csr_request request;
+        bit pair = model.expect_either != 0 && (i == CNT_DROP_EMPTY || i == CNT_DROP_TIMEOUT);
+        request = read(REG_COUNTER + 16'(4 * i), 32'(model.counter(i)), pair ? '0 : '1, 2'b00);
+        if (pair) begin
+          request.ordered = 1;
+          last_ordered = request;
+          either_reads.push_back(request);
+          either_floor.push_back(model.counter(i));
+        end
+      end
+      if (model.expect_either != 0)
+        either_total.push_back(model.counter(CNT_DROP_EMPTY) + model.counter(CNT_DROP_TIMEOUT) + model.expect_either);
+    endfunction
+
+    // Each counter of the pair at least what is sure, and together exactly
+    // the drops expected
+    static function string check_either();
+      string text = "";
+      if (either_reads.size() < 2 || !either_reads[0].done || !either_reads[1].done)
+        return text;
+      if (!either_reads[0].aborted && !either_reads[1].aborted && either_reads[1].epoch == epoch) begin
+        longint empty = longint'(either_reads[0].read_data);
+        longint timeout = longint'(either_reads[1].read_data);
+        if (empty < either_floor[0] || timeout < either_floor[1] || empty + timeout != either_total[0])
+          text = $sformatf("CNT_DROP_EMPTY %0d and CNT_DROP_TIMEOUT %0d, expected at least %0d and %0d and %0d together",
+                           empty, timeout, either_floor[0], either_floor[1], either_total[0]);
+      end
+      repeat (2) begin
+        void'(either_reads.pop_front());
+        void'(either_floor.pop_front());
+      end
+      void'(either_total.pop_front());
+      return text;
     endfunction
   endclass
 

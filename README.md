@@ -21,7 +21,7 @@ the plan in [doc/design_review.rst](doc/design_review.rst). Run records are in
 ## Targets
 
 Bench figures come from the `workload` and `cache` runs of the testbench on
-the RTL of commit 66e92cc. That RTL holds the changes made after RTL freeze
+the RTL of the commit that takes in parked packets. That RTL holds the changes made after RTL freeze
 (several reads in flight per queue, held used descriptors, `QSTATE.BUSY`,
 the scatter's header register in eight copies, registered window write
 selects and writeback slot choice, and a context sweep no longer gated by
@@ -39,7 +39,7 @@ OCV and 27 ps uncertainty.
 | core clock | 888.9 ps (1.125 GHz) in every mode and corner | routed, after the repair round: setup -90.0 ps at SS (144 endpoints, TNS -2.85 ns, the reset register through the context sweep into the window SRAMs' write data, taken off the reset tree in the RTL since), hold -0.000003 ns at FF at one endpoint (run 019) | missed |
 | DMA write beats per 100 cycles, 1,500-byte packets | at least 99 | 100.0 | met |
 | ingress beats per 100 cycles, same window | reported | 100.0 | reported |
-| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 21.45 with queues picked at random (13.95 at freeze); 38.18 with parked packets, a change that passes bench, coverage and mutants on a copy but is not in the design, since its testbench takes about 30 minutes to compile (review row C1) | missed |
+| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 38.18 with queues picked at random and parked packets (21.45 before them, 13.95 at freeze; review row C1) | missed |
 | one busy queue of 64-byte packets, per 100 cycles | reported | 6.1 (3.2 at freeze) | reported |
 | first ingress beat to first DMA write beat | at most 10 cycles | 10 | met |
 | cells | about 50,000 | 91,765 after synthesis and 105,734 after the tree (run 019) | over |
@@ -53,8 +53,8 @@ OCV and 27 ps uncertainty.
 | LVS | clean | clean (run 019) | met |
 | static IR drop | at most 3% per rail | 3.06% on VDD, 3.18% on VSS at the middle staging SRAMs (run 019, run 018's grid); the grid of commit ed9a2e6 reads 2.38% and 2.20% on run 018's placement, not yet routed | missed |
 | equivalence of the final netlist with the RTL | signoff | not proved on run 019: 6,417 of 17,412 registers differ, since synthesis packed register arrays into words under other bits' names; with the arrays mapped to flops first (commit 81f47ad) the netlist through the floorplan stage passes, but no routed database has it yet | open |
-| bench mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 18 of 20 on commit 66e92cc and on run 019's RTL, with five survivors in the writeback logic (two argued equivalent; three failed a unit bench of the writeback when applied by hand, but that bench is not in the repository, since the mutants run mutates only the top) | met, survivors listed |
-| code coverage | 90% of lines and branches | 100% of lines and 99.8% of branches, 2 of 840 points excluded | met |
+| bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 with parked packets, survivors 2, 3 and 9 (argued equivalent or free by the interface); 26 of 30 and 18 of 20 before them, with five survivors in the writeback | met, survivors listed |
+| code coverage | 90% of lines and branches | 100% of lines and 99.9% of branches, 2 of 1,083 points excluded | met |
 
 ## State
 
@@ -91,19 +91,17 @@ flow, and 42 slew misses at SS; IR drop at the staging SRAMs, whose grid fix
 netlist's equivalence with the RTL, whose cause was found in synthesis
 (register arrays packed into words and renamed; fixed in commit 81f47ad, the
 rtl check passes on the fixed netlist through the floorplan stage) but no
-routed database has it yet; the 64-byte rate (21.45 of the 42 asked; 38.18
-with parked packets, not taken in); the utilization of the fixed outline (54%
+routed database has it yet; the 64-byte rate (38.18 of the 42 asked, with
+parked packets); the utilization of the fixed outline (54%
 routed, against 48%, review row F1); the cell count above the estimate; three
 routing markers (one at a window SRAM's edge, two between the clock trunk and
 a signal net). None of the latest RTL (the sweep change), synthesis or grid
 has been through the flow: run 020, which had the synthesis and grid changes,
 was stopped in its detailed route for memory. The design is not signed off.
 
-Known weaknesses, not yet tested or fixed: the parked-packet change, kept
-outside the design, has one mutant of its park table's age order (entries 5
-and 11) without a case, and its probes showed that the read table of 24
-entries, shared by all queues, stops every queue's refills while queues hold
-24 reads; the ECO's first stage (`eco/place.tcl`) still ends in an incremental
+Known weaknesses, not yet tested or fixed: probes of the parked packets
+showed that the read table of 24 entries, shared by all queues, stops every
+queue's refills while queues hold 24 reads; the ECO's first stage (`eco/place.tcl`) still ends in an incremental
 global route on the routed base, which stalled the base's round; the hand-off
 views and the ECO revision (release 1.0) wait for a closed base.
 
