@@ -117,39 +117,6 @@ proc freeze_clock_tree {start} {
     }
 }
 
-# Unchanged cells are LOCKED so that the legalizer moves only the others.
-# The caller sets them PLACED again.
-proc lock_unchanged {start {free {}}} {
-    set locked {}
-    set cells [dict get $start cells]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_standard_cell $inst] || $inst in $free || [$inst getPlacementStatus] ne "PLACED"} continue
-        set name [$inst getName]
-        if {[dict exists $cells $name] && [dict get $cells $name] eq [place_of $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    return $locked
-}
-
-proc changed_nets {start} {
-    set cells [dict get $start cells]
-    set touched {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_standard_cell $inst]} continue
-        set name [$inst getName]
-        if {[dict exists $cells $name] && [dict get $cells $name] eq [place_of $inst]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    return $touched
-}
-
 # Clock tree, macros, flops and every pin but the moved ones are as in the base.
 proc check_frozen {start moved} {
     set now [snapshot]

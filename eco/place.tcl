@@ -1,5 +1,6 @@
-# ECO, first stage: DMA read pins to the upper east edge, repair of their nets, incremental global route
+# ECO, first stage: DMA read pins to the upper east edge, repair of their nets, and a global route of the nets it touches
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow routing.tcl]
 source [file join [file dirname [info script]] frozen.tcl]
 
 read_db $::env(VRX_BASE_ODB)
@@ -16,6 +17,7 @@ remove_fillers
 set start [snapshot]
 puts "base: [dict size [dict get $start cells]] standard cells, [dict size [dict get $start clock_cells]] clock cells, [dict size [dict get $start clock_nets]] clock nets, [dict get $start flops] flops"
 freeze_clock_tree $start
+set before [cell_states]
 
 # Pin order from the integration notes' table
 set pins [pin_table]
@@ -90,11 +92,8 @@ foreach pin $pins {
     }
 }
 
-# The repeaters go before the incremental router starts, which would join
-# the base's routes of two nets at each removed buffer and stop (GRT-0703),
-# since those routes no longer reach the moved pins. remove_buffers takes
-# every buffer of the design when given no name that matches, so each name
-# must match exactly one cell.
+# remove_buffers takes every buffer of the design when given no name that
+# matches, so each name must match exactly one cell.
 set names [lmap inst $repeaters {$inst getName}]
 if {[llength $names]} {
     if {[llength [get_cells $names]] != [llength $names]} {
@@ -102,12 +101,6 @@ if {[llength $names]} {
     }
     remove_buffers {*}$names
 }
-
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-estimate_parasitics -placement
 
 # Pins on their tracks, in the upper half of the east edge
 set die [$block getDieArea]
@@ -173,31 +166,22 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
-# Only new, resized and moved cells are legalized.
-set locked [lock_unchanged $start [dict values $port_buffers]]
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changes $before
 
-global_route -end_incremental -congestion_report_file $build_dir/5_1_global_route_congestion.rpt
-
-# Nets of changed cells and of the moved pins lose their wires, and the
-# router takes them from the new guides.
-set touched [changed_nets $start]
+# Nets of changed cells and of the moved pins lose their wires, and so do the
+# nets under a non-default rule. They are routed from a new global route
+# between the base's other wires.
+lassign [rewired_nets $before] touched swapped
 foreach name $moved {
     set net [[$block findBTerm $name] getNet]
     if {$net ne "NULL"} {
         dict set touched [$net getName] $net
     }
 }
-dict for {name net} $touched {
-    if {[set wire [$net getWire]] ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "[dict size $touched] nets lose their wires"
+set touched [dict merge $touched [rule_nets]]
+remove_wires $touched
+puts "[dict size $touched] nets lose their wires, $swapped threshold swaps keep theirs"
+route_unwired $build_dir/5_1_global_route_congestion.rpt
 
 # The ECO's own limits
 check_frozen $start $moved
@@ -209,7 +193,18 @@ set file [open $build_dir/5_1_base.dict w]
 puts $file $start
 close $file
 
-estimate_parasitics -global_routing
 save_stage 5_1_global_route.odb
+
+# The router estimates only the nets that it routes, so the timing report
+# comes from a second global route of every net, after the database is
+# saved, with the base's wires dropped in this session only.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -allow_congestion -congestion_iterations $congestion_iterations
+estimate_parasitics -global_routing
+report_parasitic_annotation
 report_moved_ports
 report_timing_to $build_dir/5_1_global_route_timing.rpt

@@ -25,38 +25,38 @@ set pins [pin_table]
 set moved [lmap pin $pins {lindex $pin 0}]
 freeze_clock_tree $base
 
+# The detailed route's markers, which its iterations could not clear
+set stuck [marker_nets $build_dir/5_2_detail_route_drc.rpt]
+
 set before [route_misses]
+dict set before markers [dict size $stuck]
 puts "before the round: $before"
 
 if {[lsearch -not [dict values $before] 0] < 0} {
     puts "nothing to repair"
 } else {
-    set stage [snapshot]
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    set before_round [cell_states]
+    repair_design -slew_margin $slew_margin
+    repair_timing -setup -setup_margin $round_setup_margin
+    repair_timing -hold -hold_margin $round_hold_margin
+    # Setup repair resizes and clones drivers, and their loads change again.
+    repair_design -slew_margin $slew_margin
 
-    # Only the cells that this round adds, resizes or moves are legalized.
-    set locked [lock_unchanged $stage]
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    legalize_changes $before_round
 
-    set touched [changed_nets $stage]
-    dict for {name net} $touched {
-        if {[set wire [$net getWire]] ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "[dict size $touched] nets rerouted"
-    foreach {layer adjustment} $route_layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/5_3_eco_congestion.rpt
+    # Nets of new, resized or moved cells and of reconnected pins, the nets
+    # under a non-default rule, and those of the detailed route's markers
+    # lose their wires.
+    lassign [rewired_nets $before_round] touched swapped
+    set touched [dict merge $touched [rule_nets] $stuck]
+    remove_wires $touched
+    puts "[dict size $touched] nets rerouted, $swapped threshold swaps keep their wires"
+    route_unwired $build_dir/5_3_eco_congestion.rpt
 
+    # Rerouted long nets can break antenna rules again.
     route_in_detail $build_dir/5_3_eco_drc.rpt
+
+    reroute_markers $build_dir/5_3_eco_drc.rpt $build_dir/5_3_eco_congestion.rpt
 }
 
 # The ECO's own limits, against the base

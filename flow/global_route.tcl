@@ -31,7 +31,7 @@ if {[catch {global_route -congestion_iterations $congestion_iterations -congesti
 
 # Slew, capacitance and fanout
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -1,4 +1,4 @@
-# Detailed routing and the repair round's checks, shared by both revisions
+# Routing and repair steps that both revisions share
 
 # Detailed routing with rounds of antenna repair, each of which routes again.
 # A trial route stops after fewer passes (VRX_ROUTE_PASSES) and keeps its
@@ -32,4 +32,193 @@ proc route_misses {} {
     return [dict create setup [expr {[sta::worst_slack -max] < 0}] hold [expr {[sta::worst_slack -min] < 0}] \
         slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
         antennas $antennas]
+}
+
+# Nets of the markers in a routing report
+proc marker_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    set net [$block findNet $name]
+                    if {$net eq "NULL"} {
+                        set net [$block findNet [string map {\\ {}} $name]]
+                    }
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set nets $name $net
+                    }
+                }
+            }
+        }
+    }
+    close $file
+    return $nets
+}
+
+# Every cell's master, place and nets, to find the nets that a repair touches
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [cell_state $inst]
+    }
+    return $states
+}
+
+# Pin and obstruction shapes of a master on the metal and via layers. The
+# threshold flavours differ only in their implant layers.
+proc master_shapes {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] in {ROUTING CUT}} {
+            lappend shapes [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    return $shapes
+}
+
+# Only the cells that a repair adds, resizes or moves are legalized: the
+# others stand FIRM meanwhile.
+proc legalize_changes {before} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+            [lrange [dict get $before $name] 0 2] eq [lrange [cell_state $inst] 0 2]} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Nets of new, resized or moved cells, against their states before, and the
+# old and new nets of a reconnected pin. These lose their wires, so that the
+# router takes them from new guides rather than from stale pins. A cell that
+# only changed its threshold flavour in place, with the same pin shapes,
+# keeps its wires. Returns the nets and the count of such swaps.
+proc rewired_nets {before} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set touched {}
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [cell_state $inst]
+        set state_nets [lindex $state 3]
+        set nets $state_nets
+        if {[dict exists $before $name]} {
+            set old [dict get $before $name]
+            if {$old eq $state} {
+                continue
+            }
+            set old_nets [lindex $old 3]
+            if {[lrange $old 1 2] eq [lrange $state 1 2] &&
+                [master_shapes [$db findMaster [lindex $old 0]]] eq [master_shapes [$inst getMaster]]} {
+                if {[lindex $old 0] ne [lindex $state 0]} {
+                    incr swapped
+                }
+                set nets {}
+                dict for {pin net_name} $old_nets {
+                    if {![dict exists $state_nets $pin] || [dict get $state_nets $pin] ne $net_name} {
+                        lappend nets $pin $net_name
+                    }
+                }
+                dict for {pin net_name} $state_nets {
+                    if {![dict exists $old_nets $pin] || [dict get $old_nets $pin] ne $net_name} {
+                        lappend nets $pin $net_name
+                    }
+                }
+            } else {
+                lappend nets {*}$old_nets
+            }
+        }
+        foreach {pin net_name} $nets {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL"} {
+                dict set touched $net_name $net
+            }
+        }
+    }
+    return [list $touched $swapped]
+}
+
+# A detailed route in a new session reads the clock trunk's old wires at the
+# layer's own width, not at the trunk rule's: run 019's round put a new net
+# 0.016 um from the M6 trunk without a marker. The nets under a non-default
+# rule are therefore routed again with the nets that a change touches, so
+# that the router sees their full width.
+proc rule_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+
+proc remove_wires {nets} {
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# A fresh global route of the nets without wires, with the wires of all
+# others as blockages. The incremental route stalls on a routed database in
+# a new session: on the base round's 3,834 nets it stayed in its maze
+# rerouting of the overflow for over 40 minutes, where this one cleared the
+# overflow in 13 extra passes and under 4 minutes.
+proc route_unwired {congestion_report} {
+    global route_layer_adjustments congestion_iterations
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion_report
+}
+
+# A marker left after detailed routing goes with its nets' wires, which are
+# routed again from a new global route, twice at most.
+proc reroute_markers {drc_report congestion_report} {
+    global congestion_iterations
+    set reroute 0
+    while {[drt::detailed_route_num_drvs] > 0 && $reroute < 2} {
+        incr reroute
+        set nets [marker_nets $drc_report]
+        if {[dict size $nets] == 0} {
+            break
+        }
+        puts "reroute $reroute: [drt::detailed_route_num_drvs] markers, nets [dict keys $nets]"
+        remove_wires $nets
+        global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion_report
+        route_in_detail $drc_report
+    }
 }

@@ -91,6 +91,12 @@ set route_layer_adjustments {M2 0.5 M3 0.25 M4 0.15 M5 0.25 M6 0.05 M7 0.25}
 set congestion_iterations 50
 set setup_margin 0
 set hold_margin 0
+# The repair round aims past the limits, because its reroute and sign-off's
+# own extraction move slack and slew by a few percent (run 019: setup +0.1 ps
+# in the round, 42 slew misses at sign-off).
+set round_setup_margin 10
+set round_hold_margin 3
+set slew_margin 10
 set antenna_iterations 5
 set route_end_iteration 64
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -37,8 +37,9 @@ if {$mode eq "shift"} {
 }
 
 # The model must not count the SDC's port driver into every arc, so it is
-# written from a copy of the function-mode SDC without set_driving_cell.
-set sdc_copy $view_dir/func_without_driver_$corner.sdc
+# written from a copy of the function-mode SDC without set_driving_cell. The
+# copy stays beside the stages, out of the hand-off folder.
+set sdc_copy $build_dir/views_func_without_driver_$corner.sdc
 set source_file [open $func_sdc]
 set copy_file [open $sdc_copy w]
 foreach line [split [read $source_file] \n] {
