@@ -5,9 +5,11 @@ source [file join [file dirname [info script]] settings.tcl]
 set target_die_area {49500 50000}
 set target_aspect_ratio 1.4
 # The outline is fixed since RTL freeze at 48% of run 014's routed block, and
-# the RTL changes after freeze (about 18,000 more synthesized cells) fill
-# 50.7% of it at placement. The bound keeps room for the tree and repair.
-set target_placed_utilization 0.55
+# the RTL changes after freeze (about 35,000 more synthesized cells, parked
+# packets included) fill 55.2% of it at placement. The bound keeps room for
+# the tree and repair. Run 021 placed at 55.2% routed globally without
+# overflow (27% of the tracks used).
+set target_placed_utilization 0.56
 set target_top_signal_layer M7
 set target_supply_pin_layer M9
 set target_orientations {R0 MY}
