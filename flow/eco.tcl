@@ -52,8 +52,29 @@ remove_wires $touched
 puts "[dict size $touched] nets rerouted, $swapped threshold swaps keep their wires"
 route_unwired $build_dir/5_3_eco_congestion.rpt
 
-# Rerouted long nets can break antenna rules again.
-route_in_detail $build_dir/5_3_eco_drc.rpt
+# Rerouted long nets can break antenna rules again. An unchanged cell's pin
+# can also lose its access point beside the cells that the round placed, and
+# the router then stops (DRT-1231, run 021, a scan flop's SE pin). The router
+# names the pin only in its log, so the pin's net is found there, loses its
+# wires, and the route runs again, three times at most.
+set block [ord::get_db_block]
+set log $build_dir/logs/5_3_eco.log
+set attempt 0
+while {[catch {route_in_detail $build_dir/5_3_eco_drc.rpt} message]} {
+    incr attempt
+    set file [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set pin [lindex $pins end]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$attempt > 3 || ![string match *DRT-1231* $message] || $inst eq "NULL"} {
+        error $message
+    }
+    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+    puts "route $attempt stopped at $pin, net [$net getName] rerouted"
+    remove_wires [dict create [$net getName] $net]
+    route_unwired $build_dir/5_3_eco_congestion.rpt
+}
 
 reroute_markers $build_dir/5_3_eco_drc.rpt $build_dir/5_3_eco_congestion.rpt
 
