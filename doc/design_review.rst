@@ -529,7 +529,8 @@ plan.
        the context SRAMs would change their layout and the cache pipeline,
        which was not attempted. Utilization stays a listed miss.
      - ``checks/outline.tcl`` on the routed database; the floorplan check's
-       placed utilization (50.7%, run 018)
+       placed utilization (50.7% in run 018, 55.2% in run 021 with parked
+       packets, whose bound is now 56%)
    * - F2
      - The cell count may pass the limit of 100,000.
      - none

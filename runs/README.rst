@@ -227,3 +227,13 @@ the figure.
      - --
      - 25,667
      - --
+   * - 021
+     - RTL of 4eb2b1a, stages of 98548ef
+     - detailed route, sign-off without the round; round rerun with fece0fa
+     - -120.5
+     - -20,365
+     - -7.6
+     - 0
+     - 0
+     - 28,007
+     - --

@@ -10,7 +10,7 @@ four-slot window per queue, and a context cache of `CACHE_ENTRIES` (8) entries
 holds the active queues' ring state. The block is built flat in ASAP7 for
 1.125 GHz with 14 SRAM macros.
 
-![routed layout, run 019](runs/019_repair_round.png)
+![routed layout, run 021](runs/021_parked_packets.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst), its
 ports and registers in [doc/interface.rst](doc/interface.rst), what the tile
@@ -21,38 +21,39 @@ the plan in [doc/design_review.rst](doc/design_review.rst). Run records are in
 ## Targets
 
 Bench figures come from the `workload` and `cache` runs of the testbench on
-the RTL of the commit that takes in parked packets. That RTL holds the changes made after RTL freeze
-(several reads in flight per queue, held used descriptors, `QSTATE.BUSY`,
+the RTL of commit 4eb2b1a. That RTL holds the changes made after RTL freeze
+(parked packets, several reads in flight per queue, held used descriptors, `QSTATE.BUSY`,
 the scatter's header register in eight copies, registered window write
 selects and writeback slot choice, and a context sweep no longer gated by
 reset, which leave every port cycle-exact). Layout and sign-off figures come
-from run 019: the RTL of commit 0c79adc (without the sweep change), the
-stages of commit 2b42ce7 and the repair round of commit c606b62, judged by
-the whole `signoff run` and the project's own checks on its final database.
-It predates the synthesis and power grid changes of commits 81f47ad and
-ed9a2e6, whose own figures are stated where they were measured. Timing is at
+from run 021 where it has them: the RTL of commit 4eb2b1a (parked packets)
+through the stages of commit 98548ef, routed, and judged by the whole
+`signoff run` on its routed database without the repair round, whose first
+try stopped on a router error (the round runs again from commit fece0fa).
+Figures marked run 019 come from the run before (RTL of commit 0c79adc,
+after its repair round). Timing is at
 the slow corner for setup and the fast one for hold, with the real SDC, 5%
 OCV and 27 ps uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 888.9 ps (1.125 GHz) in every mode and corner | routed, after the repair round: setup -90.0 ps at SS (144 endpoints, TNS -2.85 ns, the reset register through the context sweep into the window SRAMs' write data, taken off the reset tree in the RTL since), hold -0.000003 ns at FF at one endpoint (run 019) | missed |
+| core clock | 888.9 ps (1.125 GHz) in every mode and corner | routed, before the repair round: setup -120.5 ps at SS (998 endpoints, TNS -20.4 ns, the descriptor fetch's completion tag into its slot selects), hold -7.6 ps at FF at the ingress port registers (run 021); after its round, run 019 read setup -90.0 ps | missed |
 | DMA write beats per 100 cycles, 1,500-byte packets | at least 99 | 100.0 | met |
 | ingress beats per 100 cycles, same window | reported | 100.0 | reported |
 | 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 38.18 with queues picked at random and parked packets (21.45 before them, 13.95 at freeze; review row C1) | missed |
 | one busy queue of 64-byte packets, per 100 cycles | reported | 6.1 (3.2 at freeze) | reported |
 | first ingress beat to first DMA write beat | at most 10 cycles | 10 | met |
-| cells | about 50,000 | 91,765 after synthesis and 105,734 after the tree (run 019) | over |
-| SLVT share | at most 25% | 5.6% of 107,006 standard cells (run 019) | met |
-| outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block fills 54.13% of it (run 019) | die met; utilization missed |
+| cells | about 50,000 | 107,769 after synthesis (run 021) | over |
+| SLVT share | at most 25% | 11.1% of the synthesized cells (run 021); 5.6% of 107,006 standard cells routed (run 019) | met |
+| outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block before its repair round fills 59% of it (run 021) | die met; utilization missed |
 | scan | 16 chains, `ctl_clk` flops on chains of their own | 16 chains holding all 18,159 scan flops (65 to 1,288 a chain, `ctl_clk` flops on chains of their own), all shifted through on the final netlist (run 019) | met |
 | power on the workload | reported | 149 mW with the SRAMs' stated figures, the total of the sign-off's IR analysis (run 019) | reported |
 | clock insertion, skew | at most 350 ps, 80 ps | 337.8 ps and 46.0 ps at the slow corner by `checks/clock_tree.tcl` with the sign-off extraction; port register skew and clock slew pass the sign-off's clocks check (run 019) | met |
-| routing | no violation | three markers: one M2 spacing against a window SRAM's edge, left by the router through 64 iterations and the repair round, and two M6 spacings between the clock trunk and a signal net that the router did not report (run 019) | missed |
+| routing | no violation | the detailed router ended with no marker (run 021); the sign-off's routing check on it had not finished when this was written. Run 019 had three markers | open |
 | DRC | no class of error beyond a stock block's | none beyond a stock block's in the 103 of 513 windows that the deck ran on; the 0.16 um trunk rule removed run 018's M6.W.3 markers (run 019) | met |
-| LVS | clean | clean (run 019) | met |
+| LVS | clean | clean (run 021 before its round, and run 019) | met |
 | static IR drop | at most 3% per rail | 3.06% on VDD, 3.18% on VSS at the middle staging SRAMs (run 019, run 018's grid); the grid of commit ed9a2e6 reads 2.38% and 2.20% on run 018's placement, not yet routed | missed |
-| equivalence of the final netlist with the RTL | signoff | not proved on run 019: 6,417 of 17,412 registers differ, since synthesis packed register arrays into words under other bits' names; with the arrays mapped to flops first (commit 81f47ad) the netlist through the floorplan stage passes, but no routed database has it yet | open |
+| equivalence of the final netlist with the RTL | signoff | proved by the sign-off's rtl check on run 021's routed netlist, with the register arrays mapped to flops in synthesis | met |
 | bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 with parked packets, survivors 2, 3 and 9 (argued equivalent or free by the interface); 26 of 30 and 18 of 20 before them, with five survivors in the writeback | met, survivors listed |
 | code coverage | 90% of lines and branches | 100% of lines and 99.9% of branches, 2 of 1,083 points excluded | met |
 
@@ -64,8 +65,9 @@ flight per queue and used descriptors held per queue for the 64-byte rate
 (review row C1), `QSTATE.BUSY` for a queue reset with a packet in flight
 (M2, C11), the scatter's header register in eight copies for run 014's worst
 path, registered window write selects and writeback slot choice for the
-paths of runs 017 and 018, and a context sweep no longer gated by reset for
-run 019's worst path.
+paths of runs 017 and 018, a context sweep no longer gated by reset for
+run 019's worst path, and parked packets for the 64-byte rate (C1, P2 to
+P7, Q1 to Q6).
 
 Closed: the specification, interface and integration documents; the review
 tables (R1 to R13, S1 to S6, M1 to M7, P1, C1 to C14, N1 to N5, F1 to F14);
@@ -84,20 +86,17 @@ and parasitics, and, for the first time, the clocks (port register skew and
 clock slew), SDC, exceptions and constrained-endpoint checks, whose audits
 finished in the doubled time-out.
 
-Open, with their figures above and in `signoff/pending`: setup on the reset
-path into the window SRAMs (-90.0 ps), whose RTL fix is not yet through the
-flow, and 42 slew misses at SS; IR drop at the staging SRAMs, whose grid fix
-(2.38% and 2.20% on run 018's placement) is not yet routed; the final
-netlist's equivalence with the RTL, whose cause was found in synthesis
-(register arrays packed into words and renamed; fixed in commit 81f47ad, the
-rtl check passes on the fixed netlist through the floorplan stage) but no
-routed database has it yet; the 64-byte rate (38.18 of the 42 asked, with
-parked packets); the utilization of the fixed outline (54%
-routed, against 48%, review row F1); the cell count above the estimate; three
-routing markers (one at a window SRAM's edge, two between the clock trunk and
-a signal net). None of the latest RTL (the sweep change), synthesis or grid
-has been through the flow: run 020, which had the synthesis and grid changes,
-was stopped in its detailed route for memory. The design is not signed off.
+Open, with their figures above and in `signoff/pending`: setup and slew
+after the repair round on the current RTL (run 021's round stopped on a
+router error, DRT-1231, at a pin beside the cells it placed; the round now
+reroutes such a pin's net and runs again, not yet finished); the worst
+paths of run 021 (the descriptor fetch's completion tag into its slot
+selects, and the context sweep's select into the window SRAMs' write data,
+for which an RTL change is prepared but not taken in); IR drop with the
+new grid and the sign-off's routing and DRC checks on run 021, which had not
+finished when this was written; the 64-byte rate (38.18 of the 42 asked);
+the utilization of the fixed outline (59% routed, against 48%, review row
+F1); the cell count above the estimate. The design is not signed off.
 
 Known weaknesses, not yet tested or fixed: probes of the parked packets
 showed that the read table of 24 entries, shared by all queues, stops every
