@@ -141,7 +141,18 @@ had finished when this record was written:
      -
    * - power
      - pass
-     -
+     - 158 mW
+   * - ir
+     - pass but for its pending row
+     - 2.48% on VDD, 2.23% on VSS with the rebuilt grid (run 019: 3.06%,
+       3.18%)
+   * - routing
+     - pass but for its pending row
+     - no marker; nets under a non-default rule are held to the LEF's
+       spacing, not to the rule's
+   * - drc
+     - pass
+     - nothing beyond a stock block's classes in 103 of 513 windows
    * - slack
      - open
      - setup -120.5 ps at SS (998 endpoints, TNS -20.4 ns); hold -11.8 ps
@@ -150,4 +161,4 @@ had finished when this record was written:
      - open
      - slew over 320 ps at 38 pins at SS (worst 387 ps)
 
-The rtl row leaves ``signoff/pending``.
+The rtl, ir and routing rows leave ``signoff/pending``.

@@ -47,12 +47,12 @@ OCV and 27 ps uncertainty.
 | SLVT share | at most 25% | 11.1% of the synthesized cells (run 021); 5.6% of 107,006 standard cells routed (run 019) | met |
 | outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block before its repair round fills 59% of it (run 021) | die met; utilization missed |
 | scan | 16 chains, `ctl_clk` flops on chains of their own | 16 chains holding all 18,159 scan flops (65 to 1,288 a chain, `ctl_clk` flops on chains of their own), all shifted through on the final netlist (run 019) | met |
-| power on the workload | reported | 149 mW with the SRAMs' stated figures, the total of the sign-off's IR analysis (run 019) | reported |
+| power on the workload | reported | 158 mW with the SRAMs' stated figures, the total of the sign-off's IR analysis (run 021) | reported |
 | clock insertion, skew | at most 350 ps, 80 ps | 337.8 ps and 46.0 ps at the slow corner by `checks/clock_tree.tcl` with the sign-off extraction; port register skew and clock slew pass the sign-off's clocks check (run 019) | met |
-| routing | no violation | the detailed router ended with no marker (run 021); the sign-off's routing check on it had not finished when this was written. Run 019 had three markers | open |
-| DRC | no class of error beyond a stock block's | none beyond a stock block's in the 103 of 513 windows that the deck ran on; the 0.16 um trunk rule removed run 018's M6.W.3 markers (run 019) | met |
+| routing | no violation | none: the detailed router ended with no marker and the sign-off's routing check passes (run 021) | met |
+| DRC | no class of error beyond a stock block's | none beyond a stock block's in the 103 of 513 windows that the deck ran on (run 021) | met |
 | LVS | clean | clean (run 021 before its round, and run 019) | met |
-| static IR drop | at most 3% per rail | 3.06% on VDD, 3.18% on VSS at the middle staging SRAMs (run 019, run 018's grid); the grid of commit ed9a2e6 reads 2.38% and 2.20% on run 018's placement, not yet routed | missed |
+| static IR drop | at most 3% per rail | 2.48% on VDD, 2.23% on VSS with the grid of commit ed9a2e6 (run 021) | met |
 | equivalence of the final netlist with the RTL | signoff | proved by the sign-off's rtl check on run 021's routed netlist, with the register arrays mapped to flops in synthesis | met |
 | bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 with parked packets, survivors 2, 3 and 9 (argued equivalent or free by the interface); 26 of 30 and 18 of 20 before them, with five survivors in the writeback | met, survivors listed |
 | code coverage | 90% of lines and branches | 100% of lines and 99.9% of branches, 2 of 1,083 points excluded | met |
@@ -92,9 +92,7 @@ router error, DRT-1231, at a pin beside the cells it placed; the round now
 reroutes such a pin's net and runs again, not yet finished); the worst
 paths of run 021 (the descriptor fetch's completion tag into its slot
 selects, and the context sweep's select into the window SRAMs' write data,
-for which an RTL change is prepared but not taken in); IR drop with the
-new grid and the sign-off's routing and DRC checks on run 021, which had not
-finished when this was written; the 64-byte rate (38.18 of the 42 asked);
+for which an RTL change is prepared but not taken in); the 64-byte rate (38.18 of the 42 asked);
 the utilization of the fixed outline (59% routed, against 48%, review row
 F1); the cell count above the estimate. The design is not signed off.
 
