@@ -86,8 +86,13 @@ router then stopped five minutes into its first pass::
 The flop is unchanged; cells that the round placed stand beside it. The
 round now takes the pin's net from its log, removes its wires, routes it
 globally and runs the detailed route again, three times at most (commit
-fece0fa). That run of the round was still going when this record was
-written.
+fece0fa). In that rerun the rerouted net got past the stop, and the router
+stopped again in its third pass on another unchanged flop's pin
+(``u_ingress.stage_write_data[89]``, SI); its net was rerouted in turn and
+the third try was in its first pass when the session ended, about 35
+minutes a try. A pin at a time is too slow: the next step is to find every
+such pin before the route, or to keep the round's new cells off the pins of
+unchanged neighbours.
 
 A dry run of the round on run 019's routed database, with the router
 stubbed, had shown the same steps up to the detailed route: setup -113.5 ps
@@ -110,15 +115,21 @@ Stage times
 
 Synthesis 6 minutes, floorplan, grid and scan 4, global placement 20,
 detailed placement 10, clock tree 30, global route 26, detailed route 91,
-and the repair round's first try 50 minutes up to its router's stop.
+and the repair round's first try 50 minutes up to its router's stop; its
+rerun had taken 2 hours 30 minutes over two such stops when the session
+ended.
 
 Sign-off of the database without the round
 -------------------------------------------
 
-The whole ``signoff run`` on the copy without the round, at 6 threads (its
-lock comparison did not run, since a link to the locked limits was broken
-in that folder; the limits in ``signoff/`` were read as usual). Checks that
-had finished when this record was written:
+The whole ``signoff run`` on the copy without the round, at 6 threads, in
+2 hours 13 minutes (its lock comparison did not run, since a link to the
+locked limits was broken in that folder; the limits in ``signoff/`` were
+read as usual). Verdict: SIGNOFF FAIL, failed only on the rtl, ir and
+routing rows of ``signoff/pending``, which had nothing left to hold, and
+open on slack, electrical, the 64-byte goal and the record (run 018's
+figures in ``runs/signoff.csv``; this run was not recorded, since it has no
+repair round).
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +164,12 @@ had finished when this record was written:
    * - drc
      - pass
      - nothing beyond a stock block's classes in 103 of 513 windows
+   * - mutants
+     - pass
+     - 26 of 30 and 20 of 20 of this draw
+   * - clocks, sdc, constrained, exceptions
+     - pass
+     - port register skew and clock slew within their limits
    * - slack
      - open
      - setup -120.5 ps at SS (998 endpoints, TNS -20.4 ns); hold -11.8 ps
@@ -161,4 +178,7 @@ had finished when this record was written:
      - open
      - slew over 320 ps at 38 pins at SS (worst 387 ps)
 
-The rtl, ir and routing rows leave ``signoff/pending``.
+The rtl, ir and routing rows leave ``signoff/pending``. The project's own
+checks on the same netlist: ``scan_shift`` passes (16 chains, 20,662 scan
+flops, 65 to 1,467 a chain) and ``xprop`` passes; ``clock_tree`` was
+running when the session ended.
