@@ -88,9 +88,9 @@ round now takes the pin's net from its log, removes its wires, routes it
 globally and runs the detailed route again, three times at most (commit
 fece0fa). In that rerun the rerouted net got past the stop, and the router
 stopped again in its third pass on another unchanged flop's pin
-(``u_ingress.stage_write_data[89]``, SI); its net was rerouted in turn and
-the third try was in its first pass when the session ended, about 35
-minutes a try. A pin at a time is too slow: the next step is to find every
+(``u_ingress.stage_write_data[89]``, SI), and the third try in its second
+pass on a third (``u_scatter.u_port.skid_data[396]``, SE). The round was
+stopped there, about 35 minutes a try. A pin at a time is too slow: the next step is to find every
 such pin before the route, or to keep the round's new cells off the pins of
 unchanged neighbours.
 
@@ -116,8 +116,7 @@ Stage times
 Synthesis 6 minutes, floorplan, grid and scan 4, global placement 20,
 detailed placement 10, clock tree 30, global route 26, detailed route 91,
 and the repair round's first try 50 minutes up to its router's stop; its
-rerun had taken 2 hours 30 minutes over two such stops when the session
-ended.
+rerun was stopped after 2 hours 55 minutes and three such stops.
 
 Sign-off of the database without the round
 -------------------------------------------
@@ -180,5 +179,6 @@ repair round).
 
 The rtl, ir and routing rows leave ``signoff/pending``. The project's own
 checks on the same netlist: ``scan_shift`` passes (16 chains, 20,662 scan
-flops, 65 to 1,467 a chain) and ``xprop`` passes; ``clock_tree`` was
-running when the session ended.
+flops, 65 to 1,467 a chain), ``xprop`` passes, ``clock_tree`` passes
+(insertion 339.3 ps, skew 46.7 ps at SS), ``slvt_share`` passes (5.8%) and
+``outline`` fails at 59.05% of the fixed outline.

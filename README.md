@@ -48,7 +48,7 @@ OCV and 27 ps uncertainty.
 | outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block before its repair round fills 59% of it (run 021) | die met; utilization missed |
 | scan | 16 chains, `ctl_clk` flops on chains of their own | 16 chains holding all 20,662 scan flops (65 to 1,467 a chain, `ctl_clk` flops on chains of their own), all shifted through on the final netlist (run 021) | met |
 | power on the workload | reported | 158 mW with the SRAMs' stated figures, the total of the sign-off's IR analysis (run 021) | reported |
-| clock insertion, skew | at most 350 ps, 80 ps | 337.8 ps and 46.0 ps at the slow corner by `checks/clock_tree.tcl` with the sign-off extraction; port register skew and clock slew pass the sign-off's clocks check (run 019) | met |
+| clock insertion, skew | at most 350 ps, 80 ps | 339.3 ps and 46.7 ps at the slow corner by `checks/clock_tree.tcl` with the sign-off extraction; port register skew and clock slew pass the sign-off's clocks check (run 021) | met |
 | routing | no violation | none: the detailed router ended with no marker and the sign-off's routing check passes (run 021) | met |
 | DRC | no class of error beyond a stock block's | none beyond a stock block's in the 103 of 513 windows that the deck ran on (run 021) | met |
 | LVS | clean | clean (run 021 before its round, and run 019) | met |
@@ -89,8 +89,8 @@ finished in the doubled time-out.
 Open, with their figures above and in `signoff/pending`: setup and slew
 after the repair round on the current RTL (run 021's round stopped on a
 router error, DRT-1231, at a pin beside the cells it placed; the round now
-reroutes such a pin's net and runs again, which met a second such pin and
-had not finished); the worst
+reroutes such a pin's net and runs again, which met a second and a third
+such pin and was stopped); the worst
 paths of run 021 (the descriptor fetch's completion tag into its slot
 selects, and the context sweep's select into the window SRAMs' write data,
 for which an RTL change is prepared but not taken in); the 64-byte rate (38.18 of the 42 asked);
