@@ -49,32 +49,25 @@ legalize_changes $before_round
 lassign [rewired_nets $before_round] touched swapped
 set touched [dict merge $touched [rule_nets] $stuck]
 remove_wires $touched
-puts "[dict size $touched] nets rerouted, $swapped threshold swaps keep their wires"
+puts "[dict size $touched] nets get new guides, $swapped threshold swaps keep theirs"
 route_unwired $build_dir/5_3_eco_congestion.rpt
 
-# Rerouted long nets can break antenna rules again. An unchanged cell's pin
-# can also lose its access point beside the cells that the round placed, and
-# the router then stops (DRT-1231, run 021, a scan flop's SE pin). The router
-# names the pin only in its log, so the pin's net is found there, loses its
-# wires, and the route runs again, three times at most.
-set block [ord::get_db_block]
-set log $build_dir/logs/5_3_eco.log
-set attempt 0
-while {[catch {route_in_detail $build_dir/5_3_eco_drc.rpt} message]} {
-    incr attempt
-    set file [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-    close $file
-    set pin [lindex $pins end]
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$attempt > 3 || ![string match *DRT-1231* $message] || $inst eq "NULL"} {
-        error $message
+# An unchanged cell's pin can lose its access point beside the cells that
+# the round placed, and the router then stops on it (DRT-1231). In run 021
+# it stopped so three times, on three different scan flops' pins, each about
+# 35 minutes in, after the previous pin's net had been rerouted. Every net
+# therefore loses its wires once the new guides are in, and the router
+# routes the whole block again along the kept guides, with pin access
+# computed afresh. Rerouted long nets can also break antenna rules again,
+# which route_in_detail repairs.
+set signal_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+        dict set signal_nets [$net getName] $net
     }
-    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-    puts "route $attempt stopped at $pin, net [$net getName] rerouted"
-    remove_wires [dict create [$net getName] $net]
-    route_unwired $build_dir/5_3_eco_congestion.rpt
 }
+remove_wires $signal_nets
+route_in_detail $build_dir/5_3_eco_drc.rpt
 
 reroute_markers $build_dir/5_3_eco_drc.rpt $build_dir/5_3_eco_congestion.rpt
 
