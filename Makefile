@@ -236,7 +236,8 @@ check-floorplan: $(FLOW_DIR)/3_2_detail_place.odb
 VIEW_DIR := build/views/$(VARIANT)
 VIEW_CORNERS := SS TT FF
 VIEW_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
-VIEW_ENV = $(STAGE_ENV) VRX_VIEW_DIR=$(VIEW_DIR) VRX_VIEW_SPEF=$(call VIEW_SPEF,$(1)) VRX_VIEW_CORNER=$(1)
+VIEW_SDCS := constraints/func.sdc $(if $(filter eco,$(VARIANT)),eco/func.sdc)
+VIEW_ENV = $(STAGE_ENV) VRX_VIEW_DIR=$(VIEW_DIR) VRX_VIEW_SPEF=$(call VIEW_SPEF,$(1)) VRX_VIEW_CORNER=$(1) VRX_VIEW_SDCS="$(VIEW_SDCS)"
 
 .PHONY: views
 views: $(FLOW_DIR)/6_final.gds

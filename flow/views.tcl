@@ -37,19 +37,28 @@ if {$mode eq "shift"} {
 }
 
 # The model must not count the SDC's port driver into every arc, so it is
-# written from a copy of the function-mode SDC without set_driving_cell. The
-# copy stays beside the stages, out of the hand-off folder.
-set sdc_copy $build_dir/views_func_without_driver_$corner.sdc
-set source_file [open $func_sdc]
-set copy_file [open $sdc_copy w]
-foreach line [split [read $source_file] \n] {
-    if {![string match set_driving_cell* [string trim $line]]} {
-        puts $copy_file $line
-    }
+# written from copies of the function-mode SDCs (the ECO's budgets after the
+# base file) without set_driving_cell. The copies stay beside the stages, out
+# of the hand-off folder.
+set view_sdcs {}
+foreach sdc $::env(VRX_VIEW_SDCS) {
+    lappend view_sdcs [file join $project_root $sdc]
 }
-close $source_file
-close $copy_file
-read_constraints $sdc_copy
+set index 0
+foreach sdc $view_sdcs {
+    set sdc_copy $build_dir/views_func_without_driver_${corner}_$index.sdc
+    set source_file [open $sdc]
+    set copy_file [open $sdc_copy w]
+    foreach line [split [read $source_file] \n] {
+        if {![string match set_driving_cell* [string trim $line]]} {
+            puts $copy_file $line
+        }
+    }
+    close $source_file
+    close $copy_file
+    read_constraints $sdc_copy
+    incr index
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name vrx_$corner $view_dir/vrx_$corner.lib
 puts "wrote $view_dir/vrx_$corner.lib"
@@ -57,7 +66,9 @@ puts "wrote $view_dir/vrx_$corner.lib"
 # Function-mode constraints as resolved on this layout, and the abstract,
 # written once, with the slow corner
 if {$corner eq "SS"} {
-    read_constraints $func_sdc
+    foreach sdc $view_sdcs {
+        read_constraints $sdc
+    }
     write_sdc -no_timestamp $view_dir/vrx_func.sdc
     write_abstract_lef -bloat_occupied_layers $view_dir/vrx.lef
     puts "wrote $view_dir/vrx_func.sdc and vrx.lef"
