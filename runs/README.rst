@@ -237,3 +237,13 @@ the figure.
      - 0
      - 28,007
      - --
+   * - 022
+     - dd2589c with an RTL change not taken in
+     - global route, timing on its estimates
+     - -157.9
+     - -76,666
+     - --
+     - 0
+     - --
+     - 28,091
+     - --

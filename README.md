@@ -92,8 +92,9 @@ router error, DRT-1231, at a pin beside the cells it placed; the round now
 reroutes such a pin's net and runs again, which met a second and a third
 such pin and was stopped); the worst
 paths of run 021 (the descriptor fetch's completion tag into its slot
-selects, and the context sweep's select into the window SRAMs' write data,
-for which an RTL change is prepared but not taken in); the 64-byte rate (38.18 of the 42 asked);
+selects, and the context sweep's select into the window SRAMs' write data;
+an RTL change for both, tried in run 022, cleared them at placement but timed
+worse at global route, -157.9 ps against -127.3, and was not taken in); the 64-byte rate (38.18 of the 42 asked);
 the utilization of the fixed outline (59% routed, against 48%, review row
 F1); the cell count above the estimate. The design is not signed off.
 
