@@ -50,10 +50,12 @@ if {[lsearch -not [dict values $before] 0] < 0} {
     lassign [rewired_nets $before_round] touched swapped
     set touched [dict merge $touched [rule_nets] $stuck]
     remove_wires $touched
-    puts "[dict size $touched] nets rerouted, $swapped threshold swaps keep their wires"
+    puts "[dict size $touched] nets get new guides, $swapped threshold swaps keep theirs"
     route_unwired $build_dir/5_3_eco_congestion.rpt
 
-    # Rerouted long nets can break antenna rules again.
+    # Every net is routed again along the kept guides (remove_every_wire),
+    # and rerouted long nets can break antenna rules again.
+    remove_every_wire
     route_in_detail $build_dir/5_3_eco_drc.rpt
 
     reroute_markers $build_dir/5_3_eco_drc.rpt $build_dir/5_3_eco_congestion.rpt

@@ -52,21 +52,10 @@ remove_wires $touched
 puts "[dict size $touched] nets get new guides, $swapped threshold swaps keep theirs"
 route_unwired $build_dir/5_3_eco_congestion.rpt
 
-# An unchanged cell's pin can lose its access point beside the cells that
-# the round placed, and the router then stops on it (DRT-1231). In run 021
-# it stopped so three times, on three different scan flops' pins, each about
-# 35 minutes in, after the previous pin's net had been rerouted. Every net
-# therefore loses its wires once the new guides are in, and the router
-# routes the whole block again along the kept guides, with pin access
-# computed afresh. Rerouted long nets can also break antenna rules again,
-# which route_in_detail repairs.
-set signal_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
-        dict set signal_nets [$net getName] $net
-    }
-}
-remove_wires $signal_nets
+# Every net is routed again along the kept guides (remove_every_wire), and
+# rerouted long nets can break antenna rules again, which route_in_detail
+# repairs.
+remove_every_wire
 route_in_detail $build_dir/5_3_eco_drc.rpt
 
 reroute_markers $build_dir/5_3_eco_drc.rpt $build_dir/5_3_eco_congestion.rpt

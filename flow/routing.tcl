@@ -192,6 +192,23 @@ proc remove_wires {nets} {
     }
 }
 
+# After a repair, an unchanged cell's pin can lose its access point beside
+# the cells that the repair placed, and the router then stops on it
+# (DRT-1231). In run 021's round it stopped so three times, on three
+# different scan flops' pins, each about 35 minutes in, after the previous
+# pin's net had been rerouted. Every net therefore loses its wires once the
+# new guides are in, and the router routes the whole block again along the
+# kept guides, with pin access computed afresh.
+proc remove_every_wire {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+    remove_wires $nets
+}
+
 # A fresh global route of the nets without wires, with the wires of all
 # others as blockages. The incremental route stalls on a routed database in
 # a new session: on the base round's 3,834 nets it stayed in its maze
