@@ -94,6 +94,41 @@ stopped there, about 35 minutes a try. A pin at a time is too slow: the next ste
 such pin before the route, or to keep the round's new cells off the pins of
 unchanged neighbours.
 
+The third try (commit dd2589c) makes the same repairs, gives the 1,626
+nets new guides between the old wires, then removes every net's wires and
+routes the whole block again along the kept guides, so that pin access is
+computed for the new placement with no old wire in the way. It finished::
+
+  [INFO DRT-0199]   Number of violations = 33372.
+  [INFO DRT-0199]   Number of violations = 4428.
+  [INFO DRT-0199]   Number of violations = 3083.
+  [INFO DRT-0199]   Number of violations = 62.
+  [INFO DRT-0199]   Number of violations = 6.
+  [INFO DRT-0199]   Number of violations = 6.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 08:20:55, elapsed time = 01:07:34, memory = 22865.20 (MB), peak = 24476.91 (MB)
+  after the round: setup 1 hold 0 slew 1 capacitance 0 antennas 0
+
+The whole round took 1 hour 55 minutes, 68 minutes of it in the detailed
+router. On the flow's extraction, setup is -73.4 ps (TNS -7.8 ns), from
+-120.5 ps before the round but well short of the -19.2 ps that the repairs
+reached on the old wires: the new routes of the repaired nets came out
+longer than the old ones. The worst path is still the completion tag into
+a slot select, where a NAND2 now drives 29.3 fF of new wire at 174 ps of
+slew; the next run from the ingress packet queue into the park deadlines
+(-68.5 ps). Hold is met and one pin is left over its slew limit.
+
+A second round was tried on that result, outside the flow, with the
+wires of unchanged nets kept: its repairs took setup from -73.4 ps to
+-19.3 ps again (8 endpoints; 356 cells resized, 66 hold buffers, 11 clones,
+830 nets with new guides), so about -19 ps is where the resizer stops on
+the completion tag's paths, wires or no wires. Its incremental detailed
+route passed three iterations without a pin access stop (3,084, 158 and
+66 violations), and was then ended by the kernel for memory: the sign-off
+run beside it held 16 GB in its own process and 5.5 GB in two timing
+audits, against the router's 24 GB on a 47 GB machine. A router and a
+sign-off run do not fit side by side on this machine.
+
 A dry run of the round on run 019's routed database, with the router
 stubbed, had shown the same steps up to the detailed route: setup -113.5 ps
 to +10.1 ps, 246 hold buffers, 1,022 nets rerouted. Two earlier dry runs
@@ -182,3 +217,48 @@ checks on the same netlist: ``scan_shift`` passes (16 chains, 20,662 scan
 flops, 65 to 1,467 a chain), ``xprop`` passes, ``clock_tree`` passes
 (insertion 339.3 ps, skew 46.7 ps at SS), ``slvt_share`` passes (5.8%) and
 ``outline`` fails at 59.05% of the fixed outline.
+
+Sign-off after the round
+------------------------
+
+``make signoff RECORD=1`` on the final database of the round's third try
+(stages of commit dd2589c), with the whole ``signoff run`` at 8 threads in
+1 hour 45 minutes, alone on the machine for most of it. Verdict: SIGNOFF
+FAIL, failed only on the record row of ``signoff/pending``, which had
+nothing left to hold once the run wrote ``runs/signoff.csv``; open on
+slack, electrical and the 64-byte goal. Every other check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure
+   * - lock, design, size, structure, bench, placement, equiv, coverage,
+       crossings, grid, lvs, gatesim, power, rtl, parasitics, corners,
+       macros, drc, ir, mutants, exceptions, constrained, clocks, sdc,
+       routing
+     - pass
+     - power 158.0 mW; DRC nothing beyond a stock block's classes in 103
+       of 513 windows
+   * - slack
+     - open
+     - setup -73.4 ps at SS in function mode (369 endpoints, TNS -7.8 ns),
+       completion tag into a slot select; hold -4.6 ps at SS in both modes
+       (9 endpoints, ``rx_tdata`` into the ingress port registers), met at
+       TT and FF
+   * - electrical
+     - open
+     - one pin over the 320 ps slew limit: 376.8 ps at SS, 341.1 at TT,
+       322.6 at FF
+   * - goals
+     - open
+     - 38.18 small packets per 100 cycles, of 50
+   * - record
+     - fail
+     - the pending row for the record is removed with this record
+
+The project's own checks on the same results: ``scan_shift`` passes (16
+chains, 20,662 scan flops), ``xprop`` passes, ``clock_tree`` passes
+(insertion 339.9 ps, skew 46.5 ps at SS), ``slvt_share`` passes (6.3% of
+123,746 standard cells), ``outline`` fails at 59.12% of the fixed outline.

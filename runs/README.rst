@@ -229,7 +229,7 @@ the figure.
      - --
    * - 021
      - RTL of 4eb2b1a, stages of 98548ef
-     - detailed route, sign-off without the round; round rerun with fece0fa
+     - detailed route, sign-off without the round
      - -120.5
      - -20,365
      - -7.6
@@ -237,6 +237,16 @@ the figure.
      - 0
      - 28,007
      - --
+   * - 021
+     - RTL of 4eb2b1a, stages of dd2589c
+     - repair round, final, sign-off
+     - -73.4
+     - -7,822
+     - -4.6 (SS)
+     - 0
+     - 0
+     - 28,042
+     - 123,746
    * - 022
      - dd2589c with an RTL change not taken in
      - global route, timing on its estimates

@@ -26,34 +26,32 @@ the RTL of commit 4eb2b1a. That RTL holds the changes made after RTL freeze
 the scatter's header register in eight copies, registered window write
 selects and writeback slot choice, and a context sweep no longer gated by
 reset, which leave every port cycle-exact). Layout and sign-off figures come
-from run 021 where it has them: the RTL of commit 4eb2b1a (parked packets)
-through the stages of commit 98548ef, routed, and judged by the whole
-`signoff run` on its routed database without the repair round, whose first
-try stopped on a router error (the round runs again from commit fece0fa).
-Figures marked run 019 come from the run before (RTL of commit 0c79adc,
-after its repair round). Timing is at
+from run 021: the RTL of commit 4eb2b1a (parked packets) through the stages
+of commit dd2589c (placement to routing as in commit 98548ef, then the
+repair round that routes every net again), judged by `make signoff
+RECORD=1` on its final database, which wrote `runs/signoff.csv`. Timing is at
 the slow corner for setup and the fast one for hold, with the real SDC, 5%
 OCV and 27 ps uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 888.9 ps (1.125 GHz) in every mode and corner | routed, before the repair round: setup -120.5 ps at SS (998 endpoints, TNS -20.4 ns, the descriptor fetch's completion tag into its slot selects), hold -7.6 ps at FF at the ingress port registers (run 021); after its round, run 019 read setup -90.0 ps | missed |
+| core clock | 888.9 ps (1.125 GHz) in every mode and corner | setup -73.4 ps at SS (369 endpoints, TNS -7.8 ns, the descriptor fetch's completion tag into its slot selects); hold -4.6 ps at SS at 9 ingress port registers, met at TT and FF (run 021 after its repair round; -120.5 ps before it) | missed |
 | DMA write beats per 100 cycles, 1,500-byte packets | at least 99 | 100.0 | met |
 | ingress beats per 100 cycles, same window | reported | 100.0 | reported |
 | 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 38.18 with queues picked at random and parked packets (21.45 before them, 13.95 at freeze; review row C1) | missed |
-| one busy queue of 64-byte packets, per 100 cycles | reported | 6.1 (3.2 at freeze) | reported |
+| one busy queue of 64-byte packets, per 100 cycles | reported | 5.6 (3.2 at freeze) | reported |
 | first ingress beat to first DMA write beat | at most 10 cycles | 10 | met |
 | cells | about 50,000 | 107,769 after synthesis (run 021) | over |
-| SLVT share | at most 25% | 11.1% of the synthesized cells (run 021); 5.6% of 107,006 standard cells routed (run 019) | met |
-| outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block before its repair round fills 59% of it (run 021) | die met; utilization missed |
+| SLVT share | at most 25% | 11.1% of the synthesized cells; 6.3% of 123,746 standard cells routed (run 021) | met |
+| outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block fills 59.1% of it (run 021) | die met; utilization missed |
 | scan | 16 chains, `ctl_clk` flops on chains of their own | 16 chains holding all 20,662 scan flops (65 to 1,467 a chain, `ctl_clk` flops on chains of their own), all shifted through on the final netlist (run 021) | met |
 | power on the workload | reported | 158 mW with the SRAMs' stated figures, the total of the sign-off's IR analysis (run 021) | reported |
-| clock insertion, skew | at most 350 ps, 80 ps | 339.3 ps and 46.7 ps at the slow corner by `checks/clock_tree.tcl` with the sign-off extraction; port register skew and clock slew pass the sign-off's clocks check (run 021) | met |
+| clock insertion, skew | at most 350 ps, 80 ps | 339.9 ps and 46.5 ps at the slow corner by `checks/clock_tree.tcl` with the sign-off extraction; port register skew and clock slew pass the sign-off's clocks check (run 021) | met |
 | routing | no violation | none: the detailed router ended with no marker and the sign-off's routing check passes (run 021) | met |
 | DRC | no class of error beyond a stock block's | none beyond a stock block's in the 103 of 513 windows that the deck ran on (run 021) | met |
-| LVS | clean | clean (run 021 before its round, and run 019) | met |
+| LVS | clean | clean (run 021) | met |
 | static IR drop | at most 3% per rail | 2.48% on VDD, 2.23% on VSS with the grid of commit ed9a2e6 (run 021) | met |
-| equivalence of the final netlist with the RTL | signoff | proved by the sign-off's rtl check on run 021's routed netlist, with the register arrays mapped to flops in synthesis | met |
+| equivalence of the final netlist with the RTL | signoff | proved by the sign-off's rtl check on run 021's final netlist, with the register arrays mapped to flops in synthesis | met |
 | bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 with parked packets, survivors 2, 3 and 9 (argued equivalent or free by the interface); 26 of 30 and 18 of 20 before them, with five survivors in the writeback | met, survivors listed |
 | code coverage | 90% of lines and branches | 100% of lines and 99.9% of branches, 2 of 1,083 points excluded | met |
 
@@ -76,8 +74,9 @@ a counter bench, all passing, the mutants check and code coverage; three
 Murphi models (`make model`); the constraints of both modes; the flow to GDS
 on a designed floorplan with a fixed outline, scan chains stitched by
 location, a designed clock trunk, global routing without overflow, detailed
-routing, and since run 019 a repair round on the routed database that finishes
-(64 minutes, of which the router's pin access over the whole block takes 15);
+routing, and a repair round on the routed database that repairs on the
+routed wires, then routes every net again along the kept guides (1 hour 55
+minutes in run 021, 68 of them in the detailed router);
 `make signoff` with the project's own checks; CI. In run 019 the whole
 `signoff run` passed the bench on the RTL and on both netlists, coverage,
 mutants, equivalence of the synthesized netlist with the RTL, structure,
@@ -86,17 +85,20 @@ and parasitics, and, for the first time, the clocks (port register skew and
 clock slew), SDC, exceptions and constrained-endpoint checks, whose audits
 finished in the doubled time-out.
 
-Open, with their figures above and in `signoff/pending`: setup and slew
-after the repair round on the current RTL (run 021's round stopped on a
-router error, DRT-1231, at a pin beside the cells it placed; the round now
-reroutes such a pin's net and runs again, which met a second and a third
-such pin and was stopped); the worst
-paths of run 021 (the descriptor fetch's completion tag into its slot
-selects, and the context sweep's select into the window SRAMs' write data;
-an RTL change for both, tried in run 022, cleared them at placement but timed
-worse at global route, -157.9 ps against -127.3, and was not taken in); the 64-byte rate (38.18 of the 42 asked);
-the utilization of the fixed outline (59% routed, against 48%, review row
-F1); the cell count above the estimate. The design is not signed off.
+Open, with their figures above and in `signoff/pending`: setup, where the
+repair round's resizer stops at about -19 ps on the completion tag's paths
+into the slot selects and routing every net again after it leaves -73.4 ps
+(run 021; an RTL change for those paths, tried in run 022, cleared them at
+placement but timed worse at global route, -157.9 ps against -127.3, and was
+not taken in); hold at SS at nine ingress port registers (-4.6 ps); slew at
+one pin; the 64-byte rate (38.18 of the 42 asked); the utilization of the
+fixed outline (59.1% routed, against 48%, review row F1); the cell count
+above the estimate; a whole `make signoff` from a clean checkout within five
+hours (run 021 took 3 hours 38 minutes to a routed database, the round 1
+hour 55 minutes and the sign-off 1 hour 45 minutes). The design is not
+signed off: run 021's sign-off was open on slack, electrical and the
+64-byte goal, and failed only on the pending row for the record, which it
+wrote and which is removed since.
 
 Known weaknesses, not yet tested or fixed: probes of the parked packets
 showed that the read table of 24 entries, shared by all queues, stops every
