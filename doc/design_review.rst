@@ -530,7 +530,8 @@ plan.
        which was not attempted. Utilization stays a listed miss.
      - ``checks/outline.tcl`` on the routed database; the floorplan check's
        placed utilization (50.7% in run 018, 55.2% in run 021 with parked
-       packets, whose bound is now 56%)
+       packets, whose bound is now 56%); ``checks/outline.tcl`` on run
+       021's final database: 59.12%
    * - F2
      - The cell count may pass the limit of 100,000.
      - none

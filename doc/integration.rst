@@ -17,25 +17,24 @@ tree is built for at most 350 ps of insertion delay and 80 ps of skew at the
 slow corner, to balance with the tile's other blocks.
 
 The latency of the built tree, from the clock pin to the registers, is given
-below for the tree of run 017 on the current RTL, with clock wires estimated
-at double-width M6/M7 (no routed figure yet). The tile balances its own
-tree against the mean.
+below for run 021's final database with the sign-off run's extraction, as
+``checks/clock_tree.tcl`` reads it in function mode (earliest register =
+latest minus skew). The check runs the slow and fast corners only; the
+typical corner lies between them and was not measured. The tile balances
+its own tree against these arrivals.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk`` earliest, mean, latest (ps)
-     - ``ctl_clk`` earliest, mean, latest (ps)
+     - ``clk`` earliest, latest, skew (ps)
+     - ``ctl_clk`` earliest, latest, skew (ps)
    * - SS
-     - 268.1, 281.5, 302.6
-     - 279.8, 290.5, 294.4
-   * - TT
-     - 203.0, 215.0, 233.0
-     - 208.6, 215.2, 217.4
+     - 293.4, 339.9, 46.5
+     - 303.4, 320.3, 16.9
    * - FF
-     - 163.7, 178.4, 198.8
-     - 167.1, 171.1, 172.6
+     - 185.5, 245.6, 60.1
+     - 182.9, 190.3, 7.4
 
 Resets
 ------
@@ -153,10 +152,10 @@ Supply
 ------
 
 VDD and VSS come in on M9 straps across the whole block, fed by the tile's
-bumps above them. Run 014 dropped 1.84% on VDD and 1.89% on VSS with the
+bumps above them. Run 021 dropped 2.48% on VDD and 2.23% on VSS with the
 sign-off run's sources at the M9 pins, inside the 3% per rail. The block and
 the tile share that 3%, so the tile's own grid must keep its drop to the
-block's M9 under about 1.1%.
+block's M9 under about 0.5%.
 
 Flat timing at the tile
 -----------------------
