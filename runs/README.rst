@@ -257,3 +257,13 @@ the figure.
      - --
      - 28,091
      - --
+   * - 023
+     - ECO scripts of 8e8376c on run 021's final database
+     - ECO first stage, timing on a throwaway global route; detailed route running
+     - -150.1
+     - -16,821
+     - -6.7
+     - 0
+     - --
+     - --
+     - 123,291

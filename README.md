@@ -102,10 +102,14 @@ wrote and which is removed since.
 
 Known weaknesses, not yet tested or fixed: probes of the parked packets
 showed that the read table of 24 entries, shared by all queues, stops every
-queue's refills while queues hold 24 reads; the ECO's scripts have run
-through their first stage only (on run 019's final database: 2,418 nets
-rerouted, 1.67% of the standard cells changed, frozen checks passed); the
-hand-off views and the ECO revision (release 1.0) wait for a closed base.
+queue's refills while queues hold 24 reads; the ECO revision has run
+through its first stage on run 021's final database (run 023: 1.52% of the
+standard cells changed, clock tree, macros, flops and other pins as in the
+base, the moved ports at +16.3 ps and better on a global route), and its
+detailed route, repair round, GDS and sign-off are still to finish; the
+hand-off views (`make views`, which now reads the ECO's budgets for its
+revision) have not been built from a final run, and release 1.0 waits for
+both revisions.
 
 ## Tools
 
