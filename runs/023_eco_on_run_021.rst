@@ -56,9 +56,10 @@ Detailed route
 
 The second stage routes every net again along the kept guides (commit
 8e8376c), as the base's round does, so that no pin of an unchanged cell is
-left without an access point beside the moved buffers. Its first pass took
-about 30 minutes on 6 threads at 18.7 GB and ended with about 16,800
-violations; the run went on past this record.
+left without an access point beside the moved buffers. Pin access and the
+first pass took about 45 minutes on 6 threads at up to 19.8 GB, and the
+pass ended with 33,341 violations, as many as the base's full route (33,372
+in run 021's round); the run went on past this record.
 
 The placed layout after the first stage:
 
