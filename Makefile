@@ -14,6 +14,10 @@ BASE_DIR := build/flow/base
 LOG_DIR := $(FLOW_DIR)/logs
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 STAGE_ENV := VRX_BUILD=$(FLOW_DIR)
+# The detailed router (about 25 GB) and the signoff run (about 22 GB) do not
+# fit side by side in 47 GB, so each such step waits for this lock while the
+# two revisions' other steps run beside them.
+HEAVY := flock build/.heavy
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS := flow/settings.tcl constraints/func.sdc
@@ -124,7 +128,7 @@ $(FLOW_DIR)/5_2_detail_route.inputs: $(FLOW_DIR)/5_1_global_route.odb flow/detai
 	$(stamp)
 
 $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_2_detail_route.inputs
-	$(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_detail_route.log
+	$(ROUTE_ENV) $(HEAVY) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_detail_route.log
 
 $(FLOW_DIR)/5_3_eco.inputs: private STAMP_TEXT = $(ROUTE_PASSES) eco $(ECO)
 $(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl flow/routing.tcl $(SETTINGS) FORCE
@@ -134,7 +138,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.inputs
 ifeq ($(ECO),0)
 	cp $(FLOW_DIR)/5_2_detail_route.odb $@
 else
-	$(ROUTE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+	$(ROUTE_ENV) $(HEAVY) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
 endif
 
 # The ECO's stages are made by its own variant.
@@ -170,7 +174,7 @@ $(FLOW_DIR)/5_2_detail_route.inputs: $(FLOW_DIR)/5_1_global_route.odb eco/route.
 	$(stamp)
 
 $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_2_detail_route.inputs
-	$(ROUTE_ENV) $(OPENROAD) eco/route.tcl 2>&1 | tee $(LOG_DIR)/5_2_detail_route.log
+	$(ROUTE_ENV) $(HEAVY) $(OPENROAD) eco/route.tcl 2>&1 | tee $(LOG_DIR)/5_2_detail_route.log
 
 $(FLOW_DIR)/5_3_eco.inputs: private STAMP_TEXT = $(ROUTE_PASSES) eco $(ECO)
 $(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_detail_route.odb eco/repair.tcl $(ECO_SCRIPTS) FORCE
@@ -180,7 +184,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.inputs
 ifeq ($(ECO),0)
 	cp $(FLOW_DIR)/5_2_detail_route.odb $@
 else
-	$(ROUTE_ENV) $(OPENROAD) eco/repair.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+	$(ROUTE_ENV) $(HEAVY) $(OPENROAD) eco/repair.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
 endif
 endif
 
@@ -239,8 +243,16 @@ VIEW_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
 VIEW_SDCS := constraints/func.sdc $(if $(filter eco,$(VARIANT)),eco/func.sdc)
 VIEW_ENV = $(STAGE_ENV) VRX_VIEW_DIR=$(VIEW_DIR) VRX_VIEW_SPEF=$(call VIEW_SPEF,$(1)) VRX_VIEW_CORNER=$(1) VRX_VIEW_SDCS="$(VIEW_SDCS)"
 
-.PHONY: views
-views: $(FLOW_DIR)/6_final.gds
+.PHONY: views views-revision
+ifeq ($(origin VARIANT),command line)
+views: views-revision
+else
+views:
+	$(MAKE) --no-print-directory VARIANT=base views-revision
+	$(MAKE) --no-print-directory VARIANT=eco views-revision
+endif
+
+views-revision: $(FLOW_DIR)/6_final.gds
 	@for corner in $(VIEW_CORNERS); do \
 		if [ ! -f $(SIGNOFF_OUT)/parasitics/$$corner.spef ]; then \
 			echo "views: no $(SIGNOFF_OUT)/parasitics/$$corner.spef; run make signoff VARIANT=$(VARIANT) first"; exit 1; \
@@ -289,12 +301,36 @@ SIGNOFF_RECORD := $(if $(RECORD),--record)
 # run_check NAME,COMMAND: the output in NAME.log, the exit status in NAME.status
 run_check = $(2) 2>&1 | tee $(SIGNOFF_CHECK_DIR)/$(1).log; echo $$? > $(SIGNOFF_CHECK_DIR)/$(1).status
 
-.PHONY: signoff
+# Without VARIANT on the command line, make signoff builds and judges both
+# revisions: the base to GDS first, since the ECO starts from its final
+# database, then the base's sign-off beside the ECO's flow and sign-off.
+.PHONY: signoff signoff-revision
+ifeq ($(origin VARIANT),command line)
+signoff: signoff-revision
+else
 signoff:
+	-$(MAKE) --no-print-directory VARIANT=base final
+	mkdir -p build/checks
+	@echo "signoff: both revisions, logs in build/checks/signoff-base.log and signoff-eco.log"
+	@$(MAKE) --no-print-directory VARIANT=base SIGNOFF_FLOW=0 signoff-revision > build/checks/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory VARIANT=eco signoff-revision > build/checks/signoff-eco.log 2>&1 & eco=$$!; \
+	wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
+	for variant in base eco; do \
+		echo "vrx-$$variant"; \
+		cat build/checks/signoff-$$variant/summary.txt 2>/dev/null || echo "no table, see build/checks/signoff-$$variant.log"; \
+	done; \
+	[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ]
+endif
+
+# One revision. SIGNOFF_FLOW=0 leaves out the flow, which the caller built.
+SIGNOFF_FLOW ?= 1
+signoff-revision:
 	rm -rf $(SIGNOFF_CHECK_DIR)
 	mkdir -p $(SIGNOFF_CHECK_DIR)
+ifneq ($(SIGNOFF_FLOW),0)
 	-$(MAKE) --no-print-directory final
-	$(call run_check,signoff,signoff run signoff/vrx.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_RECORD))
+endif
+	$(call run_check,signoff,$(HEAVY) signoff run signoff/vrx.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_RECORD))
 	$(call run_check,scan_shift,checks/scan_shift $(SIGNOFF_NETLIST))
 	$(call run_check,xprop,checks/xprop $(SIGNOFF_NETLIST))
 	$(call run_check,clock_tree,ODB=$(SIGNOFF_ODB) $(SIGNOFF_SPEF) OUT=$(SIGNOFF_CHECK_DIR)/clock_tree $(OPENROAD) checks/clock_tree.tcl)

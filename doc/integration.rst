@@ -170,8 +170,9 @@ edges aligned, as the block's SDC assumes.
 Views
 -----
 
-``make views VARIANT=base`` or ``VARIANT=eco`` writes the hand-off views of a
-revision into ``build/views/VARIANT`` after its sign-off run:
+``make views`` writes the hand-off views of both revisions, or of one with
+``VARIANT=base`` or ``VARIANT=eco``, into ``build/views/VARIANT`` after the
+revision's sign-off run:
 
 .. list-table::
    :header-rows: 1

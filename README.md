@@ -130,10 +130,10 @@ the Debian package `rumur`.
 | `make check-floorplan` | the placed design and flow settings against the floorplan and scan targets |
 | `make cts`, `make check-clock-tree` | the clock tree with timing repair, and the project's own insertion and skew check on it |
 | `make route`, `make final` | global and detailed routing, the scripted ECO stage, fill, and the GDS; `ROUTE_PASSES=N` stops the detailed router after iteration N and `ECO=0` skips the repair round, for a trial layout |
-| `make signoff` | the flow to GDS, the whole `signoff run`, then the project's own checks on the final results, with a table of verdicts; `RECORD=1` writes `runs/signoff.csv` |
-| `make eco` | the ECO revision into `build/flow/eco`: the DMA read pins moved to the upper east edge by a script on the base's final database, then its routing, repair, fill and GDS; `make signoff VARIANT=eco` judges it |
+| `make signoff` | both revisions: the base to GDS, then the base's `signoff run` and own checks beside the ECO's flow, sign-off and checks, with a table of verdicts for each; `VARIANT=base` or `VARIANT=eco` judges one; `RECORD=1` writes `runs/signoff.csv`. The detailed router and the `signoff run` take turns on a lock, since two of them do not fit in this machine's memory |
+| `make eco` | the ECO revision into `build/flow/eco`: the DMA read pins moved to the upper east edge by a script on the base's final database, then its routing, repair, fill and GDS |
 | `make check-eco-faults` | plants faults in the ECO's first-stage database and shows that the ECO's own frozen and change-count checks stop each |
 | `make pin-tables` | rewrites the pin tables of the integration notes: the ECO's from `eco/pin_order.py`, the base's read off its final database |
-| `make views` | the hand-off views of a signed-off revision into `build/views/VARIANT`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, the sign-off run's SPEF at each corner, and the SDC of each mode |
+| `make views` | the hand-off views of both revisions (or of `VARIANT`) after their sign-off, into `build/views/VARIANT`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, the sign-off run's SPEF at each corner, and the SDC of each mode |
 | `checks/scan_shift` | shifts a pattern through every scan chain of a gate netlist |
 | `checks/selftest.sh` | shows each of the project's own checks failing on a bad input |
