@@ -262,3 +262,16 @@ The project's own checks on the same results: ``scan_shift`` passes (16
 chains, 20,662 scan flops), ``xprop`` passes, ``clock_tree`` passes
 (insertion 339.9 ps, skew 46.5 ps at SS), ``slvt_share`` passes (6.3% of
 123,746 standard cells), ``outline`` fails at 59.12% of the fixed outline.
+
+Hand-off views
+--------------
+
+``make views VARIANT=base`` (commit 27f4cd1, 2 threads a session) on the
+final database after the round and the sign-off run's extraction, in 6
+minutes at up to 3.1 GB: GDS, LEF abstract, netlist, SPEF at SS, TT and
+FF, the SDC of both modes, and Liberty at SS, TT and FF, each corner in a
+session of its own from the function-mode SDC without its driving cell.
+The models' clock-to-output on ``dmaw_valid`` at the smallest load is
+526.6 ps at SS and 336.3 ps at FF. The sign-off run writes one extraction
+for all corners (ASAP7 has one set of rules), so the three SPEF files are
+the same.

@@ -267,3 +267,13 @@ the figure.
      - --
      - --
      - 123,291
+   * - 024
+     - run 021's global route with useful skew (``runs/scripts/024_useful_skew.tcl``)
+     - global route, timing on its estimates
+     - -127.3
+     - -27,224
+     - -0.2
+     - 0
+     - --
+     - --
+     - --
