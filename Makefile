@@ -292,7 +292,7 @@ SIGNOFF_OUT := build/signoff/$(VARIANT)
 SIGNOFF_CHECK_DIR := build/checks/signoff-$(VARIANT)
 SIGNOFF_NETLIST := $(FLOW_DIR)/6_final.v
 SIGNOFF_ODB := $(FLOW_DIR)/6_final.odb
-SIGNOFF_SPEF := SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef
+SIGNOFF_SPEF := SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TYPICAL=$(SIGNOFF_OUT)/parasitics/TT.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef
 SIGNOFF_CHECKS := scan_shift xprop clock_tree slvt_share outline selftest
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed after
 # a change that moves them.

@@ -3,7 +3,7 @@
 set insertion_limit 350.0
 set skew_limit 80.0
 set judged_corner slow
-set corner_libraries {slow SS fast FF}
+set corner_libraries {slow SS typical TT fast FF}
 set default_modes {func=constraints/func.sdc shift=constraints/shift.sdc}
 set library_groups {AO INVBUF OA SIMPLE SEQ}
 set flavors {R RVT L LVT SL SLVT SRAM SRAM}

@@ -18,10 +18,9 @@ slow corner, to balance with the tile's other blocks.
 
 The latency of the built tree, from the clock pin to the registers, is given
 below for run 021's final database with the sign-off run's extraction, as
-``checks/clock_tree.tcl`` reads it in function mode (earliest register =
-latest minus skew). The check runs the slow and fast corners only; the
-typical corner lies between them and was not measured. The tile balances
-its own tree against these arrivals.
+``checks/clock_tree.tcl`` reads it in function mode at each corner
+(earliest register = latest minus skew). The tile balances its own tree
+against these arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +31,9 @@ its own tree against these arrivals.
    * - SS
      - 293.4, 339.9, 46.5
      - 303.4, 320.3, 16.9
+   * - TT
+     - 226.1, 275.1, 49.0
+     - 227.2, 238.4, 11.2
    * - FF
      - 185.5, 245.6, 60.1
      - 182.9, 190.3, 7.4
@@ -141,9 +143,9 @@ pins from it.
 
 .. include:: pins_eco.inc
 
-The base's order, read off run 014's final database by ``eco/pin_table.tcl``
-(``make pin-tables`` reads it again from the base's final database), follows
-in the same form. Its pins lie on M5 along the north edge, measured westwards
+The base's order, read off run 021's final database by ``eco/pin_table.tcl``
+(``make pin-tables``; the same table as read off run 014's), follows in the
+same form. Its pins lie on M5 along the north edge, measured westwards
 from the same corner, in the order of the port names.
 
 .. include:: pins_base.inc
