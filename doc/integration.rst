@@ -163,10 +163,13 @@ Flat timing at the tile
 -----------------------
 
 Hold inside a block is expected to read 4 to 6 ps worse when the block is
-timed flat with the tile than alone, on this kit. The block's clock tree
-stage repairs hold with a margin of 10 ps, which leaves room for that as
-long as the routed block keeps the margin. Flat timing with the tile has not
-been run. Both clocks must reach the block's clock pins with their rising
+timed flat with the tile than alone, on this kit. The clock tree stage
+repairs hold with a margin of 10 ps, but the repair round on the routed
+block aims at 3 ps only, and run 021's sign-off reads hold at +0.1 ps at
+FF, +1.3 ps at TT and -4.6 ps at SS (the ingress port registers). The base
+therefore leaves no margin for flat timing; a later round must repair hold
+to about 8 ps before the block is timed flat. Flat timing with the tile has
+not been run. Both clocks must reach the block's clock pins with their rising
 edges aligned, as the block's SDC assumes.
 
 Views
