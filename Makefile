@@ -291,6 +291,8 @@ ci:
 SIGNOFF_OUT := build/signoff/$(VARIANT)
 SIGNOFF_CHECK_DIR := build/checks/signoff-$(VARIANT)
 SIGNOFF_NETLIST := $(FLOW_DIR)/6_final.v
+# The ECO adds no flop and keeps the logic, so its chains are the base's.
+SIGNOFF_CHAINS := $(BASE_DIR)/3_1_scan_chains.json
 SIGNOFF_ODB := $(FLOW_DIR)/6_final.odb
 SIGNOFF_SPEF := SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TYPICAL=$(SIGNOFF_OUT)/parasitics/TT.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef
 SIGNOFF_CHECKS := scan_shift xprop clock_tree slvt_share outline selftest
@@ -331,7 +333,7 @@ ifneq ($(SIGNOFF_FLOW),0)
 	-$(MAKE) --no-print-directory final
 endif
 	$(call run_check,signoff,$(HEAVY) signoff run signoff/vrx.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_RECORD))
-	$(call run_check,scan_shift,checks/scan_shift $(SIGNOFF_NETLIST))
+	$(call run_check,scan_shift,checks/scan_shift --chains $(SIGNOFF_CHAINS) $(SIGNOFF_NETLIST))
 	$(call run_check,xprop,checks/xprop $(SIGNOFF_NETLIST))
 	$(call run_check,clock_tree,ODB=$(SIGNOFF_ODB) $(SIGNOFF_SPEF) OUT=$(SIGNOFF_CHECK_DIR)/clock_tree $(OPENROAD) checks/clock_tree.tcl)
 	$(call run_check,slvt_share,ODB=$(SIGNOFF_ODB) $(OPENROAD) checks/slvt_share.tcl)

@@ -116,6 +116,13 @@ everything else: clock tree, macros, other pins and RTL. Its budgets are
 ``dmaw_ready`` and 400 ps on ``dmar_cpl_ready``. Every other port keeps the
 budget of the table above.
 
+Run 023's sign-off found the ECO's clock cells, clock-net connectivity,
+macros, outline, logic and every pin but the moved ones as in run 021's
+final database. Its own clock tree check reads the latency of the table
+above within 3 ps at each corner (SS: 340.1 ps, skew 45.1 ps), so the
+table serves both revisions. The ECO changed 1.97% of the standard cells (1,342 added, 465
+resized, 627 moved; 1,620 repeaters of the old pin places removed).
+
 DMA read pin order
 ~~~~~~~~~~~~~~~~~~
 
@@ -155,7 +162,8 @@ Supply
 
 VDD and VSS come in on M9 straps across the whole block, fed by the tile's
 bumps above them. Run 021 dropped 2.48% on VDD and 2.23% on VSS with the
-sign-off run's sources at the M9 pins, inside the 3% per rail. The block and
+sign-off run's sources at the M9 pins, inside the 3% per rail; the ECO
+(run 023) 2.49% and 2.23%. The block and
 the tile share that 3%, so the tile's own grid must keep its drop to the
 block's M9 under about 0.5%.
 
@@ -177,7 +185,8 @@ Views
 
 ``make views`` writes the hand-off views of both revisions, or of one with
 ``VARIANT=base`` or ``VARIANT=eco``, into ``build/views/VARIANT`` after the
-revision's sign-off run:
+revision's sign-off run. Both sets have been built, the base's from run 021
+and the ECO's from run 023, each in about 7 minutes:
 
 .. list-table::
    :header-rows: 1

@@ -259,14 +259,14 @@ the figure.
      - --
    * - 023
      - ECO scripts of 8e8376c on run 021's final database
-     - ECO first stage, timing on a throwaway global route; detailed route running
-     - -150.1
-     - -16,821
-     - -6.7
+     - ECO route, repair round, final, sign-off
+     - -120.8
+     - -7,468
+     - -2.0 (FF)
      - 0
-     - --
-     - --
-     - 123,291
+     - 0
+     - 28,075
+     - 123,468
    * - 024
      - run 021's global route with useful skew (``runs/scripts/024_useful_skew.tcl``)
      - global route, timing on its estimates

@@ -10,7 +10,14 @@ four-slot window per queue, and a context cache of `CACHE_ENTRIES` (8) entries
 holds the active queues' ring state. The block is built flat in ASAP7 for
 1.125 GHz with 14 SRAM macros.
 
-![routed layout, run 021](runs/021_parked_packets.png)
+| base revision (run 021) | ECO revision (run 023) |
+|---|---|
+| ![base, run 021](runs/021_parked_packets.png) | ![ECO, run 023](runs/023_eco_on_run_021_final.png) |
+
+The block ships in two revisions with the same RTL, clock tree and macros:
+the base, with the DMA read pins on the north edge, and an ECO that moves
+every DMA read pin to the upper half of the east edge for the tile's next
+stepping.
 
 The design is described in [doc/specification.rst](doc/specification.rst), its
 ports and registers in [doc/interface.rst](doc/interface.rst), what the tile
@@ -21,39 +28,58 @@ the plan in [doc/design_review.rst](doc/design_review.rst). Run records are in
 ## Targets
 
 Bench figures come from the `workload` and `cache` runs of the testbench on
-the RTL of commit 4eb2b1a. That RTL holds the changes made after RTL freeze
-(parked packets, several reads in flight per queue, held used descriptors, `QSTATE.BUSY`,
-the scatter's header register in eight copies, registered window write
-selects and writeback slot choice, and a context sweep no longer gated by
-reset, which leave every port cycle-exact). Layout and sign-off figures come
-from run 021: the RTL of commit 4eb2b1a (parked packets) through the stages
-of commit dd2589c (placement to routing as in commit 98548ef, then the
-repair round that routes every net again), judged by `make signoff
-RECORD=1` on its final database, which wrote `runs/signoff.csv`. Timing is at
-the slow corner for setup and the fast one for hold, with the real SDC, 5%
-OCV and 27 ps uncertainty.
+the RTL of commit 4eb2b1a, which both revisions share. That RTL holds the
+changes made after RTL freeze (parked packets, several reads in flight per
+queue, held used descriptors, `QSTATE.BUSY`, the scatter's header register
+in eight copies, registered window write selects and writeback slot choice,
+and a context sweep no longer gated by reset, which leave every port
+cycle-exact). Base figures come from run 021: the RTL of commit 4eb2b1a
+through the stages of commit dd2589c (placement to routing as in commit
+98548ef, then the repair round that routes every net again), judged by
+`make signoff RECORD=1` on its final database, which wrote
+`runs/signoff.csv`. ECO figures come from run 023: the ECO scripts of
+commit 8e8376c on run 021's final database, judged by `make signoff
+VARIANT=eco` at commit 33fbf23. Timing is at the slow corner for setup
+and the fast one for hold, with the real SDC, 5% OCV and 27 ps uncertainty.
 
-| target | specification | measured | state |
-|---|---|---|---|
-| core clock | 888.9 ps (1.125 GHz) in every mode and corner | setup -73.4 ps at SS (369 endpoints, TNS -7.8 ns, the descriptor fetch's completion tag into its slot selects); hold -4.6 ps at SS at 9 ingress port registers, met at TT and FF (run 021 after its repair round; -120.5 ps before it) | missed |
-| DMA write beats per 100 cycles, 1,500-byte packets | at least 99 | 100.0 | met |
-| ingress beats per 100 cycles, same window | reported | 100.0 | reported |
-| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 38.18 with queues picked at random and parked packets (21.45 before them, 13.95 at freeze; review row C1) | missed |
-| one busy queue of 64-byte packets, per 100 cycles | reported | 5.6 (3.2 at freeze) | reported |
-| first ingress beat to first DMA write beat | at most 10 cycles | 10 | met |
-| cells | about 50,000 | 107,769 after synthesis (run 021) | over |
-| SLVT share | at most 25% | 11.1% of the synthesized cells; 6.3% of 123,746 standard cells routed (run 021) | met |
-| outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block fills 59.1% of it (run 021) | die met; utilization missed |
-| scan | 16 chains, `ctl_clk` flops on chains of their own | 16 chains holding all 20,662 scan flops (65 to 1,467 a chain, `ctl_clk` flops on chains of their own), all shifted through on the final netlist (run 021) | met |
-| power on the workload | reported | 158 mW with the SRAMs' stated figures, the total of the sign-off's IR analysis (run 021) | reported |
-| clock insertion, skew | at most 350 ps, 80 ps | 339.9 ps and 46.5 ps at the slow corner by `checks/clock_tree.tcl` with the sign-off extraction; port register skew and clock slew pass the sign-off's clocks check (run 021) | met |
-| routing | no violation | none: the detailed router ended with no marker and the sign-off's routing check passes (run 021) | met |
-| DRC | no class of error beyond a stock block's | none beyond a stock block's in the 103 of 513 windows that the deck ran on (run 021) | met |
-| LVS | clean | clean (run 021) | met |
-| static IR drop | at most 3% per rail | 2.48% on VDD, 2.23% on VSS with the grid of commit ed9a2e6 (run 021) | met |
-| equivalence of the final netlist with the RTL | signoff | proved by the sign-off's rtl check on run 021's final netlist, with the register arrays mapped to flops in synthesis | met |
-| bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 with parked packets, survivors 2, 3 and 9 (argued equivalent or free by the interface); 26 of 30 and 18 of 20 before them, with five survivors in the writeback | met, survivors listed |
-| code coverage | 90% of lines and branches | 100% of lines and 99.9% of branches, 2 of 1,083 points excluded | met |
+| target | specification | base (run 021) | ECO (run 023) | state |
+|---|---|---|---|---|
+| core clock | 888.9 ps (1.125 GHz) in every mode and corner | setup -73.4 ps at SS (369 endpoints, TNS -7.8 ns, the descriptor fetch's completion tag into its slot selects); hold -4.6 ps at SS at 9 ingress port registers, met at TT and FF | setup -120.8 ps at SS (256 endpoints, TNS -7.5 ns) on the same paths, -96.5 ps before its repair round; hold -2.0 ps at FF at 9 moved completion inputs, met at SS and TT | missed |
+| port budgets | base: 355 to 489 ps by interface; ECO: 489 ps on the DMA write outputs and read completion inputs, `dmaw_ready` 355 ps, `dmar_cpl_ready` 400 ps | setup met on every port; hold -4.6 ps at SS at 9 `rx_tdata` inputs | setup met on the moved ports (+36.0 ps on the worst path from a moved input, +69.8 ps at the worst moved output, flow extraction); hold -2.0 ps at FF at 9 `dmar_cpl_data` inputs | setup met; hold missed |
+| DMA write beats per 100 cycles, 1,500-byte packets | at least 99 | 100.0 | same RTL | met |
+| ingress beats per 100 cycles, same window | reported | 100.0 | same RTL | reported |
+| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 38.18 with queues picked at random and parked packets (21.45 before them, 13.95 at freeze; review row C1) | same RTL | missed |
+| one busy queue of 64-byte packets, per 100 cycles | reported | 5.6 (3.2 at freeze) | same RTL | reported |
+| first ingress beat to first DMA write beat | at most 10 cycles | 10 | same RTL | met |
+| cells | about 50,000 | 107,769 after synthesis | same netlist | over |
+| SLVT share | at most 25% | 11.1% of the synthesized cells; 6.3% of 123,746 standard cells routed | 6.7% of 123,468 standard cells routed | met |
+| outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block fills 59.1% of it | the same outline; the routed block fills 59.2% of it | die met; utilization missed |
+| ECO changes | cells added, resized and moved at most 6% of the standard cells; clock tree, macros, outline, other pins and logic as in the base | -- | 2,434 cells added, resized or moved (1,342, 465, 627), 1.97% of the base's 123,746; the sign-off's frozen check finds clock cells and clock-net connectivity, macros, outline, every other pin and the logic as in the base | met |
+| scan | 16 chains, `ctl_clk` flops on chains of their own | 16 chains holding all 20,662 scan flops (65 to 1,467 a chain), all shifted through on the final netlist | the base's chains, all shifted through on the ECO's final netlist | met |
+| power on the workload | reported | 158 mW with the SRAMs' stated figures | 158 mW | reported |
+| clock insertion, skew | at most 350 ps, 80 ps | 339.9 ps and 46.5 ps at SS by `checks/clock_tree.tcl` with the sign-off extraction; port register skew and clock slew pass the sign-off's clocks check | 340.1 ps and 45.1 ps at SS, within 3 ps of the base's at each corner (the tree is the base's); the sign-off's clocks check passes | met |
+| routing | no violation | none | none: the detailed router ended with no marker and the sign-off's routing check passes | met |
+| DRC | no class of error beyond a stock block's | none beyond a stock block's in the 103 of 513 windows that the deck ran on | none beyond a stock block's in the 103 of 513 windows that the deck ran on | met |
+| LVS | clean | clean | clean | met |
+| static IR drop | at most 3% per rail | 2.48% on VDD, 2.23% on VSS | 2.49% on VDD, 2.23% on VSS | met |
+| equivalence of the final netlist with the RTL | signoff | proved by the sign-off's rtl check, with the register arrays mapped to flops in synthesis | proved by the sign-off's rtl check on the ECO's final netlist | met |
+| bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 with parked packets, survivors 2, 3 and 9 (argued equivalent or free by the interface) | same RTL and bench | met, survivors listed |
+| code coverage | 90% of lines and branches | 100% of lines and 99.9% of branches, 2 of 1,083 points excluded | same RTL and bench | met |
+
+## Release
+
+Release 1.0 is not made. It waits for one `make signoff` from a clean
+checkout that builds and judges both revisions, and that run does not fit
+one sitting yet: the base took 3 hours 38 minutes to a routed database, 1
+hour 55 minutes in its repair round and 1 hour 45 minutes in sign-off (run
+021), and the ECO about 40 minutes in its first stage, 1 hour 15 minutes
+to route, 1 hour 57 minutes in its round and 1 hour 44 minutes in sign-off
+(run 023): about 12 hours in all, with the base's sign-off beside the
+ECO's first stage, since a router and a sign-off run do not fit in memory
+side by side. Both revisions have a
+GDS, a final netlist and the hand-off views from their final runs, built
+from committed files but in separate runs, and neither is signed off: both
+are open on setup, slew and the 64-byte goal (see below).
 
 ## State
 
@@ -67,49 +93,51 @@ paths of runs 017 and 018, a context sweep no longer gated by reset for
 run 019's worst path, and parked packets for the 64-byte rate (C1, P2 to
 P7, Q1 to Q6).
 
-Closed: the specification, interface and integration documents; the review
-tables (R1 to R13, S1 to S6, M1 to M7, P1, C1 to C14, N1 to N5, F1 to F14);
-the full RTL at full size with all 14 macros; the self-checking testbench and
-a counter bench, all passing, the mutants check and code coverage; three
-Murphi models (`make model`); the constraints of both modes; the flow to GDS
-on a designed floorplan with a fixed outline, scan chains stitched by
-location, a designed clock trunk, global routing without overflow, detailed
-routing, and a repair round on the routed database that repairs on the
-routed wires, then routes every net again along the kept guides (1 hour 55
-minutes in run 021, 68 of them in the detailed router);
-`make signoff` with the project's own checks; CI. In run 019 the whole
-`signoff run` passed the bench on the RTL and on both netlists, coverage,
-mutants, equivalence of the synthesized netlist with the RTL, structure,
-crossings, placement, macros, the supply grid, power, DRC, LVS, the corners
-and parasitics, and, for the first time, the clocks (port register skew and
-clock slew), SDC, exceptions and constrained-endpoint checks, whose audits
-finished in the doubled time-out.
+Closed: the specification, interface and integration documents (clock
+latency at SS, TT and FF, both pin orders, port budgets per revision);
+the review tables (R1 to R13, S1 to S6, M1 to M7, P1, C1 to C14, N1 to N5,
+F1 to F14); the full RTL at full size with all 14 macros; the self-checking
+testbench and a counter bench, all passing, the mutants check and code
+coverage; three Murphi models (`make model`); the constraints of both modes
+and both revisions; the flow to GDS on a designed floorplan with a fixed
+outline, scan chains stitched by location, a designed clock trunk, global
+routing without overflow, detailed routing, and a repair round on the
+routed database; the ECO flow on the base's final database (pins placed
+from the integration notes' table, only the cells that the move needs
+changed, every net routed again along the kept guides, its own repair
+round, fill and GDS), whose sign-off shows the base's clock tree, macros,
+outline, other pins and logic unchanged (frozen) and the final netlist
+equivalent to the RTL; `make signoff` and `make views` for both
+revisions; the project's own checks; CI.
 
-Open, with their figures above and in `signoff/pending`: setup, where the
-repair round's resizer stops at about -19 ps on the completion tag's paths
-into the slot selects and routing every net again after it leaves -73.4 ps
-(run 021; an RTL change for those paths, tried in run 022, cleared them at
-placement but timed worse at global route, -157.9 ps against -127.3, and was
-not taken in); hold at SS at nine ingress port registers (-4.6 ps); slew at
-one pin; the 64-byte rate (38.18 of the 42 asked); the utilization of the
-fixed outline (59.1% routed, against 48%, review row F1); the cell count
-above the estimate; a whole `make signoff` from a clean checkout within five
-hours (run 021 took 3 hours 38 minutes to a routed database, the round 1
-hour 55 minutes and the sign-off 1 hour 45 minutes). The design is not
-signed off: run 021's sign-off was open on slack, electrical and the
-64-byte goal, and failed only on the pending row for the record, which it
-wrote and which is removed since.
+Open, with their figures above and in `signoff/pending`:
+
+- setup on the completion tag's paths into the slot selects (base -73.4 ps,
+  ECO -120.8 ps): the round's resizer stops there and routing every net
+  again after it adds the rest (the ECO's round took it from -96.5 ps to
+  -120.8 ps). Neither side of the slot selects has slack: their outgoing
+  paths into the window SRAMs fail too, so useful skew (run 024) cleared
+  40% of the total negative slack at global route but not these paths, and
+  an RTL change for them (run 022) timed worse at global route. The next
+  step is to move the tag compare a cycle ahead of the slot selects;
+- hold: base -4.6 ps at SS at nine ingress port registers, ECO -2.0 ps at
+  FF at nine moved completion inputs; the routed base keeps no hold margin
+  for flat timing at the tile;
+- slew over 320 ps at one pin (base) and seven (ECO);
+- the 64-byte rate (38.18 of the 42 asked);
+- the utilization of the fixed outline (59.1% routed against 48%, review
+  row F1) and the cell count above the estimate;
+- a whole `make signoff` of both revisions within six hours (about 12 now,
+  see Release).
 
 Known weaknesses, not yet tested or fixed: probes of the parked packets
 showed that the read table of 24 entries, shared by all queues, stops every
-queue's refills while queues hold 24 reads; the ECO revision has run
-through its first stage on run 021's final database (run 023: 1.52% of the
-standard cells changed, clock tree, macros, flops and other pins as in the
-base, the moved ports at +16.3 ps and better on a global route), and its
-detailed route, repair round, GDS and sign-off are still to finish; the
-hand-off views (`make views`, which now reads the ECO's budgets for its
-revision) have not been built from a final run, and release 1.0 waits for
-both revisions.
+queue's refills while queues hold 24 reads; a run with `--only sdc` that
+was to show the ECO's 489 ps entries failing on an SDC that gives those
+ports 400 ps did not finish in 30 minutes beside the sign-off and was
+stopped, so that the entries bind is seen only from the sign-off's sdc
+check passing on the right SDC; flat timing with the tile has not been
+run.
 
 ## Tools
 
