@@ -107,8 +107,10 @@ from the integration notes' table, only the cells that the move needs
 changed, every net routed again along the kept guides, its own repair
 round, fill and GDS), whose sign-off shows the base's clock tree, macros,
 outline, other pins and logic unchanged (frozen) and the final netlist
-equivalent to the RTL; `make signoff` and `make views` for both
-revisions; the project's own checks; CI.
+equivalent to the RTL; the hand-off views of both revisions (`make
+views`); the project's own checks; CI. `make signoff` without `VARIANT`
+builds and judges both revisions, but that combined run has not been made:
+each revision was judged by a run of its own.
 
 Open, with their figures above and in `signoff/pending`:
 
