@@ -76,10 +76,11 @@ hour 55 minutes in its repair round and 1 hour 45 minutes in sign-off (run
 to route, 1 hour 57 minutes in its round and 1 hour 44 minutes in sign-off
 (run 023): about 12 hours in all, with the base's sign-off beside the
 ECO's first stage, since a router and a sign-off run do not fit in memory
-side by side. Both revisions have a
-GDS, a final netlist and the hand-off views from their final runs, built
-from committed files but in separate runs, and neither is signed off: both
-are open on setup, slew and the 64-byte goal (see below).
+side by side. Both revisions have a GDS, a final netlist and the hand-off
+views from their final runs, built from committed files but in separate
+runs, and neither is signed off: both are open on setup, hold, slew and the
+64-byte goal, and the ECO's run failed on its missing record row, which is
+pending since (see below).
 
 ## State
 
