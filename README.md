@@ -137,9 +137,10 @@ Known weaknesses, not yet tested or fixed: probes of the parked packets
 showed that the read table of 24 entries, shared by all queues, stops every
 queue's refills while queues hold 24 reads; a run with `--only sdc` that
 was to show the ECO's 489 ps entries failing on an SDC that gives those
-ports 400 ps did not finish in 30 minutes beside the sign-off and was
-stopped, so that the entries bind is seen only from the sign-off's sdc
-check passing on the right SDC; flat timing with the tile has not been
+ports 400 ps was stopped after 30 minutes beside the sign-off and again
+after 50 minutes alone (in the whole run the sdc check ended with the
+timing audits, after 104 minutes), so that the entries bind is seen only
+from the sign-off's sdc check passing on the right SDC; flat timing with the tile has not been
 run.
 
 ## Tools
