@@ -188,7 +188,22 @@ else
 endif
 endif
 
-$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/5_3_eco.odb flow/final.tcl $(SETTINGS) FORCE
+# The timing ECO on the repaired database, for both revisions. TIMING_ECO=0
+# takes the round's database to fill as it is.
+TIMING_ECO ?= 1
+
+$(FLOW_DIR)/5_4_timing.inputs: private STAMP_TEXT = $(ROUTE_PASSES) timing $(TIMING_ECO)
+$(FLOW_DIR)/5_4_timing.inputs: $(FLOW_DIR)/5_3_eco.odb flow/timing_eco.tcl flow/routing.tcl $(SETTINGS) $(if $(filter eco,$(VARIANT)),$(ECO_SCRIPTS)) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/5_4_timing.odb: $(FLOW_DIR)/5_4_timing.inputs
+ifeq ($(TIMING_ECO),0)
+	cp $(FLOW_DIR)/5_3_eco.odb $@
+else
+	$(ROUTE_ENV) VRX_VARIANT=$(VARIANT) $(HEAVY) $(OPENROAD) flow/timing_eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_timing.log
+endif
+
+$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/5_4_timing.odb flow/final.tcl $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs

@@ -218,3 +218,13 @@ proc report_moved_ports {} {
         report_checks -to $outputs -path_delay $delay -group_path_count 3 -format end -digits 1
     }
 }
+
+# The base as the ECO's first stage found it, with its clock tree frozen
+proc read_base {} {
+    global build_dir
+    set file [open $build_dir/5_1_base.dict]
+    set base [read $file]
+    close $file
+    freeze_clock_tree $base
+    return $base
+}

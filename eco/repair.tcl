@@ -6,24 +6,12 @@ source [file join [file dirname [info script]] frozen.tcl]
 load_stage 5_2_detail_route.odb
 set ::clock_tree_built 1
 
-# Routed parasitics before and after the SDC, as in the base's round
-foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $build_dir/5_2_detail_route.spef
-}
-read_constraints $func_sdc
-read_constraints $project_root/eco/func.sdc
-foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $build_dir/5_2_detail_route.spef
-}
-set_parasitics
+read_routed $build_dir/5_2_detail_route.spef [list $func_sdc $project_root/eco/func.sdc]
 set_dont_use $dont_use
 
-set file [open $build_dir/5_1_base.dict]
-set base [read $file]
-close $file
+set base [read_base]
 set pins [pin_table]
 set moved [lmap pin $pins {lindex $pin 0}]
-freeze_clock_tree $base
 
 # The detailed route's markers, which its iterations could not clear
 set stuck [marker_nets $build_dir/5_2_detail_route_drc.rpt]
@@ -35,30 +23,7 @@ puts "before the round: $before"
 if {[lsearch -not [dict values $before] 0] < 0} {
     puts "nothing to repair"
 } else {
-    set before_round [cell_states]
-    repair_design -slew_margin $slew_margin
-    repair_timing -setup -setup_margin $round_setup_margin
-    repair_timing -hold -hold_margin $round_hold_margin
-    # Setup repair resizes and clones drivers, and their loads change again.
-    repair_design -slew_margin $slew_margin
-
-    legalize_changes $before_round
-
-    # Nets of new, resized or moved cells and of reconnected pins, the nets
-    # under a non-default rule, and those of the detailed route's markers
-    # lose their wires.
-    lassign [rewired_nets $before_round] touched swapped
-    set touched [dict merge $touched [rule_nets] $stuck]
-    remove_wires $touched
-    puts "[dict size $touched] nets get new guides, $swapped threshold swaps keep theirs"
-    route_unwired $build_dir/5_3_eco_congestion.rpt
-
-    # Every net is routed again along the kept guides (remove_every_wire),
-    # and rerouted long nets can break antenna rules again.
-    remove_every_wire
-    route_in_detail $build_dir/5_3_eco_drc.rpt
-
-    reroute_markers $build_dir/5_3_eco_drc.rpt $build_dir/5_3_eco_congestion.rpt
+    repair_routed 5_3_eco $stuck $round_hold_margin
 }
 
 # The ECO's own limits, against the base

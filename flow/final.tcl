@@ -1,7 +1,7 @@
 # Fill, final checks, and the database, DEF and netlist for sign-off and hand-off
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 5_3_eco.odb
+load_stage 5_4_timing.odb
 
 # Fill every gap in the rows. The filler takes fill of the gap's neighbours'
 # threshold flavour, so SLVT cells need SLVT fill (DPL-0050).

@@ -198,7 +198,10 @@ proc remove_wires {nets} {
 # different scan flops' pins, each about 35 minutes in, after the previous
 # pin's net had been rerouted. Every net therefore loses its wires once the
 # new guides are in, and the router routes the whole block again along the
-# kept guides, with pin access computed afresh.
+# kept guides, with pin access computed afresh. Run 025 tried again with
+# wires kept, the nets of cells beside the changes (0.2 um) routed afresh
+# too: the router stopped so in its third pass, 45 minutes in, on a scan
+# flop's SI pin.
 proc remove_every_wire {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -238,4 +241,56 @@ proc reroute_markers {drc_report congestion_report} {
         global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion_report
         route_in_detail $drc_report
     }
+}
+
+# Routed parasitics over placement estimates, around the SDC. The resizer
+# estimates each net that it changes only where estimates exist: read alone,
+# the routed parasitics left such nets with no wire at all (EST-0027), and
+# run 021's round read -19.2 ps for paths that routed at -73.4 ps. The SDC
+# picks the register at the mean clock arrival for the port budgets as it is
+# read, so the routed parasitics go in first. Read the other way round, the
+# budgets counted from a register picked without wires, and hold read
+# -38.9 ps at 683 endpoints instead of -25.0 ps at 253. The SPEF is read
+# again after the SDC, because the port loads that it sets are timed only
+# from the next read.
+proc read_routed {spef sdcs} {
+    global corner_libs
+    set_parasitics
+    estimate_parasitics -placement
+    foreach corner [dict keys $corner_libs] {
+        read_spef -corner $corner $spef
+    }
+    foreach sdc $sdcs {
+        read_constraints $sdc
+    }
+    foreach corner [dict keys $corner_libs] {
+        read_spef -corner $corner $spef
+    }
+}
+
+# One repair on the routed database: slew, setup, hold at the given margin,
+# and slew again, since setup repair resizes and clones drivers. Only the
+# changed cells are legalized. Nets of new, resized or moved cells and of
+# reconnected pins, the nets under a non-default rule and the markers' nets
+# get new guides between the old wires; then every net is routed again
+# along the guides (remove_every_wire), and rerouted long nets can break
+# antenna rules again, which route_in_detail repairs. The reports are
+# named from stem.
+proc repair_routed {stem stuck hold_margin} {
+    global build_dir slew_margin round_setup_margin
+    set before [cell_states]
+    repair_design -slew_margin $slew_margin
+    repair_timing -setup -setup_margin $round_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    repair_design -slew_margin $slew_margin
+    legalize_changes $before
+
+    lassign [rewired_nets $before] touched swapped
+    set touched [dict merge $touched [rule_nets] $stuck]
+    remove_wires $touched
+    puts "[dict size $touched] nets get new guides, $swapped threshold swaps keep theirs"
+    route_unwired $build_dir/${stem}_congestion.rpt
+    remove_every_wire
+    route_in_detail $build_dir/${stem}_drc.rpt
+    reroute_markers $build_dir/${stem}_drc.rpt $build_dir/${stem}_congestion.rpt
 }

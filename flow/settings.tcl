@@ -96,6 +96,11 @@ set hold_margin 0
 # in the round, 42 slew misses at sign-off).
 set round_setup_margin 10
 set round_hold_margin 3
+# The timing ECO after the round leaves hold margin for flat timing at the
+# tile, where hold inside a block reads a few ps worse than alone, and for
+# sign-off, which read run 021's ingress port registers 5 ps worse at SS
+# than the flow did.
+set eco_hold_margin 8
 set slew_margin 10
 set antenna_iterations 5
 set route_end_iteration 64
