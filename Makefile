@@ -188,9 +188,10 @@ else
 endif
 endif
 
-# The timing ECO on the repaired database, for both revisions. TIMING_ECO=0
-# takes the round's database to fill as it is.
-TIMING_ECO ?= 1
+# The timing ECO on the repaired database, for both revisions. It is off
+# by default (TIMING_ECO=0 takes the round's database to fill as it is):
+# run 025 lost the worst path in its route (-73.4 to -100.9 ps).
+TIMING_ECO ?= 0
 
 $(FLOW_DIR)/5_4_timing.inputs: private STAMP_TEXT = $(ROUTE_PASSES) timing $(TIMING_ECO)
 $(FLOW_DIR)/5_4_timing.inputs: $(FLOW_DIR)/5_3_eco.odb flow/timing_eco.tcl flow/routing.tcl $(SETTINGS) $(if $(filter eco,$(VARIANT)),$(ECO_SCRIPTS)) FORCE

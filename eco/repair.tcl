@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] frozen.tcl]
 load_stage 5_2_detail_route.odb
 set ::clock_tree_built 1
 
-read_routed $build_dir/5_2_detail_route.spef [list $func_sdc $project_root/eco/func.sdc]
+read_routed $build_dir/5_2_detail_route.spef [list $func_sdc $project_root/eco/func.sdc] 0
 set_dont_use $dont_use
 
 set base [read_base]

@@ -40,16 +40,16 @@ proc marker_nets {report} {
     set nets {}
     set file [open $report]
     foreach line [split [read $file] \n] {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source $sources {
-                if {[regexp {^net:(.+)$} $source -> name]} {
-                    set net [$block findNet $name]
-                    if {$net eq "NULL"} {
-                        set net [$block findNet [string map {\\ {}} $name]]
-                    }
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        dict set nets $name $net
-                    }
+        # The names keep the report's escapes, which a Tcl list would
+        # swallow: run 025's marker on read_data\[38\] was not found so.
+        if {[regexp {^\s*srcs:} $line]} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
                 }
             }
         }
@@ -245,18 +245,22 @@ proc reroute_markers {drc_report congestion_report} {
 
 # Routed parasitics over placement estimates, around the SDC. The resizer
 # estimates each net that it changes only where estimates exist: read alone,
-# the routed parasitics left such nets with no wire at all (EST-0027), and
-# run 021's round read -19.2 ps for paths that routed at -73.4 ps. The SDC
+# the routed parasitics leave such nets with no wire at all (EST-0027), and
+# run 021's round read -19.2 ps for paths that routed at -73.4 ps. The
+# rounds still read them alone (estimates 0), as in runs 021 and 023, since
+# a round with estimates has not been run. The SDC
 # picks the register at the mean clock arrival for the port budgets as it is
 # read, so the routed parasitics go in first. Read the other way round, the
 # budgets counted from a register picked without wires, and hold read
 # -38.9 ps at 683 endpoints instead of -25.0 ps at 253. The SPEF is read
 # again after the SDC, because the port loads that it sets are timed only
 # from the next read.
-proc read_routed {spef sdcs} {
+proc read_routed {spef sdcs {estimates 1}} {
     global corner_libs
     set_parasitics
-    estimate_parasitics -placement
+    if {$estimates} {
+        estimate_parasitics -placement
+    }
     foreach corner [dict keys $corner_libs] {
         read_spef -corner $corner $spef
     }

@@ -277,3 +277,13 @@ the figure.
      - --
      - --
      - --
+   * - 025
+     - 9a240ee: the timing ECO on run 021's repaired database, not taken in
+     - timing ECO, fill and GDS; not signed off
+     - -100.9
+     - -4,162
+     - +1.4
+     - 0
+     - 1
+     - --
+     - --
