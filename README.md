@@ -103,7 +103,8 @@ coverage; three Murphi models (`make model`); the constraints of both modes
 and both revisions; the flow to GDS on a designed floorplan with a fixed
 outline, scan chains stitched by location, a designed clock trunk, global
 routing without overflow, detailed routing, and a repair round on the
-routed database; the ECO flow on the base's final database (pins placed
+routed database (and a timing ECO stage after it, off by default since run
+025); the ECO flow on the base's final database (pins placed
 from the integration notes' table, only the cells that the move needs
 changed, every net routed again along the kept guides, its own repair
 round, fill and GDS), whose sign-off shows the base's clock tree, macros,
@@ -116,13 +117,20 @@ each revision was judged by a run of its own.
 Open, with their figures above and in `signoff/pending`:
 
 - setup on the completion tag's paths into the slot selects (base -73.4 ps,
-  ECO -120.8 ps): the round's resizer stops there and routing every net
-  again after it adds the rest (the ECO's round took it from -96.5 ps to
-  -120.8 ps). Neither side of the slot selects has slack: their outgoing
-  paths into the window SRAMs fail too, so useful skew (run 024) cleared
-  40% of the total negative slack at global route but not these paths, and
-  an RTL change for them (run 022) timed worse at global route. The next
-  step is to move the tag compare a cycle ahead of the slot selects;
+  ECO -120.8 ps): the tag compare, the selection of the matched read's
+  fields and the wire to the slot selects beside their window SRAMs do not
+  fit one cycle at SS. Five attempts have missed: the round's resizer (run
+  021), a decode beside the compare in the RTL (run 022, worse at global
+  route), useful skew at global route (run 024) and by clock-tree pads on
+  the routed tree (run 025: 3 of 202 branches move, the rest are held by
+  hold on the other side), and a timing ECO after the round (run 025),
+  whose resizer stopped at -54.5 ps and whose route took the worst path to
+  -100.9 ps, since its repaired nets to the far slot selects routed 34 to
+  41 fF long. Routing every net again after a repair costs the worst paths
+  more than the repairs gain, and keeping the other nets' wires stops the
+  router on a pin without access point (DRT-1231, runs 021 and 025). What
+  is left is the RTL, such as a register between the compare and the slot
+  selects;
 - hold: base -4.6 ps at SS at nine ingress port registers, ECO -2.0 ps at
   FF at nine moved completion inputs; the routed base keeps no hold margin
   for flat timing at the tile;
@@ -140,8 +148,11 @@ was to show the ECO's 489 ps entries failing on an SDC that gives those
 ports 400 ps was stopped after 30 minutes beside the sign-off and again
 after 50 minutes alone (in the whole run the sdc check ended with the
 timing audits, after 104 minutes), so that the entries bind is seen only
-from the sign-off's sdc check passing on the right SDC; flat timing with the tile has not been
-run.
+from the sign-off's sdc check passing on the right SDC; the rounds'
+resizer reads the nets that it changes as wireless (EST-0027), so run 021's
+round read -19.2 ps for paths that routed at -73.4 ps (the timing ECO reads
+them with estimates; a round so has not been run); flat timing with the
+tile has not been run.
 
 ## Tools
 
