@@ -15,7 +15,7 @@ Run 021's round reached -19.2 ps in its resizer and routed at -73.4 ps.
 The round read the routed parasitics and nothing else, so each net that
 the resizer made or changed had no parasitics at all: the resizer warns
 ``EST-0027 no estimated parasitics. Using wire load models``, and the
-kit's Liberty has no wire load, so such nets counted as wireless. The
+kit's Liberty defines no wire load, so such nets counted as wireless. The
 NAND2 that drives the worst path after the round drives 29.3 fF of new
 wire.
 
@@ -35,9 +35,10 @@ with a margin of 8 ps, and slew again, legalizes only the changed cells,
 gives the changed nets new guides between the old wires and routes every
 net again along the guides, as the round does. The hold margin covers two
 things: sign-off read run 021's ingress port registers at SS 5.2 ps worse
-than the flow (the port budgets count from a register that each tool
-picks at the mean clock arrival, and they pick different ones), and flat
-timing at the tile, where hold inside a block reads a few ps worse.
+than the flow (their input delay counts from the clock of a reference
+register at the mean arrival, 270.4 ps in the flow and 265.2 ps in
+sign-off), and flat timing at the tile, where hold inside a block reads a
+few ps worse.
 
 .. list-table::
    :header-rows: 1
@@ -83,14 +84,16 @@ Tried and not taken
        gate): setup -73.4 to -68.5 ps, TNS -7.82 to -7.77 ns, hold -11.0 ps
        before repair. The completion gate's 179 registers launch the worst
        paths (-73.4 ps) with 98.6 ps on their inputs, but their outgoing
-       hold slack is 8.0 ps against the 34.5 ps pad; the large taps fail
-       setup on both sides or keep under 6 ps of hold on one. Not taken.
+       hold slack is 8.0 ps against the 34.5 ps pad; the other failing
+       branches fail setup on both sides or lack the setup or hold slack
+       for a pad on the other side. Not taken.
    * - the resizer's threshold swaps alone (``repair_timing -sequence
        vt_swap``)
      - the resizer stopped with a segmentation fault in the global
-       router's callback on the first swap, in a session that had not
-       repaired slew first. Not followed up, since the setup paths'
-       cells are already mostly SLVT.
+       router's callback on its first move, run straight after reading
+       the database (the rounds, which repair slew first, swap thresholds
+       without it). Not followed up, since the worst paths' cells are
+       mostly SLVT already.
 
 Results
 -------
