@@ -198,10 +198,10 @@ proc remove_wires {nets} {
 # different scan flops' pins, each about 35 minutes in, after the previous
 # pin's net had been rerouted. Every net therefore loses its wires once the
 # new guides are in, and the router routes the whole block again along the
-# kept guides, with pin access computed afresh. Run 025 tried again with
-# wires kept, the nets of cells beside the changes (0.2 um) routed afresh
-# too: the router stopped so in its third pass, 45 minutes in, on a scan
-# flop's SI pin.
+# kept guides, with pin access computed afresh. Run 025 kept the wires
+# twice more, once with the nets of cells beside the changes routed afresh
+# too, once after a hold repair alone: the router stopped so in its third
+# and fourth passes.
 proc remove_every_wire {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {

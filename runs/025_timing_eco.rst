@@ -76,6 +76,13 @@ Tried and not taken
        ``u_run_tracker.command[0][306]``'s SI pin, an unchanged scan
        flop. Each such stop costs a pass; the stage keeps routing every
        net again.
+   * - hold and slew only, with the wires of unchanged nets kept
+       (``runs/scripts/025_hold_keep.tcl``): 385 hold buffers and 8 slew
+       buffers, 1,774 nets with new guides
+     - setup stayed at -73.4 ps and hold reached +8.0 ps before the route.
+       The router's passes left 1,666, 122 and 85 violations, and it
+       stopped at the start of its fourth pass, 38 minutes in, on DRT-1231
+       at ``u_ingress.stage_write_data[302]``'s D pin.
    * - useful skew by clock-tree pads (``runs/scripts/025_branch_skew.tcl``,
        timed, not routed): a padded branch (a tap, a clock gate, a port
        buffer) is moved by one pad where only one side of its registers
@@ -134,7 +141,9 @@ reroute of such a net has not been run.
 The stage is not taken into the flow (``TIMING_ECO=0`` by default), and
 the base stays run 021. Routing every net again after a repair costs the
 worst paths more than the repairs gain, with estimates or without them,
-as in runs 021 and 023.
+as in runs 021 and 023, and a route that keeps the other nets' wires
+stops on a pin without access point, whether the repair touched 1,774 nets
+or 10,663. The base's hold miss (-4.6 ps at SS) therefore stays too.
 
 .. image:: 025_timing_eco.png
    :width: 450

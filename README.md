@@ -133,7 +133,10 @@ Open, with their figures above and in `signoff/pending`:
   selects;
 - hold: base -4.6 ps at SS at nine ingress port registers, ECO -2.0 ps at
   FF at nine moved completion inputs; the routed base keeps no hold margin
-  for flat timing at the tile;
+  for flat timing at the tile. A hold repair to 8 ps on the routed base
+  (run 025) took 385 buffers and kept setup, but its route with the other
+  nets' wires kept stopped on DRT-1231, and routing every net again costs
+  setup;
 - slew over 320 ps at one pin (base) and seven (ECO);
 - the 64-byte rate (38.18 of the 42 asked);
 - the utilization of the fixed outline (59.1% routed against 48%, review
