@@ -76,11 +76,16 @@ hour 55 minutes in its repair round and 1 hour 45 minutes in sign-off (run
 to route, 1 hour 57 minutes in its round and 1 hour 44 minutes in sign-off
 (run 023): about 12 hours in all, with the base's sign-off beside the
 ECO's first stage, since a router and a sign-off run do not fit in memory
-side by side. Both revisions have a GDS, a final netlist and the hand-off
-views from their final runs, built from committed files but in separate
-runs, and neither is signed off: both are open on setup, hold, slew and the
-64-byte goal, and the ECO's run failed on its missing record row, which is
-pending since (see below).
+side by side. The steps that take turns for memory (each detailed route,
+each round and each sign-off run) alone add up to about 10 hours at 8
+threads, more than a sitting of 8 hours, so the release run has to become
+shorter before it can be made: a round that keeps the wires of unchanged
+nets would save about an hour a round, but stopped the router on a pin
+without access point in runs 021 and 025. Both revisions have a GDS, a
+final netlist and the hand-off views from their final runs, built from
+committed files but in separate runs, and neither is signed off: both are
+open on setup, hold, slew and the 64-byte goal, and the ECO's run failed
+on its missing record row, which is pending since (see below).
 
 ## State
 
