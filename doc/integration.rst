@@ -176,7 +176,9 @@ repairs hold with a margin of 10 ps, but the repair round on the routed
 block aims at 3 ps only, and run 021's sign-off reads hold at +0.1 ps at
 FF, +1.3 ps at TT and -4.6 ps at SS (the ingress port registers). The base
 therefore leaves no margin for flat timing; a later round must repair hold
-to about 8 ps before the block is timed flat. Flat timing with the tile has
+to about 8 ps before the block is timed flat. Run 025 made that repair on
+the routed base (385 buffers, setup unchanged), but its route stopped
+before the end, so no database with the margin exists yet. Flat timing with the tile has
 not been run. Both clocks must reach the block's clock pins with their rising
 edges aligned, as the block's SDC assumes.
 
