@@ -161,6 +161,18 @@ ECO keeps the base's flops and logic, so the Makefile now hands it the
 base's list, and run again so on the same netlist it passes (16 chains,
 20,662 scan flops, 1,595 bits through each).
 
+Recorded sign-off
+-----------------
+
+``make signoff VARIANT=eco SIGNOFF_FLOW=0 RECORD=1 THREADS=12`` on the same
+final database at commit 0f2165c, the whole ``signoff run`` at 12 threads
+in 1 hour 37 minutes, with the pending row for the record removed.
+Verdict: SIGNOFF OPEN for ``vrx-eco``, open only on slack, electrical and
+the 64-byte goal, each listed in ``signoff/pending``, with the same figures
+as above (setup -120.8 ps at SS, 256 endpoints; hold -2.0 ps at FF; 7 slew
+pins, worst 409.6 ps); frozen and the 25 other checks pass. The run wrote
+the ECO's 21 figures to ``runs/signoff.csv``.
+
 The placed layout after the first stage, and the final layout:
 
 .. image:: 023_eco_on_run_021.png
