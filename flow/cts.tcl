@@ -675,6 +675,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set setup_iterations 400
 set cts_hold_margin 10
+# Setup is repaired past zero, because the placement estimate reads the
+# long select wires short. Run 021's worst path read -41.4 ps here and
+# -73.4 ps after routing and the repair round.
+set cts_setup_margin 30
 
 # The clock cells stay as built. Repair would otherwise resize trunk
 # buffers to bring a clock gate's clock later.
@@ -687,7 +691,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "[llength $clock_cells] clock cells kept from repair"
-repair_timing -setup -max_iterations $setup_iterations
+repair_timing -setup -setup_margin $cts_setup_margin -max_iterations $setup_iterations
 
 # The placement estimate gives the long write-data wires into the SRAMs
 # about twice their routed delay (run 018: 38 ps where the route gave 18),

@@ -93,9 +93,10 @@ set setup_margin 0
 set hold_margin 0
 # The repair round aims past the limits, because its reroute and sign-off's
 # own extraction move slack and slew by a few percent (run 019: setup +0.1 ps
-# in the round, 42 slew misses at sign-off).
+# in the round, 42 slew misses at sign-off). Sign-off read run 021's ingress
+# port registers' hold 5 ps worse at SS than the flow did.
 set round_setup_margin 10
-set round_hold_margin 3
+set round_hold_margin 8
 # The timing ECO after the round leaves hold margin for flat timing at the
 # tile, where hold inside a block reads a few ps worse than alone, and for
 # sign-off, which read run 021's ingress port registers 5 ps worse at SS

@@ -287,6 +287,22 @@ module vrx_desc_fetch #(
     completion_error <= dmar_cpl_error;
   end
 
+  // Tag compare, made a cycle ahead on the value that the port register
+  // takes, so the lookup starts from a register. Only entries valid in that
+  // cycle compare, so a read issued in the cycle before cannot match. No
+  // real completion is lost by it, since a request leaves the port register
+  // a cycle after its issue.
+  logic [9:0]                   tag_next;
+  logic [OUTSTANDING_READS-1:0] tag_equal;
+
+  assign tag_next = dmar_cpl_ready ? dmar_cpl_tag : completion_tag;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < OUTSTANDING_READS; k++) begin
+      tag_equal[k] <= entry_valid[k] & (entry_tag[k] == tag_next);
+    end
+  end
+
   // Ready is also high in the cycle that checks the port register's
   // completion, which is certain once its lookup is done and no write is
   // pending. A window write that a window read delays moves into the
@@ -334,7 +350,7 @@ module vrx_desc_fetch #(
     wrap_next = 1'b0;
     for (int k = 0; k < OUTSTANDING_READS; k++) begin
       pending_entry[k] = write_pending & (pending_index == INDEX_BITS'(k));
-      match_next[k] = entry_valid[k] & ~entry_done[k] & ~pending_entry[k] & (entry_tag[k] == completion_tag);
+      match_next[k] = entry_valid[k] & ~entry_done[k] & ~pending_entry[k] & tag_equal[k];
       first_next = first_next | (entry_first[k] & {2{match_next[k]}});
       last_next = last_next | (entry_last[k] & {2{match_next[k]}});
       rotation_next = rotation_next | (entry_rotation[k] & {2{match_next[k]}});

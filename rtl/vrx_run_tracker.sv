@@ -1402,9 +1402,29 @@ module vrx_run_tracker #(
     end
   end
 
-  assign direct_behind_loop = park_insert & (park_entry == arrival_entry);
+  // Deadline sums for every entry and both insert waits, made beside the
+  // queue lookup, so only a select follows it
+  logic [15:0] entry_deadline [CACHE_ENTRIES];
+  logic [15:0] arrival_deadline;
+  logic [15:0] insert_deadline;
+  logic        arrival_at_insert;
+
+  always_comb begin
+    arrival_deadline = '0;
+    arrival_at_insert = 1'b0;
+    for (int k = 0; k < CACHE_ENTRIES; k++) begin
+      entry_deadline[k] = tick + entry_wait[k];
+      arrival_deadline = arrival_deadline | (entry_deadline[k] & {16{arrival_match[k]}});
+      arrival_at_insert = arrival_at_insert | (arrival_match[k] & (park_entry == ENTRY_BITS'(k)));
+    end
+  end
+
+  // Written as a select of two sums, which synthesis would otherwise share.
+  assign insert_deadline = ((tick + wait_written_value) & {16{park_wait_stale}})
+                         | ((tick + park_wait) & {16{~park_wait_stale}});
+  assign direct_behind_loop = park_insert & arrival_at_insert;
   assign direct_before = direct_behind_loop ? loop_slot : entry_tail[arrival_entry];
-  assign direct_deadline = tick + (direct_behind_loop ? insert_wait : entry_wait[arrival_entry]);
+  assign direct_deadline = direct_behind_loop ? insert_deadline : arrival_deadline;
 
   assign release_next = slot_next[park_slot];
   assign release_last = entry_tail[slot_entry[park_slot]] == park_slot;
