@@ -36,10 +36,29 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
-# Hold only. Setup repair on the route's estimates routes every change
-# again, and with some thousand endpoints failing its first pass had not
-# ended after 40 minutes. Setup is repaired after the clock tree and again
-# on the routed database.
+# Setup and hold on the route's estimates. These read run 026's block at
+# -88.6 ps with 984 endpoints failing, where the placement estimates after
+# the tree had read -50.7 ps with 159. The clock cells stay as built, as in
+# the tree's repair. The changed nets are routed again only after the
+# repair: with the incremental route open during it, a trial on run 026
+# stopped on GRT-0228 (an edge usage of 65535) after 26 minutes.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]] && [regexp {^(clk_|ctl_clk_)|_delay_|_clock$|_drive$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend clock_cells $inst
+    }
+}
+repair_timing -setup -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+foreach inst $clock_cells {
+    $inst setDoNotTouch 0
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

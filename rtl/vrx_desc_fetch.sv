@@ -292,15 +292,22 @@ module vrx_desc_fetch #(
   // cycle compare, so a read issued in the cycle before cannot match. No
   // real completion is lost by it, since a request leaves the port register
   // a cycle after its issue.
-  logic [9:0]                   tag_next;
+  // The port's tag and the held one are compared apart and selected last,
+  // since the port's tag arrives late in the cycle.
   logic [OUTSTANDING_READS-1:0] tag_equal;
+  logic [OUTSTANDING_READS-1:0] port_tag_equal;
+  logic [OUTSTANDING_READS-1:0] held_tag_equal;
 
-  assign tag_next = dmar_cpl_ready ? dmar_cpl_tag : completion_tag;
+  always_comb begin
+    for (int k = 0; k < OUTSTANDING_READS; k++) begin
+      port_tag_equal[k] = entry_tag[k] == dmar_cpl_tag;
+      held_tag_equal[k] = entry_tag[k] == completion_tag;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < OUTSTANDING_READS; k++) begin
-      tag_equal[k] <= entry_valid[k] & (entry_tag[k] == tag_next);
-    end
+    tag_equal <= entry_valid & ((port_tag_equal & {OUTSTANDING_READS{dmar_cpl_ready}})
+                              | (held_tag_equal & {OUTSTANDING_READS{~dmar_cpl_ready}}));
   end
 
   // Ready is also high in the cycle that checks the port register's

@@ -846,12 +846,18 @@ module vrx_run_tracker #(
   logic        s_advance;
   logic [$clog2(CACHE_ENTRIES)-1:0] s_index;
   logic [14:0] s_pos_new;
+  logic [14:0] s_pos_less;
+  logic [14:0] s_pos_step;
   logic        s_wrap_new;
+  logic        s_forward;
+  logic        s_pos_over;
   entry_t      state_now;
+
+  assign s_forward = hit & s_advance & (s_index == hit_index);
 
   always_comb begin
     state_now = state;
-    if (hit & s_advance & (s_index == hit_index)) begin
+    if (s_forward) begin
       state_now.ring.pos = s_pos_new;
       state_now.ring.wrap = s_wrap_new;
     end
@@ -1640,6 +1646,21 @@ module vrx_run_tracker #(
   assign command_pop = ~command_queue_empty & cmd_ready;
   assign command_occupancy = (command_write_pointer - command_read_pointer) + 3'(command_last_valid);
 
+  // Used descriptor address for each position that the forward can give,
+  // summed beside the position's compare. Written as selects of separate
+  // sums, which synthesis would otherwise share.
+  logic [59:0] used_address_held;
+  logic [59:0] used_address_less;
+  logic [59:0] used_address_step;
+  logic [59:0] used_address;
+
+  assign used_address_held = l_config.base + 60'(state.ring.pos);
+  assign used_address_less = l_config.base + 60'(s_pos_less);
+  assign used_address_step = l_config.base + 60'(s_pos_step);
+  assign used_address = (used_address_held & {60{~s_forward}})
+                      | (used_address_less & {60{s_forward & s_pos_over}})
+                      | (used_address_step & {60{s_forward & ~s_pos_over}});
+
   always_comb begin
     command_new.queue_id = l_op.queue_id;
     command_new.length = l_op.length;
@@ -1651,7 +1672,7 @@ module vrx_run_tracker #(
     command_new.address = taken_address;
     command_new.buffer_length = taken_length;
     command_new.id = taken_id;
-    command_new.used_address = l_config.base + 60'(state_now.ring.pos);
+    command_new.used_address = used_address;
     command_new.used_wrap = state_now.ring.wrap;
     command_new.vector = l_config.vector;
     command_new.coal_count = l_config.coal_count;
@@ -1785,7 +1806,6 @@ module vrx_run_tracker #(
   logic [15:0] s_limit;
   logic [15:0] s_size;
   logic [59:0] s_base;
-  logic        s_pos_over;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1809,7 +1829,9 @@ module vrx_run_tracker #(
   end
 
   assign s_pos_over = {1'b0, s_pos_base} >= s_limit;
-  assign s_pos_new = s_pos_over ? 15'({1'b0, s_pos_base} - s_limit) : s_pos_base + 15'(s_take);
+  assign s_pos_less = 15'({1'b0, s_pos_base} - s_limit);
+  assign s_pos_step = s_pos_base + 15'(s_take);
+  assign s_pos_new = s_pos_over ? s_pos_less : s_pos_step;
   assign s_wrap_new = s_wrap_base ^ s_pos_over;
 
   // Stage T: next read position, before the ring end
