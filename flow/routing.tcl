@@ -212,6 +212,82 @@ proc remove_every_wire {} {
     remove_wires $nets
 }
 
+# Nets of the pins that a detailed route names in its log as having no
+# access point. The names keep the log's escapes, as findInst wants them.
+proc unreachable_pin_nets {log} {
+    set block [ord::get_db_block]
+    set file [open $log]
+    set said [read $file]
+    close $file
+    set nets {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $said] {
+        set split [string last / $pin]
+        set owner [string range $pin 0 [expr {$split - 1}]]
+        set terminal [string range $pin [expr {$split + 1}] end]
+        set net NULL
+        if {$owner eq "PIN"} {
+            set port [$block findBTerm $terminal]
+            if {$port ne "NULL"} {
+                set net [$port getNet]
+            }
+        } else {
+            set inst [$block findInst $owner]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $owner]]
+            }
+            if {$inst ne "NULL" && [$inst findITerm $terminal] ne "NULL"} {
+                set net [[$inst findITerm $terminal] getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            puts "pin $pin is not in the design"
+        } elseif {![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+
+# Detailed routing with the wires of unchanged nets kept. A kept wire can end
+# on a scan flop's M2 pin shape on one side of a gcell line while the pin's
+# access point lies on the other side. A worker whose edge is that line then
+# finds the pin from the wire but no access point in its box, and the router
+# stops (DRT-1231) at the end of that batch of workers, naming the pins only
+# in its log. So each try's log is teed to a file, the nets of the named
+# pins lose their wires and get new guides, and the route runs again, at
+# most the given number of tries.
+proc route_keeping_wires {stem tries} {
+    global build_dir
+    for {set try 1} {$try <= $tries} {incr try} {
+        set log $build_dir/${stem}_route_$try.log
+        set start [clock seconds]
+        utl::teeFileBegin $log
+        set failed [catch {route_in_detail $build_dir/${stem}_drc.rpt} message]
+        utl::teeFileEnd
+        set minutes [expr {([clock seconds] - $start) / 60.0}]
+        if {!$failed} {
+            puts [format "route try %d ended in %.1f minutes with %d markers" $try $minutes [drt::detailed_route_num_drvs]]
+            return $try
+        }
+
+        set file [open $log]
+        set said [read $file]
+        close $file
+        set pass "pin access"
+        foreach {match number} [regexp -all -inline {Start (\d+)\S* \S+ (?:tiles )?iteration} $said] {
+            set pass "pass $number"
+        }
+        set nets [unreachable_pin_nets $log]
+        puts [format "route try %d stopped after %.1f minutes in %s: %s, nets %s" $try $minutes $pass $message [dict keys $nets]]
+        if {![string match *DRT-1231* $message] || [dict size $nets] == 0 || $try == $tries} {
+            error "route try $try: $message"
+        }
+
+        remove_wires $nets
+        route_unwired $build_dir/${stem}_congestion.rpt
+    }
+}
+
 # A fresh global route of the nets without wires, with the wires of all
 # others as blockages. The incremental route stalls on a routed database in
 # a new session: on the base round's 3,834 nets it stayed in its maze

@@ -287,3 +287,43 @@ the figure.
      - 1
      - --
      - --
+   * - 026
+     - a7b9e2c
+     - global route, timing on its estimates
+     - -88.6
+     - -18,480
+     - 0.0
+     - 0
+     - --
+     - 28,068
+     - --
+   * - 027
+     - 68f8994
+     - detailed route, flow extraction
+     - -37.4
+     - -489
+     - -28.2
+     - 0
+     - 0
+     - 28,229
+     - --
+   * - 027
+     - 68f8994
+     - repair round, final; not signed off
+     - -104.3
+     - -2,081
+     - -0.6
+     - 0
+     - 0
+     - --
+     - --
+   * - 028
+     - run 021's repaired database, hold repair with kept wires (``runs/scripts/028_keep_retry.tcl``)
+     - detailed route, flow extraction
+     - -75.3
+     - -7,667
+     - +1.7 (FF)
+     - 0
+     - 0
+     - --
+     - --

@@ -134,9 +134,18 @@ Open, with their figures above and in `signoff/pending`:
   -100.9 ps, since its repaired nets to the far slot selects routed 34 to
   41 fF long. Routing every net again after a repair costs the worst paths
   more than the repairs gain, and keeping the other nets' wires stops the
-  router on a pin without access point (DRT-1231, runs 021 and 025). What
-  is left is the RTL, such as a register between the compare and the slot
-  selects;
+  router on a pin without access point (DRT-1231, runs 021 and 025). Since
+  then (commits a7b9e2c and 68f8994, not yet signed off), the completion
+  tag is compared a cycle ahead, park deadlines and used descriptor
+  addresses are summed beside their lookups, and setup is repaired on the
+  global route's estimates: run 027 reached -39.7 ps at global route and
+  -37.4 ps (TNS -0.5 ns) after detailed routing, flow extraction, but its
+  round, which routes every net again, left -104.3 ps. Run 028 found the
+  cause of DRT-1231 (kept M2 wires that end across a gcell line from the
+  pin's access point) and routed a hold repair with kept wires clean once
+  the stopping net was rerouted (setup -75.3 ps on run 021's database, 1.9
+  ps off). The next step is a round with kept wires on run 027's route,
+  then sign-off and the ECO on it;
 - hold: base -4.6 ps at SS at nine ingress port registers, ECO -2.0 ps at
   FF at nine moved completion inputs; the routed base keeps no hold margin
   for flat timing at the tile. A hold repair to 8 ps on the routed base
