@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] routing.tcl]
 load_stage 5_2_detail_route.odb
 set ::clock_tree_built 1
 
-read_routed $build_dir/5_2_detail_route.spef [list $func_sdc] 0
+read_routed $build_dir/5_2_detail_route.spef [list $func_sdc]
 set_dont_use $dont_use
 
 # The detailed route's markers, which its iterations could not clear

@@ -192,16 +192,10 @@ proc remove_wires {nets} {
     }
 }
 
-# After a repair, an unchanged cell's pin can lose its access point beside
-# the cells that the repair placed, and the router then stops on it
-# (DRT-1231). In run 021's round it stopped so three times, on three
-# different scan flops' pins, each about 35 minutes in, after the previous
-# pin's net had been rerouted. Every net therefore loses its wires once the
-# new guides are in, and the router routes the whole block again along the
-# kept guides, with pin access computed afresh. Run 025 kept the wires
-# twice more, once with the nets of cells beside the changes routed afresh
-# too, once after a hold repair alone: the router stopped so in its third
-# and fourth passes.
+# Every net loses its wires, and the router routes the whole block again
+# along the kept guides, with pin access computed afresh. The ECO's route
+# after the pin move does so; the repair rounds did until run 028 found why
+# a route with kept wires stopped on DRT-1231 (landing_nets).
 proc remove_every_wire {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -322,9 +316,9 @@ proc reroute_markers {drc_report congestion_report} {
 # Routed parasitics over placement estimates, around the SDC. The resizer
 # estimates each net that it changes only where estimates exist: read alone,
 # the routed parasitics leave such nets with no wire at all (EST-0027), and
-# run 021's round read -19.2 ps for paths that routed at -73.4 ps. The
-# rounds still read them alone (estimates 0), as in runs 021 and 023, since
-# a round with estimates has not been run. The SDC
+# run 021's round read -19.2 ps for paths that routed at -73.4 ps. The base
+# round reads both since run 029; the ECO's round still reads the routed
+# parasitics alone (estimates 0), as in run 023. The SDC
 # picks the register at the mean clock arrival for the port budgets as it is
 # read, so the routed parasitics go in first. Read the other way round, the
 # budgets counted from a register picked without wires, and hold read
@@ -348,14 +342,116 @@ proc read_routed {spef sdcs {estimates 1}} {
     }
 }
 
+# A pin shape's corners on the die, for a cell's orientation
+proc placed_point {orient origin_x origin_y x y} {
+    switch $orient {
+        R0 { return [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]] }
+        MX { return [list [expr {$origin_x + $x}] [expr {$origin_y - $y}]] }
+        MY { return [list [expr {$origin_x - $x}] [expr {$origin_y + $y}]] }
+        R180 { return [list [expr {$origin_x - $x}] [expr {$origin_y - $y}]] }
+        default { error "orientation $orient not handled" }
+    }
+}
+
+# Whether a grid line lies between two coordinates, the first one's side
+# included
+proc grid_line_between {lines from to} {
+    set low [expr {min($from, $to)}]
+    set high [expr {max($from, $to)}]
+    foreach line $lines {
+        if {$line >= $low && $line <= $high && $line != $to} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# M2 shapes of a master's pin, kept by master and pin
+proc m2_pin_shapes {mterm} {
+    global m2_shapes_of
+    set key [[$mterm getMaster] getName]/[$mterm getName]
+    if {![info exists m2_shapes_of] || ![dict exists $m2_shapes_of $key]} {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M2"} {
+                    lappend boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }
+            }
+        }
+        dict set m2_shapes_of $key $boxes
+    }
+    return [dict get $m2_shapes_of $key]
+}
+
+# Nets whose kept M2 wire ends on a pin shape with a gcell line between that
+# end and the pin's stored access point. A router worker whose edge is that
+# line finds the pin through the wire but no access point in its box, and
+# the router stops (DRT-1231). Run 028 found the five stops of runs 021 and
+# 025 so, and 6,457 such nets on run 021's repaired database.
+proc landing_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "no gcell grid to count landings against"
+    }
+    set lines_x [$grid getGridX]
+    set lines_y [$grid getGridY]
+    if {[llength $lines_x] < 2 || [llength $lines_y] < 2} {
+        error "gcell grid has no lines"
+    }
+    set decoder [odb::dbWireDecoder]
+    set nets {}
+    set landings 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} continue
+        set points {}
+        $decoder begin $wire
+        while {1} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} break
+            if {($op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT)
+                && [[$decoder getLayer] getName] eq "M2"} {
+                lappend points {*}[lrange [$decoder getPoint] 0 1]
+            }
+        }
+        if {![llength $points]} continue
+        foreach iterm [$net getITerms] {
+            set boxes [m2_pin_shapes [$iterm getMTerm]]
+            set access [$iterm getPrefAccessPoints]
+            if {![llength $boxes] || ![llength $access]} continue
+            set inst [$iterm getInst]
+            lassign [$inst getOrigin] origin_x origin_y
+            set orient [$inst getOrient]
+            lassign [placed_point $orient $origin_x $origin_y {*}[[lindex $access 0] getPoint]] access_x access_y
+            foreach {x0 y0 x1 y1} $boxes {
+                lassign [placed_point $orient $origin_x $origin_y $x0 $y0] ax ay
+                lassign [placed_point $orient $origin_x $origin_y $x1 $y1] bx by
+                foreach {x y} $points {
+                    if {$x < min($ax, $bx) || $x > max($ax, $bx) || $y < min($ay, $by) || $y > max($ay, $by)} continue
+                    if {[grid_line_between $lines_x $x $access_x] || [grid_line_between $lines_y $y $access_y]} {
+                        incr landings
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+        }
+    }
+    puts "[dict size $nets] nets land on a pin across a gcell line from its access point ($landings landings)"
+    return $nets
+}
+
 # One repair on the routed database: slew, setup, hold at the given margin,
 # and slew again, since setup repair resizes and clones drivers. Only the
 # changed cells are legalized. Nets of new, resized or moved cells and of
-# reconnected pins, the nets under a non-default rule and the markers' nets
-# get new guides between the old wires; then every net is routed again
-# along the guides (remove_every_wire), and rerouted long nets can break
-# antenna rules again, which route_in_detail repairs. The reports are
-# named from stem.
+# reconnected pins, the nets under a non-default rule, the markers' nets and
+# the nets that land on a pin across a gcell line get new guides between the
+# old wires, and the router keeps every other net's wires. Routing every net
+# again cost run 027's round 67 ps of setup (-37.4 to -104.3 ps), where run
+# 028 kept the wires at a cost of 1.9 ps. Rerouted long nets can break
+# antenna rules again, which route_in_detail repairs. The reports are named
+# from stem.
 proc repair_routed {stem stuck hold_margin} {
     global build_dir slew_margin round_setup_margin
     set before [cell_states]
@@ -368,9 +464,10 @@ proc repair_routed {stem stuck hold_margin} {
     lassign [rewired_nets $before] touched swapped
     set touched [dict merge $touched [rule_nets] $stuck]
     remove_wires $touched
-    puts "[dict size $touched] nets get new guides, $swapped threshold swaps keep theirs"
+    set landing [landing_nets]
+    remove_wires $landing
+    puts "[dict size $touched] nets get new guides, $swapped threshold swaps keep theirs, [dict size $landing] landing nets are routed again"
     route_unwired $build_dir/${stem}_congestion.rpt
-    remove_every_wire
-    route_in_detail $build_dir/${stem}_drc.rpt
+    route_keeping_wires $stem 4
     reroute_markers $build_dir/${stem}_drc.rpt $build_dir/${stem}_congestion.rpt
 }
