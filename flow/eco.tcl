@@ -1,4 +1,4 @@
-# Repair round on the routed database: slew, setup, hold and antennas
+# Repair round on the routed database: slew, hold and antennas
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] routing.tcl]
 
@@ -20,7 +20,8 @@ if {[lsearch -not [dict values $before] 0] < 0} {
     exit
 }
 
-repair_routed 5_3_eco $stuck $round_hold_margin
+# Slew and hold only: see repair_routed.
+repair_routed 5_3_eco $stuck $round_hold_margin 0
 
 connect_supplies
 save_stage 5_3_eco.odb

@@ -192,20 +192,6 @@ proc remove_wires {nets} {
     }
 }
 
-# Every net loses its wires, and the router routes the whole block again
-# along the kept guides, with pin access computed afresh. The ECO's route
-# after the pin move does so; the repair rounds did until run 028 found why
-# a route with kept wires stopped on DRT-1231 (landing_nets).
-proc remove_every_wire {} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-    remove_wires $nets
-}
-
 # Nets of the pins that a detailed route names in its log as having no
 # access point. The names keep the log's escapes, as findInst wants them.
 proc unreachable_pin_nets {log} {
@@ -403,6 +389,7 @@ proc landing_nets {} {
     set decoder [odb::dbWireDecoder]
     set nets {}
     set landings 0
+    set accessed 0
     foreach net [$block getNets] {
         set wire [$net getWire]
         if {[$net isSpecial] || $wire eq "NULL"} continue
@@ -420,6 +407,9 @@ proc landing_nets {} {
         foreach iterm [$net getITerms] {
             set boxes [m2_pin_shapes [$iterm getMTerm]]
             set access [$iterm getPrefAccessPoints]
+            if {[llength $access]} {
+                incr accessed
+            }
             if {![llength $boxes] || ![llength $access]} continue
             set inst [$iterm getInst]
             lassign [$inst getOrigin] origin_x origin_y
@@ -438,6 +428,10 @@ proc landing_nets {} {
             }
         }
     }
+    # Without the router's access points nothing could be counted.
+    if {$accessed == 0} {
+        error "no pin has a stored access point"
+    }
     puts "[dict size $nets] nets land on a pin across a gcell line from its access point ($landings landings)"
     return $nets
 }
@@ -451,12 +445,16 @@ proc landing_nets {} {
 # again cost run 027's round 67 ps of setup (-37.4 to -104.3 ps), where run
 # 028 kept the wires at a cost of 1.9 ps. Rerouted long nets can break
 # antenna rules again, which route_in_detail repairs. The reports are named
-# from stem.
-proc repair_routed {stem stuck hold_margin} {
+# from stem. With setup 0 the round leaves setup alone: on run 027's route,
+# with placement estimates under the nets that it changed, the resizer took
+# the worst path from -31.0 to -54.7 ps before the route (run 029).
+proc repair_routed {stem stuck hold_margin {setup 1}} {
     global build_dir slew_margin round_setup_margin
     set before [cell_states]
     repair_design -slew_margin $slew_margin
-    repair_timing -setup -setup_margin $round_setup_margin
+    if {$setup} {
+        repair_timing -setup -setup_margin $round_setup_margin
+    }
     repair_timing -hold -hold_margin $hold_margin
     repair_design -slew_margin $slew_margin
     legalize_changes $before
