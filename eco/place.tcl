@@ -169,8 +169,9 @@ repair_timing -hold -hold_margin $hold_margin
 legalize_changes $before
 
 # Nets of changed cells and of the moved pins lose their wires, and so do the
-# nets under a non-default rule. They are routed from a new global route
-# between the base's other wires.
+# nets under a non-default rule and the nets that land on a pin across a
+# gcell line from its access point (landing_nets). They are routed from a
+# new global route between the base's other wires, which the route keeps.
 lassign [rewired_nets $before] touched swapped
 foreach name $moved {
     set net [[$block findBTerm $name] getNet]
@@ -180,7 +181,9 @@ foreach name $moved {
 }
 set touched [dict merge $touched [rule_nets]]
 remove_wires $touched
-puts "[dict size $touched] nets lose their wires, $swapped threshold swaps keep theirs"
+set landing [landing_nets]
+remove_wires $landing
+puts "[dict size $touched] nets lose their wires, $swapped threshold swaps keep theirs, [dict size $landing] landing nets are routed again"
 route_unwired $build_dir/5_1_global_route_congestion.rpt
 
 # The ECO's own limits

@@ -9,10 +9,9 @@ read_constraints $func_sdc
 read_constraints $project_root/eco/func.sdc
 set_parasitics
 
-# The first stage gave the changed nets new guides between the base's wires;
-# every net is then routed again along the guides (remove_every_wire).
-remove_every_wire
-route_in_detail $build_dir/5_2_detail_route_drc.rpt
+# The first stage gave the changed nets new guides between the base's
+# wires, which the route keeps.
+route_keeping_wires 5_2_detail_route 4
 connect_supplies
 save_stage 5_2_detail_route.odb
 
