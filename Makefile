@@ -158,7 +158,7 @@ $(FLOW_DIR)/1_synth.v: $(BASE_DIR)/1_synth.v
 	@mkdir -p $(@D) $(LOG_DIR)
 	cp $< $@
 
-ECO_SCRIPTS := eco/frozen.tcl eco/func.sdc doc/pins_eco.inc flow/routing.tcl $(SETTINGS)
+ECO_SCRIPTS := eco/frozen.tcl eco/func.sdc doc/pins_eco.inc flow/routing.tcl flow/ports.tcl $(SETTINGS)
 ROUTE_PASSES ?=
 ECO ?= 1
 ROUTE_ENV := $(STAGE_ENV) VRX_ROUTE_PASSES=$(ROUTE_PASSES)

@@ -1,6 +1,7 @@
 # ECO, first stage: DMA read pins to the upper east edge, repair of their nets, and a global route of the nets it touches
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow routing.tcl]
+source [file join [file dirname [info script]] .. flow ports.tcl]
 source [file join [file dirname [info script]] frozen.tcl]
 
 read_db $::env(VRX_BASE_ODB)
@@ -27,36 +28,6 @@ puts "[llength $pins] pins from the table"
 # Each port's buffer, or the tie cell of a constant output, goes beside its
 # pin. The repeaters behind a buffer were placed for the north edge, so they
 # are taken out and the repair buffers the new wire.
-proc is_repeater {inst} {
-    return [expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}]
-}
-
-proc only_sink {net} {
-    set sinks [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-    if {[llength $sinks] != 1 || [llength [$net getBTerms]]} {
-        return ""
-    }
-    return [lindex $sinks 0]
-}
-
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc signal_pin {inst direction} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq $direction} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 set port_buffers {}
 set repeaters {}
 foreach pin $pins {

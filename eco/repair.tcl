@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] frozen.tcl]
 load_stage 5_2_detail_route.odb
 set ::clock_tree_built 1
 
-read_routed $build_dir/5_2_detail_route.spef [list $func_sdc $project_root/eco/func.sdc] 0
+read_routed $build_dir/5_2_detail_route.spef [list $func_sdc $project_root/eco/func.sdc]
 set_dont_use $dont_use
 
 set base [read_base]
@@ -23,7 +23,8 @@ puts "before the round: $before"
 if {[lsearch -not [dict values $before] 0] < 0} {
     puts "nothing to repair"
 } else {
-    repair_routed 5_3_eco $stuck $round_hold_margin
+    # Slew and hold only, as in the base round: see repair_routed.
+    repair_routed 5_3_eco $stuck $round_hold_margin 0
 }
 
 # The ECO's own limits, against the base

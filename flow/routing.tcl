@@ -302,9 +302,8 @@ proc reroute_markers {drc_report congestion_report} {
 # Routed parasitics over placement estimates, around the SDC. The resizer
 # estimates each net that it changes only where estimates exist: read alone,
 # the routed parasitics leave such nets with no wire at all (EST-0027), and
-# run 021's round read -19.2 ps for paths that routed at -73.4 ps. The base
-# round reads both since run 029; the ECO's round still reads the routed
-# parasitics alone (estimates 0), as in run 023. The SDC
+# run 021's round read -19.2 ps for paths that routed at -73.4 ps. The
+# rounds read both since run 029. The SDC
 # picks the register at the mean clock arrival for the port budgets as it is
 # read, so the routed parasitics go in first. Read the other way round, the
 # budgets counted from a register picked without wires, and hold read
