@@ -327,3 +327,13 @@ the figure.
      - 0
      - --
      - --
+   * - 030
+     - 1e664e2 with run 027's global placement; port buffers beside their pins (``runs/scripts/030_port_buffers.tcl``), not taken in
+     - clock tree, placement estimates
+     - -95.3
+     - -3,083
+     - --
+     - --
+     - --
+     - --
+     - --
