@@ -188,10 +188,12 @@ else
 endif
 endif
 
-# The timing ECO on the repaired database, for both revisions. It is off
-# by default (TIMING_ECO=0 takes the round's database to fill as it is):
-# run 025 lost the worst path in its route (-73.4 to -100.9 ps).
-TIMING_ECO ?= 0
+# The timing ECO on the repaired database, for both revisions: slew and hold
+# again on the round's own wires, which left 19 slew misses and 5 hold
+# endpoints at sign-off in run 029. Run 025's, which still repaired setup
+# and routed every net again, lost the worst path (-73.4 to -100.9 ps).
+# TIMING_ECO=0 takes the round's database to fill as it is.
+TIMING_ECO ?= 1
 
 $(FLOW_DIR)/5_4_timing.inputs: private STAMP_TEXT = $(ROUTE_PASSES) timing $(TIMING_ECO)
 $(FLOW_DIR)/5_4_timing.inputs: $(FLOW_DIR)/5_3_eco.odb flow/timing_eco.tcl flow/routing.tcl $(SETTINGS) $(if $(filter eco,$(VARIANT)),$(ECO_SCRIPTS)) FORCE

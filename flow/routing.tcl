@@ -446,7 +446,9 @@ proc landing_nets {} {
 # antenna rules again, which route_in_detail repairs. The reports are named
 # from stem. With setup 0 the round leaves setup alone: on run 027's route,
 # with placement estimates under the nets that it changed, the resizer took
-# the worst path from -31.0 to -54.7 ps before the route (run 029).
+# the worst path from -31.0 to -54.7 ps before the route (run 029). Hold
+# buffers keep the setup margin too: run 029's worst routed path ran through
+# two hold buffers of its round into a window SRAM's write data (-47.9 ps).
 proc repair_routed {stem stuck hold_margin {setup 1}} {
     global build_dir slew_margin round_setup_margin
     set before [cell_states]
@@ -454,7 +456,7 @@ proc repair_routed {stem stuck hold_margin {setup 1}} {
     if {$setup} {
         repair_timing -setup -setup_margin $round_setup_margin
     }
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $round_setup_margin
     repair_design -slew_margin $slew_margin
     legalize_changes $before
 

@@ -1,5 +1,5 @@
-# Timing ECO on the repaired, routed database: the setup, hold and slew
-# misses that the round left, with hold repaired to a margin
+# Timing ECO on the repaired, routed database: the hold and slew misses
+# that the round's own route left, with hold repaired to a margin
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] routing.tcl]
 
@@ -38,7 +38,8 @@ if {[lsearch -not [dict values $before] 0] < 0} {
     exit
 }
 
-repair_routed 5_4_timing $stuck $eco_hold_margin
+# Slew and hold only, as in the round: see repair_routed.
+repair_routed 5_4_timing $stuck $eco_hold_margin 0
 
 if {$eco} {
     check_frozen $base $moved
