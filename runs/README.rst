@@ -327,6 +327,16 @@ the figure.
      - 0
      - --
      - --
+   * - 029
+     - 68f8994 to the detailed route (run 027), round of 14add25 with kept wires
+     - final, judged by sign-off (SIGNOFF OPEN)
+     - -47.9
+     - -1,363
+     - -2.1 (FF)
+     - 0
+     - 0
+     - 28,323
+     - 126,845
    * - 030
      - 1e664e2 with run 027's global placement; port buffers beside their pins (``runs/scripts/030_port_buffers.tcl``), not taken in
      - clock tree, placement estimates

@@ -10,9 +10,9 @@ four-slot window per queue, and a context cache of `CACHE_ENTRIES` (8) entries
 holds the active queues' ring state. The block is built flat in ASAP7 for
 1.125 GHz with 14 SRAM macros.
 
-| base revision (run 021) | ECO revision (run 023) |
+| base revision (run 029) | ECO revision (run 023) |
 |---|---|
-| ![base, run 021](runs/021_parked_packets.png) | ![ECO, run 023](runs/023_eco_on_run_021_final.png) |
+| ![base, run 029](runs/029_kept_wires.png) | ![ECO, run 023](runs/023_eco_on_run_021_final.png) |
 
 The block ships in two revisions with the same RTL, clock tree and macros:
 the base, with the DMA read pins on the north edge, and an ECO that moves
@@ -28,65 +28,66 @@ the plan in [doc/design_review.rst](doc/design_review.rst). Run records are in
 ## Targets
 
 Bench figures come from the `workload` and `cache` runs of the testbench on
-the RTL of commit 4eb2b1a, which both revisions share. That RTL holds the
-changes made after RTL freeze (parked packets, several reads in flight per
-queue, held used descriptors, `QSTATE.BUSY`, the scatter's header register
-in eight copies, registered window write selects and writeback slot choice,
-and a context sweep no longer gated by reset, which leave every port
-cycle-exact). Base figures come from run 021: the RTL of commit 4eb2b1a
-through the stages of commit dd2589c (placement to routing as in commit
-98548ef, then the repair round that routes every net again), judged by
-`make signoff RECORD=1` on its final database, which wrote
+the RTL of commit 68f8994 (run 029's sign-off), the same as on the RTL of
+commit 4eb2b1a that the ECO (run 023) carries. The RTL holds the changes
+made after RTL freeze (parked packets, several reads in flight per queue,
+held used descriptors, `QSTATE.BUSY`, the scatter's header register in
+eight copies, registered window write selects and writeback slot choice, a
+context sweep no longer gated by reset, and, after commit 4eb2b1a, the
+completion tag compared a cycle ahead and deadlines and used descriptor
+addresses summed beside their lookups), which leave every port
+cycle-exact. Base figures come from run 029: the
+RTL and stages of commit 68f8994 to the detailed route (run 027), then the
+repair round of commit 14add25, which keeps the wires of unchanged nets,
+fill and GDS, judged by `make signoff VARIANT=base RECORD=1`, which wrote
 `runs/signoff.csv`. ECO figures come from run 023: the ECO scripts of
-commit 8e8376c on run 021's final database, judged by `make signoff
+commit 8e8376c on run 021's final database (the previous base: setup
+-73.4 ps, hold -4.6 ps at SS, one slew pin), judged by `make signoff
 VARIANT=eco` at commit 33fbf23 and recorded in `runs/signoff.csv` by a
 second run at commit 0f2165c (SIGNOFF OPEN, the same figures). Timing is at the slow corner for setup
 and the fast one for hold, with the real SDC, 5% OCV and 27 ps uncertainty.
 
-| target | specification | base (run 021) | ECO (run 023) | state |
+| target | specification | base (run 029) | ECO (run 023, on run 021) | state |
 |---|---|---|---|---|
-| core clock | 888.9 ps (1.125 GHz) in every mode and corner | setup -73.4 ps at SS (369 endpoints, TNS -7.8 ns, the descriptor fetch's completion tag into its slot selects); hold -4.6 ps at SS at 9 ingress port registers, met at TT and FF | setup -120.8 ps at SS (256 endpoints, TNS -7.5 ns) on the same paths, -96.5 ps before its repair round; hold -2.0 ps at FF at 9 moved completion inputs, met at SS and TT | missed |
-| port budgets | base: 355 to 489 ps by interface; ECO: 489 ps on the DMA write outputs and read completion inputs, `dmaw_ready` 355 ps, `dmar_cpl_ready` 400 ps | setup met on every port; hold -4.6 ps at SS at 9 `rx_tdata` inputs | setup met on the moved ports (+36.0 ps on the worst path from a moved input, +69.8 ps at the worst moved output, flow extraction); hold -2.0 ps at FF at 9 `dmar_cpl_data` inputs | setup met; hold missed |
-| DMA write beats per 100 cycles, 1,500-byte packets | at least 99 | 100.0 | same RTL | met |
-| ingress beats per 100 cycles, same window | reported | 100.0 | same RTL | reported |
-| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 38.18 with queues picked at random and parked packets (21.45 before them, 13.95 at freeze; review row C1) | same RTL | missed |
-| one busy queue of 64-byte packets, per 100 cycles | reported | 5.6 (3.2 at freeze) | same RTL | reported |
-| first ingress beat to first DMA write beat | at most 10 cycles | 10 | same RTL | met |
-| cells | about 50,000 | 107,769 after synthesis | same netlist | over |
-| SLVT share | at most 25% | 11.1% of the synthesized cells; 6.3% of 123,746 standard cells routed | 6.7% of 123,468 standard cells routed | met |
-| outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block fills 59.1% of it | the same outline; the routed block fills 59.2% of it | die met; utilization missed |
+| core clock | 888.9 ps (1.125 GHz) in every mode and corner | setup -47.9 ps at SS (84 endpoints, TNS -1.36 ns: the context sweep count into the window SRAMs' write data through hold buffers of the round, then the completion tag compare from its port); hold -2.1 ps at FF at 5 endpoints (ingress `port_data` to `stage_write_data`) | setup -120.8 ps at SS (256 endpoints, TNS -7.5 ns) on the completion tag's paths into the slot selects, -96.5 ps before its repair round; hold -2.0 ps at FF at 9 moved completion inputs, met at SS and TT | missed |
+| port budgets | base: 355 to 489 ps by interface; ECO: 489 ps on the DMA write outputs and read completion inputs, `dmaw_ready` 355 ps, `dmar_cpl_ready` 400 ps | setup -34.0 ps from `dmar_cpl_tag` into the tag compare, met at every other input and every output (+62.0 ps at the worst); hold +1.0 ps at SS from the inputs (OpenROAD on the sign-off's SS extraction, `runs/scripts/029_port_slack.tcl`; FF not read so) | setup met on the moved ports (+36.0 ps on the worst path from a moved input, +69.8 ps at the worst moved output, flow extraction); hold -2.0 ps at FF at 9 `dmar_cpl_data` inputs | setup missed (base); hold missed (ECO) |
+| DMA write beats per 100 cycles, 1,500-byte packets | at least 99 | 100.0 | the same on the RTL of 4eb2b1a | met |
+| ingress beats per 100 cycles, same window | reported | 100.0 | the same on the RTL of 4eb2b1a | reported |
+| 64-byte packets per 100 cycles | at least 50 (44.4 is the bound of one write channel); 42 asked after freeze | 38.18 with queues picked at random and parked packets (21.45 before them, 13.95 at freeze; review row C1) | the same on the RTL of 4eb2b1a | missed |
+| one busy queue of 64-byte packets, per 100 cycles | reported | 5.6 (3.2 at freeze) | the same on the RTL of 4eb2b1a | reported |
+| first ingress beat to first DMA write beat | at most 10 cycles | 10 | the same on the RTL of 4eb2b1a | met |
+| cells | about 50,000 | 109,133 after synthesis | 107,769 after synthesis | over |
+| SLVT share | at most 25% | 6.1% of 126,845 standard cells routed | 6.7% of 123,468 standard cells routed | met |
+| outline | 1.4:1 at 48% of the routed block; die between 49,500 and 50,000 um2 | core 258.336 x 183.60 um (1.407:1), die 49,683 um2, fixed since RTL freeze; the routed block fills 59.71% of it | the same outline; the routed block fills 59.2% of it | die met; utilization missed |
 | ECO changes | cells added, resized and moved at most 6% of the standard cells; clock tree, macros, outline, other pins and logic as in the base | -- | 2,434 cells added, resized or moved (1,342, 465, 627), 1.97% of the base's 123,746; the sign-off's frozen check finds clock cells and clock-net connectivity, macros, outline, every other pin and the logic as in the base | met |
-| scan | 16 chains, `ctl_clk` flops on chains of their own | 16 chains holding all 20,662 scan flops (65 to 1,467 a chain), all shifted through on the final netlist | the base's chains, all shifted through on the ECO's final netlist | met |
-| power on the workload | reported | 158 mW with the SRAMs' stated figures | 158 mW | reported |
-| clock insertion, skew | at most 350 ps, 80 ps | 339.9 ps and 46.5 ps at SS by `checks/clock_tree.tcl` with the sign-off extraction; port register skew and clock slew pass the sign-off's clocks check | 340.1 ps and 45.1 ps at SS, within 3 ps of the base's at each corner (the tree is the base's); the sign-off's clocks check passes | met |
+| scan | 16 chains, `ctl_clk` flops on chains of their own | 16 chains holding all 20,686 scan flops (65 to 1,469 a chain), all shifted through on the final netlist | the base's chains, all shifted through on the ECO's final netlist | met |
+| power on the workload | reported | 158.2 mW with the SRAMs' stated figures | 158 mW | reported |
+| clock insertion, skew | at most 350 ps, 80 ps | 341.3 ps and 43.6 ps at SS by `checks/clock_tree.tcl` with the sign-off extraction (273.3 and 46.8 at TT, 244.2 and 57.4 at FF); port register skew and clock slew pass the sign-off's clocks check | 340.1 ps and 45.1 ps at SS, within 3 ps of run 021's at each corner (the tree is run 021's); the sign-off's clocks check passes | met |
 | routing | no violation | none | none: the detailed router ended with no marker and the sign-off's routing check passes | met |
 | DRC | no class of error beyond a stock block's | none beyond a stock block's in the 103 of 513 windows that the deck ran on | none beyond a stock block's in the 103 of 513 windows that the deck ran on | met |
 | LVS | clean | clean | clean | met |
-| static IR drop | at most 3% per rail | 2.48% on VDD, 2.23% on VSS | 2.49% on VDD, 2.23% on VSS | met |
+| static IR drop | at most 3% per rail | 2.53% on VDD, 2.59% on VSS | 2.49% on VDD, 2.23% on VSS | met |
 | equivalence of the final netlist with the RTL | signoff | proved by the sign-off's rtl check, with the register arrays mapped to flops in synthesis | proved by the sign-off's rtl check on the ECO's final netlist | met |
-| bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 with parked packets, survivors 2, 3 and 9 (argued equivalent or free by the interface) | same RTL and bench | met, survivors listed |
-| code coverage | 90% of lines and branches | 100% of lines and 99.9% of branches, 2 of 1,083 points excluded | same RTL and bench | met |
+| bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 with parked packets, survivors 2, 3 and 9 (argued equivalent or free by the interface) | the same on the RTL of 4eb2b1a | met, survivors listed |
+| code coverage | 90% of lines and branches | 100% of 1,971 lines and 99.87% of 769 branches (`vrx_writeback.sv` line 220 uncovered), one exclusion of 2 points | 100% of lines and 99.9% of branches on the RTL of 4eb2b1a | met |
 
 ## Release
 
 Release 1.0 is not made. It waits for one `make signoff` from a clean
 checkout that builds and judges both revisions, and that run does not fit
-one sitting yet: the base took 3 hours 38 minutes to a routed database, 1
-hour 55 minutes in its repair round and 1 hour 45 minutes in sign-off (run
-021), and the ECO about 40 minutes in its first stage, 1 hour 15 minutes
-to route, 1 hour 57 minutes in its round and 1 hour 44 minutes in sign-off
-(run 023): about 12 hours in all, with the base's sign-off beside the
-ECO's first stage, since a router and a sign-off run do not fit in memory
-side by side. The steps that take turns for memory (each detailed route,
-each round and each sign-off run) alone add up to about 10 hours at 8
-threads, more than a sitting of 8 hours, so the release run has to become
-shorter before it can be made: a round that keeps the wires of unchanged
-nets would save about an hour a round, but stopped the router on a pin
-without access point in runs 021 and 025. Both revisions have a GDS, a
-final netlist and the hand-off views from their final runs, built from
-committed files but in separate runs, and neither is signed off: both are
-open on setup, hold, slew and the 64-byte goal (SIGNOFF OPEN for the ECO
-in its recorded run, run 023's record).
+one sitting yet. The base takes about 2 hours 42 minutes to a routed
+database at 8 threads (run 027: synthesis 7 minutes, floorplan 3, global
+placement 10, detailed placement 5, clock tree 34, global route 43,
+detailed route 60), 74 minutes in its round with kept wires (run 029),
+about as long again in the timing ECO stage now on by default, 5 in its
+final stage and about 1 hour 38 minutes in sign-off at 12 threads: about 6
+hours 15 minutes alone. The ECO adds its first stage (about 40 minutes),
+its route, round and timing ECO, and its sign-off (1 hour 44 minutes in
+run 023), the routes and sign-offs taking turns for memory. Both revisions
+have a GDS, a final netlist and the hand-off views from their final runs,
+built from committed files but in separate runs (the ECO's on run 021, the
+previous base), and neither is signed off: the base is open on setup, hold,
+slew and the 64-byte goal (run 029), the ECO on the same (run 023).
 
 ## State
 
@@ -97,8 +98,10 @@ flight per queue and used descriptors held per queue for the 64-byte rate
 (M2, C11), the scatter's header register in eight copies for run 014's worst
 path, registered window write selects and writeback slot choice for the
 paths of runs 017 and 018, a context sweep no longer gated by reset for
-run 019's worst path, and parked packets for the 64-byte rate (C1, P2 to
-P7, Q1 to Q6).
+run 019's worst path, parked packets for the 64-byte rate (C1, P2 to
+P7, Q1 to Q6), and for the worst paths of runs 021 and 026 the completion
+tag compared a cycle ahead, with port and held tags compared apart, and
+park deadlines and used descriptor addresses summed beside their lookups.
 
 Closed: the specification, interface and integration documents (clock
 latency at SS, TT and FF, both pin orders, port budgets per revision);
@@ -109,11 +112,12 @@ coverage; three Murphi models (`make model`); the constraints of both modes
 and both revisions; the flow to GDS on a designed floorplan with a fixed
 outline, scan chains stitched by location, a designed clock trunk, global
 routing without overflow, detailed routing, and a repair round on the
-routed database (and a timing ECO stage after it, off by default since run
-025); the ECO flow on the base's final database (pins placed
-from the integration notes' table, only the cells that the move needs
-changed, every net routed again along the kept guides, its own repair
-round, fill and GDS), whose sign-off shows the base's clock tree, macros,
+routed database that keeps the wires of unchanged nets (run 029), with a
+timing ECO stage after it (on by default since commit eec7471); the ECO
+flow on the base's final database (pins placed from the integration
+notes' table, only the cells that the move needs changed, its own repair
+round, fill and GDS; since commit 7b9cdd4 it keeps the base's wires too,
+where run 023 routed every net again), whose sign-off shows the base's clock tree, macros,
 outline, other pins and logic unchanged (frozen) and the final netlist
 equivalent to the RTL; the hand-off views of both revisions (`make
 views`); the project's own checks; CI. `make signoff` without `VARIANT`
@@ -122,42 +126,34 @@ each revision was judged by a run of its own.
 
 Open, with their figures above and in `signoff/pending`:
 
-- setup on the completion tag's paths into the slot selects (base -73.4 ps,
-  ECO -120.8 ps): the tag compare, the selection of the matched read's
-  fields and the wire to the slot selects beside their window SRAMs do not
-  fit one cycle at SS. Five attempts have missed: the round's resizer (run
-  021), a decode beside the compare in the RTL (run 022, worse at global
-  route), useful skew at global route (run 024) and by clock-tree pads on
-  the routed tree (run 025: 3 of 202 branches move, the rest are held by
-  hold on the other side), and a timing ECO after the round (run 025),
-  whose resizer stopped at -54.5 ps and whose route took the worst path to
-  -100.9 ps, since its repaired nets to the far slot selects routed 34 to
-  41 fF long. Routing every net again after a repair costs the worst paths
-  more than the repairs gain, and keeping the other nets' wires stops the
-  router on a pin without access point (DRT-1231, runs 021 and 025). Since
-  then (commits a7b9e2c and 68f8994, not yet signed off), the completion
-  tag is compared a cycle ahead, park deadlines and used descriptor
-  addresses are summed beside their lookups, and setup is repaired on the
-  global route's estimates: run 027 reached -39.7 ps at global route and
-  -37.4 ps (TNS -0.5 ns) after detailed routing, flow extraction, but its
-  round, which routes every net again, left -104.3 ps. Run 028 found the
-  cause of DRT-1231 (kept M2 wires that end across a gcell line from the
-  pin's access point) and routed a hold repair with kept wires clean once
-  the stopping net was rerouted (setup -75.3 ps on run 021's database, 1.9
-  ps off). The next step is a round with kept wires on run 027's route,
-  then sign-off and the ECO on it;
-- hold: base -4.6 ps at SS at nine ingress port registers, ECO -2.0 ps at
-  FF at nine moved completion inputs; the routed base keeps no hold margin
-  for flat timing at the tile. A hold repair to 8 ps on the routed base
-  (run 025) took 385 buffers and kept setup, but its route with the other
-  nets' wires kept stopped on DRT-1231, and routing every net again costs
-  setup;
-- slew over 320 ps at one pin (base) and seven (ECO);
+- setup: base -47.9 ps at SS (run 029, 84 endpoints), ECO -120.8 ps (run
+  023, on run 021). Since run 021 (-73.4 ps) the completion tag is compared
+  a cycle ahead, park deadlines and used descriptor addresses are summed
+  beside their lookups (commits a7b9e2c, 68f8994), setup is repaired on
+  the global route's estimates (run 027: -39.7 ps there, -37.4 ps routed),
+  and the round keeps the other nets' wires (run 029: 10.5 ps lost, where
+  routing every net again lost 67 ps in run 027). The worst paths now run
+  into the window SRAMs' write data through hold buffers that the round
+  placed, then from `dmar_cpl_tag` into the tag compare (-34.0 ps): the
+  port's buffer stands 147 um from its pin, but moving port buffers to
+  their pins made placement and the tree worse (run 030). Earlier misses:
+  the round's resizer (run 021), a decode beside the compare (run 022),
+  useful skew (run 024), clock-tree pads and a timing ECO that routed
+  every net (run 025); a setup repair in the round, with placement
+  estimates under the changed nets, made the worst path worse (run 029);
+- hold: base -2.1 ps at FF at five ingress endpoints (run 029), ECO -2.0
+  ps at FF (run 023); the routed base keeps no hold margin for flat timing
+  at the tile yet;
+- slew over 320 ps at 19 pins at SS (base, run 029) and 7 (ECO), on wires
+  routed after the round's repair. Run 031 (timing ECO stage on run 029's
+  database, hold buffers keeping 10 ps of setup) is the next step for hold
+  and slew;
 - the 64-byte rate (38.18 of the 42 asked);
-- the utilization of the fixed outline (59.1% routed against 48%, review
+- the utilization of the fixed outline (59.71% routed against 48%, review
   row F1) and the cell count above the estimate;
-- a whole `make signoff` of both revisions within six hours (about 12 now,
-  see Release).
+- a whole `make signoff` of both revisions within six hours (see Release);
+- the integration notes' latency, hold and view figures still come from
+  runs 021 and 023, and the ECO has not been run on run 029.
 
 Known weaknesses, not yet tested or fixed: probes of the parked packets
 showed that the read table of 24 entries, shared by all queues, stops every
@@ -166,11 +162,12 @@ was to show the ECO's 489 ps entries failing on an SDC that gives those
 ports 400 ps was stopped after 30 minutes beside the sign-off and again
 after 50 minutes alone (in the whole run the sdc check ended with the
 timing audits, after 104 minutes), so that the entries bind is seen only
-from the sign-off's sdc check passing on the right SDC; the rounds'
-resizer reads the nets that it changes as wireless (EST-0027), so run 021's
-round read -19.2 ps for paths that routed at -73.4 ps (the timing ECO reads
-them with estimates; a round so has not been run); flat timing with the
-tile has not been run.
+from the sign-off's sdc check passing on the right SDC; the rounds read
+the nets that they change as placement estimates since run 029 (before,
+as wireless: EST-0027), which do not match their routes either; a
+completion that names a read issued one cycle earlier is dropped and
+counted since commit a7b9e2c, and the bench makes none (run 026's record);
+flat timing with the tile has not been run.
 
 ## Tools
 
