@@ -161,11 +161,13 @@ was fetched:
 The slot of a descriptor is its sequence number modulo four, not its ring
 position, so a ring of any size works (review row R10). After reset the sweep
 writes every slot with a sequence number whose two low bits differ from the
-slot's index, so a slot that was never filled can never match. A slot's data is used
-only when the queue's state says that the slot is valid and the stored
-sequence number is the one expected there. That second test is what keeps a
-packet from using a descriptor that changed after its speculative read
-(review row R2).
+slot's index, so a slot that was never filled can never match. Each window
+SRAM has its own sweep counter beside it, which counts in step with the run
+tracker's, because one counter driving all six SRAMs was the slowest path of
+the routed base (run 029). A slot's data is used only when the queue's state
+says that the slot is valid and the stored sequence number is the one expected
+there. That second test is what keeps a packet from using a descriptor that
+changed after its speculative read (review row R2).
 
 The operation pipeline
 ----------------------
@@ -1665,10 +1667,6 @@ element k in bits [W(k+1)-1:Wk].
      - out
      - 1
      - the sweep has ended
-   * - ``sweep_write``, ``sweep_address``
-     - out
-     - 1, 8
-     - the sweep's write of one queue address, also made in the window SRAMs
    * - ``flush_valid``, ``flush_queue``
      - out
      - 1, 8
@@ -1791,7 +1789,7 @@ element k in bits [W(k+1)-1:Wk].
      - dir
      - width
      - meaning
-   * - ``sweep_*``, ``flush_*``, ``refill_*``, ``fetched_*``, ``window_read*``
+   * - ``flush_*``, ``refill_*``, ``fetched_*``, ``window_read*``
      - 
      -
      - as at ``vrx_run_tracker``

@@ -93,10 +93,8 @@ module vrx #(
 
   // Ingress to staging and run tracker
   logic         init_done;
-  logic         sweep_write;
   logic         flush_valid;
   logic [7:0]   flush_queue;
-  logic [7:0]   sweep_address;
   logic         stage_write;
   logic [6:0]   stage_write_address;
   logic [511:0] stage_write_data;
@@ -274,8 +272,6 @@ module vrx #(
     .clk                 (clk),
     .reset               (reset),
     .init_done           (init_done),
-    .sweep_write         (sweep_write),
-    .sweep_address       (sweep_address),
     .flush_valid         (flush_valid),
     .flush_queue         (flush_queue),
     .pkt_valid           (pkt_valid),
@@ -361,8 +357,6 @@ module vrx #(
     .clk                  (clk),
     .reset                (reset),
     .scan_en              (scan_en),
-    .sweep_write          (sweep_write),
-    .sweep_address        (sweep_address),
     .flush_valid          (flush_valid),
     .flush_queue          (flush_queue),
     .refill_valid         (refill_valid),

@@ -12,8 +12,6 @@ module vrx_desc_fetch #(
   input  logic         reset,
   input  logic         scan_en,
 
-  input  logic         sweep_write,
-  input  logic [7:0]   sweep_address,
   input  logic         flush_valid,
   input  logic [7:0]   flush_queue,
 
@@ -650,6 +648,8 @@ module vrx_desc_fetch #(
     logic [7:0]   seq;
     logic         write;
     logic [127:0] word;
+    logic [8:0]   sweep_count;
+    logic         sweep_write;
 
     // Slot j takes descriptor i = j - seq from lane first + i, which is lane
     // j + rotation
@@ -710,13 +710,26 @@ module vrx_desc_fetch #(
     assign word[127:96] = {24'd0, seq};
     assign write = write_now & (write_pending ? pending_write : found_write);
 
+    // Each slot counts the context sweep itself, in step with the run
+    // tracker's count, so that no single flop drives all four SRAMs' write
+    // data across the die (run 029).
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        sweep_count <= 9'd0;
+      end else if (~sweep_count[8]) begin
+        sweep_count <= sweep_count + 9'd1;
+      end
+    end
+
+    assign sweep_write = ~sweep_count[8];
+
     // The sweep stores a sequence number whose low bits are not the slot's,
     // so a slot never written since reset can never match.
     vrx_sram_256x128 u_window (
       .clk        (clk),
       .enable     (sweep_write | window_read | write),
       .write      (sweep_write | write),
-      .address    (sweep_write ? sweep_address : (window_read ? window_read_queue : write_queue)),
+      .address    (sweep_write ? sweep_count[7:0] : (window_read ? window_read_queue : write_queue)),
       .write_data (sweep_write ? {30'd0, ~2'(j), 96'd0} : word),
       .read_data  (window_read_data[128*j +: 128])
     );

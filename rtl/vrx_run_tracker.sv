@@ -15,8 +15,6 @@ module vrx_run_tracker #(
   input  logic         reset,
 
   output logic         init_done,
-  output logic         sweep_write,
-  output logic [7:0]   sweep_address,
   output logic         flush_valid,
   output logic [7:0]   flush_queue,
 
@@ -201,6 +199,8 @@ module vrx_run_tracker #(
 
   // Context sweep
   logic [8:0] sweep_count;
+  logic       sweep_write;
+  logic [7:0] sweep_address;
 
   always_ff @(posedge clk) begin
     if (reset) begin
