@@ -36,7 +36,11 @@ eight copies, registered window write selects and writeback slot choice, a
 context sweep no longer gated by reset, and, after commit 4eb2b1a, the
 completion tag compared a cycle ahead and deadlines and used descriptor
 addresses summed beside their lookups), which leave every port
-cycle-exact. Base figures come from run 029: the
+cycle-exact. Commit 15fe681 then gives each window SRAM its own sweep
+counter, for run 029's worst path; on that RTL the bench, mutants and
+coverage give the same figures (lines 100% of 1,976), but it has not yet
+been placed and routed, so every layout figure below comes from the RTL of
+68f8994. Base figures come from run 029: the
 RTL and stages of commit 68f8994 to the detailed route (run 027), then the
 repair round of commit 14add25, which keeps the wires of unchanged nets,
 fill and GDS, judged by `make signoff VARIANT=base RECORD=1`, which wrote
@@ -101,7 +105,9 @@ paths of runs 017 and 018, a context sweep no longer gated by reset for
 run 019's worst path, parked packets for the 64-byte rate (C1, P2 to
 P7, Q1 to Q6), and for the worst paths of runs 021 and 026 the completion
 tag compared a cycle ahead, with port and held tags compared apart, and
-park deadlines and used descriptor addresses summed beside their lookups.
+park deadlines and used descriptor addresses summed beside their lookups;
+for run 029's worst path, each window SRAM's own sweep counter (commit
+15fe681, not yet through the flow).
 
 Closed: the specification, interface and integration documents (clock
 latency at SS, TT and FF, both pin orders, port budgets per revision);
