@@ -189,11 +189,12 @@ endif
 endif
 
 # The timing ECO on the repaired database, for both revisions: slew and hold
-# again on the round's own wires, which left 19 slew misses and 5 hold
-# endpoints at sign-off in run 029. Run 025's, which still repaired setup
-# and routed every net again, lost the worst path (-73.4 to -100.9 ps).
-# TIMING_ECO=0 takes the round's database to fill as it is.
-TIMING_ECO ?= 1
+# again on the round's own wires. It is off by default (TIMING_ECO=0 takes
+# the round's database to fill as it is): on run 029 it met hold (-2.1 to
+# +3.4 ps) but took setup from -47.9 to -61.1 ps in 70 minutes and left the
+# slew misses (run 031); run 025's, which repaired setup and routed every
+# net again, lost the worst path (-73.4 to -100.9 ps).
+TIMING_ECO ?= 0
 
 $(FLOW_DIR)/5_4_timing.inputs: private STAMP_TEXT = $(ROUTE_PASSES) timing $(TIMING_ECO)
 $(FLOW_DIR)/5_4_timing.inputs: $(FLOW_DIR)/5_3_eco.odb flow/timing_eco.tcl flow/routing.tcl $(SETTINGS) $(if $(filter eco,$(VARIANT)),$(ECO_SCRIPTS)) FORCE

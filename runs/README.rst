@@ -347,3 +347,13 @@ the figure.
      - --
      - --
      - --
+   * - 031
+     - eec7471 on run 029's repaired database: timing ECO stage, not taken in
+     - final; not signed off
+     - -61.1
+     - -1,749
+     - +3.4
+     - 0
+     - 0
+     - 28,338
+     - --

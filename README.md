@@ -82,10 +82,9 @@ checkout that builds and judges both revisions, and that run does not fit
 one sitting yet. The base takes about 2 hours 42 minutes to a routed
 database at 8 threads (run 027: synthesis 7 minutes, floorplan 3, global
 placement 10, detailed placement 5, clock tree 34, global route 43,
-detailed route 60), 74 minutes in its round with kept wires (run 029),
-about as long again in the timing ECO stage now on by default, 5 in its
-final stage and about 1 hour 38 minutes in sign-off at 12 threads: about 6
-hours 15 minutes alone. The ECO adds its first stage (about 40 minutes),
+detailed route 60), 74 minutes in its round with kept wires (run 029), 5
+in its final stage and about 1 hour 38 minutes in sign-off at 12 threads:
+about 5 hours alone, 70 minutes more with the timing ECO stage (run 031). The ECO adds its first stage (about 40 minutes),
 its route, round and timing ECO, and its sign-off (1 hour 44 minutes in
 run 023), the routes and sign-offs taking turns for memory. Both revisions
 have a GDS, a final netlist and the hand-off views from their final runs,
@@ -118,8 +117,8 @@ coverage; three Murphi models (`make model`); the constraints of both modes
 and both revisions; the flow to GDS on a designed floorplan with a fixed
 outline, scan chains stitched by location, a designed clock trunk, global
 routing without overflow, detailed routing, and a repair round on the
-routed database that keeps the wires of unchanged nets (run 029), with a
-timing ECO stage after it (on by default since commit eec7471); the ECO
+routed database that keeps the wires of unchanged nets (run 029), and a
+timing ECO stage after it (off by default; run 031); the ECO
 flow on the base's final database (pins placed from the integration
 notes' table, only the cells that the move needs changed, its own repair
 round, fill and GDS; since commit 7b9cdd4 it keeps the base's wires too,
@@ -146,14 +145,19 @@ Open, with their figures above and in `signoff/pending`:
   the round's resizer (run 021), a decode beside the compare (run 022),
   useful skew (run 024), clock-tree pads and a timing ECO that routed
   every net (run 025); a setup repair in the round, with placement
-  estimates under the changed nets, made the worst path worse (run 029);
+  estimates under the changed nets, made the worst path worse (run 029).
+  Commit 15fe681 gives each window SRAM its own sweep counter for the
+  worst group; run 032 (that RTL through the flow of the same commit) had
+  begun synthesis and placement when this state was written;
 - hold: base -2.1 ps at FF at five ingress endpoints (run 029), ECO -2.0
   ps at FF (run 023); the routed base keeps no hold margin for flat timing
-  at the tile yet;
-- slew over 320 ps at 19 pins at SS (base, run 029) and 7 (ECO), on wires
-  routed after the round's repair. Run 031 (timing ECO stage on run 029's
-  database, hold buffers keeping 10 ps of setup) is the next step for hold
-  and slew;
+  at the tile yet. The timing ECO stage met hold on run 029 (+3.4 ps, run
+  031) but cost 13.2 ps of setup; the round now keeps 10 ps of setup
+  margin when it places hold buffers (commit eec7471, not yet run);
+- slew over 320 ps at 19 pins at SS (base, run 029) and 7 (ECO); twelve
+  lie on one net whose routed wire (6.9 kOhm) gives 395 ps at every
+  corner, which `repair_design` on the routed parasitics does not mend
+  (runs 029, 031);
 - the 64-byte rate (38.18 of the 42 asked);
 - the utilization of the fixed outline (59.71% routed against 48%, review
   row F1) and the cell count above the estimate;
