@@ -357,3 +357,13 @@ the figure.
      - 0
      - 28,338
      - --
+   * - 032
+     - 12a8cae (RTL of 15fe681, per-slot sweep counters)
+     - clock tree, placement estimates; continues
+     - -43.3
+     - -2,137
+     - --
+     - --
+     - --
+     - 26,365 (placed)
+     - --

@@ -147,8 +147,11 @@ Open, with their figures above and in `signoff/pending`:
   every net (run 025); a setup repair in the round, with placement
   estimates under the changed nets, made the worst path worse (run 029).
   Commit 15fe681 gives each window SRAM its own sweep counter for the
-  worst group; run 032 (that RTL through the flow of the same commit) had
-  begun synthesis and placement when this state was written;
+  worst group. Run 032 takes that RTL through the flow of commit 12a8cae
+  (whose round and final stage are the present ones): placed at -8.2 ps
+  (run 027: -3.2 ps), -43.3 ps after the tree's setup repair (run 027:
+  -54.0 ps), its worst path now the window SRAMs' address; its global
+  route, detailed route and round have not been run;
 - hold: base -2.1 ps at FF at five ingress endpoints (run 029), ECO -2.0
   ps at FF (run 023); the routed base keeps no hold margin for flat timing
   at the tile yet. The timing ECO stage met hold on run 029 (+3.4 ps, run
