@@ -359,9 +359,9 @@ the figure.
      - --
    * - 032
      - 12a8cae (RTL of 15fe681, per-slot sweep counters)
-     - clock tree, placement estimates; continues
-     - -43.3
-     - -2,137
+     - clock tree, placement estimates; global route not run
+     - -44.4
+     - -2,830
      - --
      - --
      - --

@@ -149,9 +149,10 @@ Open, with their figures above and in `signoff/pending`:
   Commit 15fe681 gives each window SRAM its own sweep counter for the
   worst group. Run 032 takes that RTL through the flow of commit 12a8cae
   (whose round and final stage are the present ones): placed at -8.2 ps
-  (run 027: -3.2 ps), -43.3 ps after the tree's setup repair (run 027:
-  -54.0 ps), its worst path now the window SRAMs' address; its global
-  route, detailed route and round have not been run;
+  (run 027: -3.2 ps), after the tree -44.4 ps, TNS -2.8 ns (run 027:
+  -54.0 ps, -1.0 ns), its worst path now from the operation register into
+  the window SRAMs' address; its global route, detailed route and round
+  have not been run;
 - hold: base -2.1 ps at FF at five ingress endpoints (run 029), ECO -2.0
   ps at FF (run 023); the routed base keeps no hold margin for flat timing
   at the tile yet. The timing ECO stage met hold on run 029 (+3.4 ps, run
