@@ -44,8 +44,10 @@ Resets
 ``rst_n`` and ``ctl_rst_n`` are active low and synchronous to their own
 clocks, at least 8 cycles of that clock long. The tile must assert ``rst_n``
 only while this block's DMA read and write channels are idle or reset with
-it, and ``ctl_rst_n`` only while the AXI4-Lite master is idle or reset with
-it. After ``rst_n`` the block needs about 260 ``clk`` cycles before it takes
+it, and between packets on the ingress stream or with the packet source
+reset too, so that the first beat after ``rst_n`` starts a packet. The
+tile must assert ``ctl_rst_n`` only while the AXI4-Lite master is idle or
+reset with it. After ``rst_n`` the block needs about 260 ``clk`` cycles before it takes
 packets (``STATUS.READY``), and every queue starts disabled.
 
 DMA engine

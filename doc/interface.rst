@@ -67,13 +67,19 @@ most. ``ID``, ``SCRATCH`` and ``STATUS`` answer at once.
 
 ``rst_n`` alone leaves the AXI4-Lite slave running. An access in flight across
 it completes once the sweep has ended (a write lands in the swept state, a read
-returns the swept value). ``ctl_rst_n`` alone leaves all traffic running. A
-register access already passed to the core side is carried out there, and its
-answer is discarded.
+returns the swept value). A write carried out before the reset took effect
+is swept too, and its answer can come up to 4 ``clk`` cycles after the pin
+falls. ``ctl_rst_n`` alone leaves all traffic running. A register access
+already passed to the core side is carried out there, and its answer is
+discarded.
 
 The tile must assert ``rst_n`` only while the DMA read and write channels of
-this block are idle or are reset with it, and ``ctl_rst_n`` only while the
-AXI4-Lite master is idle or is reset with it. A completion whose tag is not
+this block are idle or are reset with it, and only between packets on the
+ingress stream or with its packet source reset too, so that the first beat
+after ``rst_n`` starts a packet. The block takes that beat as a first beat,
+so the rest of a cut packet would have its payload read as a queue ID and a
+length. The tile must assert ``ctl_rst_n`` only while the AXI4-Lite
+master is idle or is reset with it. A completion whose tag is not
 outstanding is dropped and counted in ``CNT_CPL_UNEXPECTED``.
 
 Packet ingress (AXI4-Stream slave, west edge)
@@ -113,7 +119,8 @@ Packet ingress (AXI4-Stream slave, west edge)
 
 A packet of length L takes ceil(L/64) beats, every beat but the last full. A
 packet of length 0 or above 9,216 is accepted and discarded, and counted in
-``CNT_DROP_LENGTH``. Where ``rx_tlast`` comes earlier than ceil(L/64) beats,
+``CNT_DROP_LENGTH``. Such a packet is not counted in
+``CNT_LENGTH_MISMATCH``, whatever its ``rx_tlast``. Where ``rx_tlast`` comes earlier than ceil(L/64) beats,
 the block pads the packet with zero bytes (holding ``rx_tready`` low while it
 does); where it comes later, the extra beats are discarded. Both count in
 ``CNT_LENGTH_MISMATCH`` and the packet is delivered with length L.
@@ -273,10 +280,18 @@ data: ``csr_awvalid``, ``csr_awready``, ``csr_awaddr[15:0]``, ``csr_wvalid``,
 ``csr_bready``, ``csr_bresp[1:0]``, ``csr_arvalid``, ``csr_arready``,
 ``csr_araddr[15:0]``, ``csr_rvalid``, ``csr_rready``, ``csr_rdata[31:0]``,
 ``csr_rresp[1:0]``. There is no protection input. The slave serves one access
-at a time, a write when a write and a read are both waiting. Address bits
-[1:0] are ignored. ``wstrb`` applies to writable fields. Every access answers
-OKAY, except an address outside the map, which answers SLVERR with read data
-0 and no effect.
+at a time, a write when a write and a read are both waiting. A write is
+waiting from the cycle in which its address or its data is valid. Address
+bits [1:0] are ignored. ``wstrb`` applies to writable fields. Every access
+answers OKAY, except an address outside the map, which answers SLVERR with
+read data 0 and no effect. Every address that no table below lists is
+outside the map, the holes at 0x014 to 0x01C and 0x040 to 0x0FC of the
+global block included.
+
+While traffic keeps the run tracker busy, an access to a per-queue
+register or ``DOORBELL`` has no fixed bound, since the run tracker takes it
+between packets, rollbacks, requests for buffers, completions and refills.
+It can wait several thousand ``clk`` cycles.
 
 Test and scan (south edge)
 --------------------------
@@ -308,6 +323,8 @@ Test and scan (south edge)
 Registers
 ---------
 
+Bits outside the listed fields read 0, and writes to them are ignored.
+
 Global registers, at 0x0000 to 0x00FF:
 
 .. list-table::
@@ -332,11 +349,12 @@ Global registers, at 0x0000 to 0x00FF:
    * - 0x00C
      - ``SCRATCH``
      - RW
-     - [31:0] free for software, reset 0
+     - [31:0] free for software, reset 0 by ``ctl_rst_n``; ``rst_n`` alone
+       keeps it
    * - 0x010
      - ``DOORBELL``
      - WO
-     - [7:0] queue ID; reads 0
+     - [7:0] queue ID; acts only when ``wstrb[0]`` is 1; reads 0
    * - 0x020
      - ``CNT_RX_PACKETS``
      - RO
@@ -348,14 +366,14 @@ Global registers, at 0x0000 to 0x00FF:
    * - 0x028
      - ``CNT_DROP_DISABLED``
      - RO
-     - packets dropped because their queue was disabled or in error, at the
-       first beat or while waiting for their first buffer (a packet whose
+     - packets dropped because their queue was disabled or in error, when
+       first decided or while waiting for their first buffer (a packet whose
        wait timeout had also run out included)
    * - 0x02C
      - ``CNT_DROP_EMPTY``
      - RO
      - packets dropped because their queue's window held no buffer while its
-       ring was seen empty with no doorbell since, at the first beat or while
+       ring was seen empty with no doorbell since, when first decided or while
        waiting for their first buffer
    * - 0x030
      - ``CNT_DROP_TIMEOUT``
@@ -431,7 +449,7 @@ Per-queue registers, 32 bytes a queue at 0x1000 + 0x20 x Q, for Q = 0 to 255:
      - ``QCMD``
      - WO
      - [0] RESET, set the queue's ring state to its initial value;
-       [1] CLEAR_ERROR
+       [1] CLEAR_ERROR; acts only when ``wstrb[0]`` is 1; reads 0
 
 A ``QSTATE`` read shows the state before the read itself. A read of a queue
 that is not cached can send that queue's refill, so its bits 19 and 24 show
@@ -469,8 +487,9 @@ A queue is reset with ``QCMD.RESET`` only when nothing of it is left in the
 block. Software does this in three steps:
 
 1. Write ``QCTRL`` with ENABLE 0 and wait for the write response. From then
-   on the queue's packets are dropped at their first beat and counted in
-   ``CNT_DROP_DISABLED``, and no new read is requested for it. Packets that
+   on every packet of the queue is dropped when it reaches the run tracker
+   (at its first beat unless earlier packets wait ahead of it) and counted
+   in ``CNT_DROP_DISABLED``, and no new read is requested for it. Packets that
    wait for their first buffer are dropped and counted the same way, when
    the read that they wait for returns or at once when none is out, and a
    packet that arrives behind them waits and is dropped after them.
@@ -482,6 +501,9 @@ block. Software does this in three steps:
 and the DMA engine has returned its reads. A packet that waits for buffers
 at step 1 either gets them from a read already in flight or is dropped when
 its wait timeout (``QWAIT``) expires, since a disabled queue is not refilled.
+A packet that reaches the run tracker only after a later write of ENABLE 1
+has applied is admitted and written, even when its first beat came after
+the ENABLE 0 response.
 
 Taking a beat on ``dmaw`` does not make it visible to the host. The tile
 must therefore deliver the ``QSTATE`` read response behind every DMA write
@@ -556,7 +578,8 @@ Ordering where requests meet
    * - a register write and a packet to the same queue
      - the write applies to every operation that starts four or more ``clk``
        cycles after the write's acknowledge leaves the core side; earlier ones
-       may see the old value
+       may see the old value. A packet's operation starts when it reaches the
+       run tracker
    * - a descriptor completion and a packet consuming the same window
      - the packet uses only buffers that were in the window both when its
        speculative read was made and when its run update is made; buffers

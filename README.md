@@ -178,10 +178,7 @@ after 50 minutes alone (in the whole run the sdc check ended with the
 timing audits, after 104 minutes), so that the entries bind is seen only
 from the sign-off's sdc check passing on the right SDC; the rounds read
 the nets that they change as placement estimates since run 029 (before,
-as wireless: EST-0027), which do not match their routes either; a
-completion that names a read issued one cycle earlier is dropped and
-counted since commit a7b9e2c, and the bench makes none (run 026's record);
-flat timing with the tile has not been run.
+as wireless: EST-0027), which do not match their routes either; flat timing with the tile has not been run.
 
 ## Tools
 
