@@ -109,7 +109,7 @@ check-clock-tree: $(FLOW_DIR)/4_1_cts.odb
 route: $(FLOW_DIR)/5_2_detail_route.odb
 final: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/5_1_global_route.inputs: $(FLOW_DIR)/4_1_cts.odb flow/global_route.tcl $(SETTINGS) FORCE
+$(FLOW_DIR)/5_1_global_route.inputs: $(FLOW_DIR)/4_1_cts.odb flow/global_route.tcl constraints/shift.sdc $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/5_1_global_route.inputs
@@ -314,7 +314,7 @@ SIGNOFF_NETLIST := $(FLOW_DIR)/6_final.v
 SIGNOFF_CHAINS := $(BASE_DIR)/3_1_scan_chains.json
 SIGNOFF_ODB := $(FLOW_DIR)/6_final.odb
 SIGNOFF_SPEF := SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TYPICAL=$(SIGNOFF_OUT)/parasitics/TT.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef
-SIGNOFF_CHECKS := scan_shift xprop clock_tree slvt_share outline selftest
+SIGNOFF_CHECKS := scan_shift xprop clock_tree scan_enable slvt_share outline selftest
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed after
 # a change that moves them.
 SIGNOFF_RECORD := $(if $(RECORD),--record)
@@ -355,6 +355,7 @@ endif
 	$(call run_check,scan_shift,checks/scan_shift --chains $(SIGNOFF_CHAINS) $(SIGNOFF_NETLIST))
 	$(call run_check,xprop,checks/xprop $(SIGNOFF_NETLIST))
 	$(call run_check,clock_tree,ODB=$(SIGNOFF_ODB) $(SIGNOFF_SPEF) OUT=$(SIGNOFF_CHECK_DIR)/clock_tree $(OPENROAD) checks/clock_tree.tcl)
+	$(call run_check,scan_enable,ODB=$(SIGNOFF_ODB) $(SIGNOFF_SPEF) OUT=$(SIGNOFF_CHECK_DIR)/scan_enable $(OPENROAD) checks/scan_enable.tcl)
 	$(call run_check,slvt_share,ODB=$(SIGNOFF_ODB) $(OPENROAD) checks/slvt_share.tcl)
 	$(call run_check,outline,ODB=$(SIGNOFF_ODB) $(OPENROAD) checks/outline.tcl)
 	$(call run_check,selftest,checks/selftest.sh)

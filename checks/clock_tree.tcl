@@ -5,8 +5,8 @@ set skew_limit 80.0
 set judged_corner slow
 set corner_libraries {slow SS typical TT fast FF}
 set default_modes {func=constraints/func.sdc shift=constraints/shift.sdc}
-set library_groups {AO INVBUF OA SIMPLE SEQ}
-set flavors {R RVT L LVT SL SLVT SRAM SRAM}
+
+source [file join [file dirname [info script]] corner.tcl]
 
 proc fail {text} {
     puts "clock_tree: FAIL $text"
@@ -51,34 +51,7 @@ if {[info exists ::env(CLOCK_TREE_SESSION)]} {
         set block [ord::get_db_block]
 
         # Liberty of every flavor in use, and the macros' one typical view
-        set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-        set stem [dict get $corner_libraries $corner]
-        set used_flavors {}
-        set macros {}
-        foreach instance [$block getInsts] {
-            set master [$instance getMaster]
-            if {[$master isBlock]} {
-                dict set macros [$master getName] 1
-            } elseif {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> suffix]} {
-                dict set used_flavors [dict get $flavors $suffix] 1
-            }
-        }
-        suppress_message STA 1212
-        foreach flavor [dict keys $used_flavors] {
-            foreach group $library_groups {
-                set found [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavor}_${stem}_nldm_*.lib*]]
-                if {![llength $found]} {
-                    error "no $group Liberty for $flavor at $stem"
-                }
-                read_liberty [lindex $found 0]
-            }
-        }
-        foreach macro [dict keys $macros] {
-            if {![file exists $library_dir/$macro.lib]} {
-                error "no Liberty for the macro $macro"
-            }
-            read_liberty $library_dir/$macro.lib
-        }
+        set macros [read_block_liberty $block [dict get $corner_libraries $corner]]
 
         # The SDC's clock-path slew limits are noted as it sets them.
         set clock_path_limits {}
@@ -96,19 +69,7 @@ if {[info exists ::env(CLOCK_TREE_SESSION)]} {
         source $sdc
         set_propagated_clock [all_clocks]
 
-        set spef ""
-        foreach name [list SPEF_[string toupper $corner] SPEF] {
-            if {$spef eq "" && [info exists ::env($name)]} {
-                set spef $::env($name)
-            }
-        }
-        if {$spef ne ""} {
-            read_spef $spef
-        } else {
-            source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-            estimate_parasitics -placement
-            puts "NOTE no SPEF, so wires are estimated from placement"
-        }
+        read_corner_parasitics $corner
 
         # Sinks of each clock: register clock pins, and macro clock pins.
         # OpenSTA counts the SRAMs among the registers.

@@ -43,7 +43,7 @@ build() {
     fi
 }
 
-for name in slvt_share_good slvt_share_over outline_good outline_square clock_tree_chain; do
+for name in slvt_share_good slvt_share_over outline_good outline_square clock_tree_chain scan_enable; do
     build $name
 done
 build clock_tree_good OUT_SPEF=$out/clock_tree_good.spef
@@ -88,6 +88,14 @@ expect scan_shift_short fail "chain 7: simulated length 4, 3 in the chain list" 
     checks/scan_shift --chains $cases/scan_shift_short.json --work $out/scan_shift_short $cases/scan_shift_good.v
 expect scan_shift_missing_netlist fail "no netlist" \
     checks/scan_shift --chains $cases/scan_shift_good.json --work $out/scan_shift_missing $cases/missing.v
+
+# Scan enable timing
+expect scan_enable_good pass "" ODB=$out/scan_enable.odb SDC=$cases/scan_enable.sdc OUT=$out/scan_enable_good \
+    "${openroad[@]}" checks/scan_enable.tcl
+expect scan_enable_held fail "SE pins untimed at the slow corner" ODB=$out/scan_enable.odb SDC=$cases/scan_enable_held.sdc \
+    OUT=$out/scan_enable_held "${openroad[@]}" checks/scan_enable.tcl
+expect scan_enable_missing_sdc fail "no SDC" ODB=$out/scan_enable.odb SDC=$cases/missing.sdc OUT=$out/scan_enable_missing \
+    "${openroad[@]}" checks/scan_enable.tcl
 
 if [ $wrong -gt 0 ]; then
     echo "selftest: FAIL $wrong of $total cases went the wrong way"

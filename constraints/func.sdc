@@ -11,7 +11,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Function mode
 # The tile's test controller holds scan_en low in function mode, so the scan
 # inputs and the clock gates' test pins are not timed here. The shift mode
-# times scan_en.
+# times scan_en to them.
 set_case_analysis 0 [get_ports scan_en]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -8,9 +8,6 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Shift mode
-# Shift holds scan_en high, which selects every scan input and forces every
-# clock gate open.
-set_case_analysis 1 [get_ports scan_en]
 # The tester holds test_mode high for the whole scan test.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -68,3 +65,11 @@ input_budget $core 2000 {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] 
 output_budget $core 2000 {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}
 input_budget $control 2000 {scan_in[14] scan_in[15]}
 output_budget $control 2000 {scan_out[14] scan_out[15]}
+
+# Scan enable
+# scan_en is left free, so that its paths to every scan flop's SE pin and
+# every clock gate's test enable are timed at both clocks. It must settle
+# between the last shift edge and the capture edge.
+input_budget $core 2000 scan_en
+set_input_delay {*}$control -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$control -min 0 -add_delay [get_ports scan_en]

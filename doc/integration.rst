@@ -100,6 +100,15 @@ Port budgets
    * - ``csr_``
      - south
      - 800 ps of the 1,778 ps ``ctl_clk`` period
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - shift mode (100 MHz): 2,000 ps in and out, ``scan_en`` at both clocks
+
+In function mode ``scan_en`` must be held at 0 and ``test_mode`` is
+static. In shift mode ``scan_en`` is timed from its pin to every scan flop's
+SE pin and every clock gate's test enable, at ``clk`` and ``ctl_clk``, so
+the tile must let it settle within 2,000 ps of the mean clock arrival after
+the last shift edge, and hold it to the next edge as for any input.
 
 Budgets count from the mean clock arrival at the block's registers, and every
 hold budget is zero. The ``dmar_cpl_`` inputs and the ``dmaw_`` outputs are

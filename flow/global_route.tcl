@@ -7,9 +7,10 @@ read_constraints $func_sdc
 set_parasitics
 set_dont_use $dont_use
 
-# Both modes hold scan_en constant, so no repair so far has buffered its
-# 14,000 loads, and the detailed router took over 27 GB with it as one net.
-# It is released for one repair on placement estimates.
+# The function mode holds scan_en constant, and the tree's shift pass sees
+# it unbuffered, so no repair so far has buffered its 20,000 loads, and the
+# detailed router took over 27 GB with it as one net. It is released for
+# one repair on placement estimates.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
@@ -67,6 +68,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose
+
+# Shift mode, the only one that times scan_en, now that its tree is built
+read_constraints $shift_sdc
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement -verbose
+read_constraints $func_sdc
 
 # Antennas
 if {[antenna_rules]} {

@@ -5,6 +5,7 @@ set project_root [file normalize [file join [file dirname [info script]] ..]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [file normalize [expr {[info exists ::env(VRX_BUILD)] ? $::env(VRX_BUILD) : "$project_root/build/flow/base"}]]
 set func_sdc $project_root/constraints/func.sdc
+set shift_sdc $project_root/constraints/shift.sdc
 
 # Libraries: LVT first, SLVT where timing needs it, and the SRAMs
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
