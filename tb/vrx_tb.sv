@@ -209,6 +209,14 @@ module vrx_tb;
   int           read_flight[QUEUES];
   int           reads_taken[QUEUES];
 
+  // Reads checked against the head, which they may lead by less than one
+  // ring size
+  bit           read_bound_queue[QUEUES];
+
+  // Reads that start in a span of ring totals, held
+  longint       hold_from[QUEUES];
+  longint       hold_to[QUEUES];
+
   // Progress watchdog, off at 0
   int           stall_limit;
   longint       last_transfer;
@@ -337,6 +345,22 @@ module vrx_tb;
     end
   endfunction
 
+  // A read must end before the position one ring size ahead of the head,
+  // where the ring can still hold a descriptor of two laps back whose AVAIL
+  // bit matches. The bench takes as the head the buffers claimed by every
+  // packet whose first beat has been taken, which is never behind the
+  // block's own head when the read request leaves.
+  function automatic void read_bound(read_item item);
+    vrx_queue_model queue_model = model.queues[item.queue];
+    longint last = item.first_total + item.length / 16 - 1;
+    if (!queue_model.strict || last < queue_model.claim_total + queue_model.size)
+      return;
+    fail_late($sformatf("queue %0d: read %0d covers ring totals %0d to %0d (positions %0d to %0d) with the head at total %0d at most, one ring size of %0d or more ahead of it",
+                        item.queue, reads_taken[item.queue], item.first_total, last,
+                        queue_model.position_of(item.first_total), queue_model.position_of(last),
+                        queue_model.claim_total, queue_model.size));
+  endfunction
+
   function automatic bit read_covers(read_item item, int position);
     vrx_queue_model queue_model = model.queues[item.queue];
     longint first = (longint'(item.address) - longint'(queue_model.ring_base)) / 16;
@@ -422,6 +446,11 @@ module vrx_tb;
       end
       if (read_checked(item.queue))
         read_order_request(item);
+      if (read_checked(item.queue) && read_bound_queue[item.queue])
+        read_bound(item);
+      if (read_checked(item.queue) && item.first_total >= hold_from[item.queue]
+          && item.first_total < hold_to[item.queue])
+        item.held = 1;
       latest_read[item.queue] = item;
       reads.push_back(item);
     end
@@ -963,6 +992,9 @@ module vrx_tb;
       read_restart[q]     = -1;
       read_flight[q]      = 0;
       reads_taken[q]      = 0;
+      read_bound_queue[q] = 0;
+      hold_from[q]        = 0;
+      hold_to[q]          = 0;
     end
 
     fork
@@ -1669,6 +1701,9 @@ module vrx_tb;
     // position 499
     while (model.queues[1].claim_total < 1060)
       send_covered(1, random.range(200, 900));
+
+    // Rings of 1 to 3 with a read held across a lap
+    small_rings(20, 30);
 
     quiesce(300);
     wait_interrupts();
@@ -3488,6 +3523,9 @@ module vrx_tb;
     wait_interrupts();
     restart_queue(4, 16);
 
+    // A packet waiting before the loop
+    busy_cases(10, 11, 12);
+
     quiesce();
     wait_interrupts();
     settle();
@@ -3763,6 +3801,9 @@ module vrx_tb;
     // A register read that sends the refill writes it through
     register_read_refill(250, QSTATE);
     register_read_refill(251, QBASE_LO);
+
+    // Staging full of parked packets but for one beat
+    staging_cases(240, 242);
 
     quiesce();
     wait_interrupts();
@@ -5087,6 +5128,319 @@ module vrx_tb;
     for (int q = 160; q < 169; q++)
       if (q != 165)
         check_qstate(q);
+  endtask
+
+  // Staging held by parked packets
+
+  // Packets of one queue, parked behind its held read, take 127 of the 128
+  // staging beats. A 1,910-byte packet of a queue with buffers comes right
+  // behind them, so its first beat takes the last free beat and it is
+  // admitted. The held read returns 20 cycles after that beat. Every packet
+  // must then be written, or a parked one dropped on its wait timeout, and
+  // rx_tready must be 1 again. The last parked packet's first beat comes at
+  // most 127 cycles after the first one's, its loop 4 cycles later, and its
+  // timeout runs out at most (QWAIT + 1) x 16 cycles after that. The bound
+  // adds 256 cycles for the drops and the 30 beats of the packet behind.
+  task automatic staging_full(int parked_queue, int queue, int buffer, int fill, int lengths[$]);
+    tx_item parked[$];
+    tx_item later;
+    logic [31:0] timeouts_before;
+    logic [31:0] timeouts_after;
+    longint start;
+    longint limit;
+    longint released;
+    longint returned = -1;
+    int units = 100;
+    int beats = 0;
+    int unwritten = 0;
+    bit open = 1;
+    bit ready;
+
+    wait_packets_done();
+    hold_queue[parked_queue] = 1;
+    setup_queue(parked_queue, 64, buffer, buffer, 0, 8, 400, units, fill, 0);
+    model.queues[parked_queue].strict_wanted = 0;
+    model.queues[parked_queue].strict        = 0;
+    wait_doorbells();
+    wait_reads_returned(queue);
+    if (latest_read[parked_queue] == null) begin
+      fail($sformatf("bench: queue %0d sent no read to hold", parked_queue));
+      return;
+    end
+    read_counter(CNT_DROP_TIMEOUT, timeouts_before);
+
+    // Parked packets, then the packet that takes the last beat
+    start = cycle;
+    foreach (lengths[i]) begin
+      parked.push_back(send(parked_queue, lengths[i], K_MAY_DROP));
+      beats = beats + (lengths[i] + 63) / 64;
+    end
+    later = send(queue, 1910);
+    if (beats != 127)
+      fail($sformatf("bench: %0d beats parked, expected 127", beats));
+    while (later.packet.ingress_cycle < 0 && cycle - start <= beats + 100)
+      @(tick_done);
+    wait_cycles(20);
+    hold_queue[parked_queue] = 0;
+    released = cycle;
+
+    limit = start + 127 + 4 + 16 * (units + 1) + 256;
+    while (open && cycle <= limit) begin
+      @(tick_done);
+      if (returned < 0 && !(cpl_busy && cpl_current.queue == parked_queue)) begin
+        returned = cycle;
+        foreach (reads[i])
+          if (reads[i].queue == parked_queue)
+            returned = -1;
+      end
+      open = !(later.packet.outcome inside {O_COMPLETE, O_USED}) || !seen_rx_tready;
+      foreach (parked[i])
+        if (!(parked[i].packet.outcome inside {O_COMPLETE, O_USED}))
+          open = 1;
+    end
+    ready = seen_rx_tready;
+    foreach (parked[i])
+      if (!(parked[i].packet.outcome inside {O_COMPLETE, O_USED}))
+        unwritten = unwritten + 1;
+    read_counter(CNT_DROP_TIMEOUT, timeouts_after);
+    if (trace)
+      $display("TRACE queue %0d: %0d parked packets from cycle %0d, the packet behind from %0d with %0d of its beats taken, read released at %0d and returned at %0d, done at %0d",
+               parked_queue, parked.size(), parked[0].packet.ingress_cycle, later.packet.ingress_cycle,
+               tx_current == later ? tx_beat : later.beats, released, returned, cycle);
+
+    if (!ready)
+      fail($sformatf("rx_tready still 0 %0d cycles after the first of %0d packets of queue %0d parked in %0d staging beats, their read returned",
+                     limit - start, parked.size(), parked_queue, beats));
+    if (!(later.packet.outcome inside {O_COMPLETE, O_USED}))
+      fail($sformatf("packet of queue %0d (1,910 bytes, first beat at cycle %0d on the last free staging beat) not written by cycle %0d",
+                     queue, later.packet.ingress_cycle, limit));
+    if (timeouts_after - timeouts_before != 32'(unwritten)) begin
+      fail($sformatf("%0d of %0d parked packets of queue %0d not written by cycle %0d, while CNT_DROP_TIMEOUT went up by %0d",
+                     unwritten, parked.size(), parked_queue, limit, timeouts_after - timeouts_before));
+      return;
+    end
+
+    // Drops on the wait timeout, now known
+    foreach (parked[i])
+      if (parked[i].packet.outcome == O_PENDING)
+        model.drop_first(parked[i].packet, "");
+    wait_packets_done();
+  endtask
+
+  // One packet of 127 beats, and sixteen of 7 to 9 beats, which fill the
+  // park table as built
+  task automatic staging_cases(int first_parked, int queue);
+    int beats[$] = '{9, 8, 7, 9, 8, 7, 9, 8, 7, 8, 8, 8, 8, 8, 8, 7};
+    int lengths[$];
+    void'($value$plusargs("case=%s", park_case));
+    foreach (beats[i])
+      lengths.push_back(64 * beats[i] - (13 * i) % 60);
+    setup_queue(queue, 64, 2048, 2048, 0, 8, 400);
+    wait_doorbells();
+    if (park_selected("staging_full_one"))
+      staging_full(first_parked, queue, 9300, 1, '{8106});
+    if (park_selected("staging_full_many"))
+      staging_full(first_parked + 1, queue, 2048, 64, lengths);
+  endtask
+
+  // QSTATE.BUSY with a packet waiting before the run tracker's loop
+
+  // Queue a's packet takes its window of four 100-byte buffers and waits
+  // in mid-packet for held reads, so the scatter holds it. Behind it come
+  // one-beat packets of four other queues, as many as ahead, and then
+  // packet P of queue b, which waits wherever they leave it: in the command
+  // queue, the packet queue, the ingress or its port register. Queue b is
+  // disabled, and its QSTATE is read until BUSY reads 0, with queue a's
+  // reads released after four reads of 1. BUSY must read 1 while those
+  // reads are held, since P cannot leave then. With four or more packets
+  // ahead the command queue is full, so P reaches the loop after the
+  // disable and must be dropped; with fewer it may be admitted first.
+  // Queue b is then reset and given a new ring, where nothing of P may be
+  // written. Taken is 0 when P was not taken at ingress.
+  task automatic busy_waiting(int queue_a, int queue_b, int first_other, int ahead, output bit taken);
+    tx_item item;
+    csr_request request;
+    longint start;
+    int busy_reads = 0;
+    bit busy = 1;
+    bit held;
+
+    wait_reads_returned(queue_a);
+    for (int q = first_other; q < first_other + 4; q++)
+      wait_reads_returned(q);
+    hold_queue[queue_a] = 1;
+    void'(send(queue_a, 1000));
+    start = cycle;
+    while (!model.queues[queue_a].active && cycle - start <= 400)
+      @(tick_done);
+    if (!model.queues[queue_a].active) begin
+      fail($sformatf("bench: queue %0d packet not started", queue_a));
+      return;
+    end
+    wait_cycles(30);
+
+    for (int i = 0; i < ahead; i++)
+      void'(send(first_other + i % 4, 64));
+    item = send(queue_b, 64);
+    start = cycle;
+    while (item.packet.ingress_cycle < 0 && cycle - start <= ahead + 100)
+      @(tick_done);
+    taken = item.packet.ingress_cycle >= 0;
+    if (!taken) begin
+      if (trace)
+        $display("TRACE queue %0d: packet not taken at ingress behind %0d packets", queue_b, ahead);
+      hold_queue[queue_a] = 0;
+      wait_packets_done();
+      return;
+    end
+    if (ahead >= 4)
+      item.packet.kind = K_PARK_DISABLED;
+    wait_cycles(40);
+    set_enable(queue_b, 0);
+
+    // BUSY polled, queue a's reads released after four reads of 1
+    start = cycle;
+    while (busy) begin
+      held = hold_queue[queue_a];
+      request = csr_port::read(qreg(queue_b, QSTATE), '0, '0, OKAY);
+      while (!request.done)
+        @(tick_done);
+      busy = request.read_data[24];
+      if (busy) begin
+        busy_reads = busy_reads + 1;
+        if (busy_reads == 4)
+          hold_queue[queue_a] = 0;
+      end else if (held) begin
+        fail_late($sformatf("queue %0d: QSTATE.BUSY reads 0 (QSTATE %h) while its packet %0d, taken at ingress behind %0d packets of other queues, waits for the scatter held by queue %0d",
+                            queue_b, request.read_data, item.packet.index, ahead, queue_a));
+      end else if (item.packet.outcome inside {O_WRITING, O_COMPLETE}) begin
+        fail_late($sformatf("queue %0d: QSTATE.BUSY reads 0 (QSTATE %h) before the used descriptor of its packet %0d was taken",
+                            queue_b, request.read_data, item.packet.index));
+      end
+      if (cycle - start > 4000) begin
+        fail($sformatf("queue %0d: QSTATE.BUSY still 1 after 4000 cycles", queue_b));
+        return;
+      end
+    end
+    if (trace)
+      $display("TRACE cycle %0d queue %0d: BUSY read 1 %0d times, packet %0d taken at %0d behind %0d packets, outcome %0d",
+               cycle, queue_b, busy_reads, item.packet.index, item.packet.ingress_cycle, ahead, item.packet.outcome);
+    if (item.packet.outcome == O_PENDING) begin
+      item.packet.kind = K_PARK_DISABLED;
+      model.drop_first(item.packet, "");
+    end
+
+    // Reset, new ring, and queue a's packet finished
+    csr_write(qreg(queue_b, QCMD), 32'h1);
+    csr_sync();
+    take_back(queue_b);
+    setup_queue(queue_b, 16, 2048, 2048, 0, 8, 400, 16'hFFFF, -1, 'h1000 * (ahead + 1));
+    wait_doorbells();
+    hold_queue[queue_a] = 0;
+    wait_packets_done();
+    repeat (2)
+      send_covered(queue_b, 64);
+    wait_used_done();
+    report_late();
+  endtask
+
+  // The report's four packets ahead first, then every other count of
+  // packets ahead until P is no longer taken at ingress
+  task automatic busy_cases(int queue_a, int queue_b, int first_other);
+    bit taken = 1;
+    void'($value$plusargs("case=%s", park_case));
+    setup_queue(queue_a, 16, 100, 100, 0, 1, 400, 200, -1, 0);
+    setup_queue(queue_b, 16, 2048, 2048, 0, 8, 400, 16'hFFFF, -1, 0);
+    for (int q = first_other; q < first_other + 4; q++)
+      setup_queue(q, 64, 2048, 2048, 0, 8, 400);
+    wait_doorbells();
+    if (park_selected("busy_waiting")) begin
+      busy_waiting(queue_a, queue_b, first_other, 4, taken);
+      if (!taken)
+        fail($sformatf("bench: packet of queue %0d not taken at ingress behind 4 packets", queue_b));
+    end
+    if (park_selected("busy_places"))
+      for (int ahead = 0; ahead <= 40 && taken; ahead++)
+        if (ahead != 4)
+          busy_waiting(queue_a, queue_b, first_other, ahead, taken);
+  endtask
+
+  // Rings smaller than the window
+
+  // A ring of size descriptors at a 64-byte aligned base. Its first lap is
+  // posted at offset 40 of each buffer slot and every later lap at offset
+  // 0, so a write into a buffer of the first lap after the driver took it
+  // back is seen. Another queue's packet stays parked, so staging is never
+  // empty and the used descriptors of the first lap are held. The
+  // doorbell's read fills the window. Reads that start in the second lap
+  // are held, and every other read returns at once, while the ring still
+  // holds the first lap. One-buffer packets take the first lap. The parked
+  // packet is then released, so the used descriptors are written, the
+  // driver posts the second lap and rings, and the held reads return. Every
+  // read must stay within one ring size of the head, and every packet must
+  // be written into a buffer of the current lap.
+  task automatic small_ring(int queue, int size, int parked_queue);
+    tx_item parked;
+    tx_item items[$];
+    longint start;
+
+    empty_window(parked_queue);
+    parked = send(parked_queue, 64);
+    wait_sent();
+    wait_cycles(20);
+
+    setup_queue(queue, size, 2048, 2048, 0, 64, 3000, 16'hFFFF, 0, 0);
+    wait_doorbells();
+    driver_on[queue] = 0;
+    read_order_queue[queue] = 1;
+    read_bound_queue[queue] = 1;
+    for (int p = 0; p < size; p++)
+      model.post(queue, buffer_slot(queue, p) + 64'd40, 32'd2048, 16'h0);
+    hold_from[queue] = size;
+    hold_to[queue] = 2 * size;
+    doorbell(queue);
+    wait_cycles(40);
+
+    // First lap taken, used descriptors held
+    for (int i = 0; i < size; i++)
+      items.push_back(send(queue, 64));
+    wait_items_done(items, 400, "their first beat, with the first lap in the window");
+    wait_cycles(60);
+
+    // Second lap posted once the first is back
+    hold_queue[parked_queue] = 0;
+    wait_items_done('{parked}, 400, "its held read returned");
+    start = cycle;
+    while (model.queues[queue].reclaimed_total < size) begin
+      void'(model.reclaim(queue));
+      @(tick_done);
+      if (cycle - start > 400) begin
+        fail($sformatf("queue %0d: used descriptors of the first lap not written 400 cycles after staging emptied", queue));
+        return;
+      end
+    end
+    for (int p = 0; p < size; p++)
+      post_buffer(queue);
+    doorbell(queue);
+    hold_to[queue] = 0;
+    release_held(queue);
+    post_target[queue] = size;
+    driver_on[queue] = 1;
+
+    for (int i = 0; i < 3 * size + 2; i++)
+      send_covered(queue, 64);
+    wait_packets_done();
+    report_late();
+  endtask
+
+  task automatic small_rings(int first_queue, int parked_queue);
+    int sizes[$] = '{2, 1, 3};
+    void'($value$plusargs("case=%s", park_case));
+    setup_queue(parked_queue, 64, 2048, 2048, 0, 8, 400);
+    wait_doorbells();
+    foreach (sizes[i])
+      if (park_selected($sformatf("small_ring_%0d", sizes[i])))
+        small_ring(first_queue + i, sizes[i], parked_queue);
   endtask
 
   task automatic run_park();

@@ -227,8 +227,12 @@ package vrx_tb_pkg;
     static function void check_state(vrx_ref_model model, int queue_id, bit expect_error, bit idle);
       vrx_queue_model queue_model = model.queues[queue_id];
       longint available = queue_model.posted_total - queue_model.next_total;
-      int fill = available > 4 ? 4 : int'(available);
-      bit empty = available < 4;
+
+      // A ring of fewer than four descriptors is read no further than one
+      // ring size ahead of the head
+      int window = queue_model.size < 4 ? queue_model.size : 4;
+      int fill = available > window ? window : int'(available);
+      bit empty = available < window;
       logic [31:0] expected;
       if (queue_model.doorbell_ack_total < 0) begin
         fill  = 0;
