@@ -665,9 +665,9 @@ the earliest, and an arriving beat waits in the ingress while none is free.
 Every beat after the first of a packet is linked to the beat before it:
 staging keeps, for each beat, the address of the next beat of its packet and
 a valid bit, which is set when that next beat is written and cleared when
-the beat itself is written. The address of a packet's first beat goes with
-its record to the run tracker, into the park table if it parks, and into its
-command to the scatter.
+the beat itself is written or when the scatter follows the link. The address
+of a packet's first beat goes with its record to the run tracker, into the
+park table if it parks, and into its command to the scatter.
 
 The scatter reads a packet from that address and follows the links. When it
 has loaded the last beat written so far, it waits for that beat's link. It
@@ -676,11 +676,22 @@ it, so beats are freed in any order, and a parked packet holds only its own
 beats while later packets are read and freed.
 
 The scatter may have loaded and freed a packet's last beat written so far
-while it waits for that beat's link. The ingress therefore never gives a
-packet's next beat the address of the beat before it, even when that beat is
-free again, since a beat linked to itself would be read again as its own
-successor. When the beat before is the only free one, the next beat waits
-until another is freed, by a parked packet's decision at the latest.
+while it waits for that beat's link. That beat is free like any other, so the
+packet's next beat can take the same address and is then linked to itself.
+Staging clears a link's valid bit in the cycle in which the scatter follows
+it, so after following a beat's link to itself the scatter waits for the new
+beat's own link. A link written in that same cycle is the new beat's and is
+kept. A packet that the scatter has started therefore goes on with a single
+free beat, since each of its beats frees the beat that the next one takes,
+however many beats the parked packets hold.
+
+The ingress sets ``rx_tready`` for the next cycle when a free beat is left
+besides the one that it takes in this cycle, so a beat accepted now can be
+written in the next cycle. A beat that finds no free beat before the scatter
+has started its packet waits until the scatter starts that packet or frees a
+beat of another. When parked packets hold all 128 beats, a new packet's first
+beat waits until one of them is admitted or dropped and the scatter has read
+or dropped its beats.
 
 The ingress also counts the beats held, taken less freed. The count is 0
 exactly when staging holds no beat at all, a parked packet's included, which
@@ -1635,7 +1646,7 @@ element k in bits [W(k+1)-1:Wk].
    * - ``link``, ``link_address``
      - in
      - 1, 7
-     - with ``write``: the beat at ``link_address``, never the beat
+     - with ``write``: the beat at ``link_address``, which may be the beat
        written, is linked to the beat written
    * - ``read``, ``read_address``
      - in
@@ -1650,6 +1661,11 @@ element k in bits [W(k+1)-1:Wk].
      - in
      - 7
      - beat whose link is looked up
+   * - ``lookup_taken``
+     - in
+     - 1
+     - the scatter waits for that beat's link and follows it if valid, which
+       clears the link unless one is written in the same cycle
    * - ``lookup_valid``, ``lookup_next``
      - out
      - 1, 7
@@ -1826,6 +1842,11 @@ element k in bits [W(k+1)-1:Wk].
      - out, in, in
      - 7, 1, 7
      - link lookup in staging, for the beat after the one named
+   * - ``stage_link_taken``
+     - out
+     - 1
+     - the scatter waits for the link of the beat named, which staging
+       clears once followed
    * - ``stage_free``, ``stage_free_address``
      - out
      - 1, 7

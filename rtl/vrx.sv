@@ -113,6 +113,7 @@ module vrx #(
   logic [6:0]   stage_read_address;
   logic [511:0] stage_read_data;
   logic [6:0]   stage_link_lookup;
+  logic         stage_link_taken;
   logic         stage_link_valid;
   logic [6:0]   stage_link_next;
 
@@ -261,6 +262,7 @@ module vrx #(
     .read_address   (stage_read_address),
     .read_data      (stage_read_data),
     .lookup_address (stage_link_lookup),
+    .lookup_taken   (stage_link_taken),
     .lookup_valid   (stage_link_valid),
     .lookup_next    (stage_link_next)
   );
@@ -434,6 +436,7 @@ module vrx #(
     .stage_read_address  (stage_read_address),
     .stage_read_data     (stage_read_data),
     .stage_link_lookup   (stage_link_lookup),
+    .stage_link_taken    (stage_link_taken),
     .stage_link_valid    (stage_link_valid),
     .stage_link_next     (stage_link_next),
     .stage_free          (stage_free),

@@ -108,10 +108,10 @@ module vrx_ingress (
 
   // Free map and the next beat to take
   // The choice is registered, so the beat taken in this cycle is left out of
-  // the next choice, and a beat freed now is seen a cycle later.
-  // While a packet is staged, the beat before the next one is left out too,
-  // even when the scatter has already freed it. Taking it would link the
-  // beat to itself, and the scatter would then read it again.
+  // the next choice, and a beat freed now is seen a cycle later. The beat
+  // before the next one may be taken again once the scatter has freed it.
+  // The beat is then linked to itself, and staging drops that link when the
+  // scatter follows it, so a packet gets through with a single free beat.
   logic [127:0] beat_free;
   logic [127:0] free_candidates;
   logic         free_found;
@@ -119,17 +119,11 @@ module vrx_ingress (
   logic         take_valid;
   logic [6:0]   take_address;
   logic [6:0]   previous_address;
-  logic         packet_staging;
-
-  assign packet_staging = (state == STAGE) | (state == PAD);
 
   always_comb begin
     free_candidates = beat_free;
     if (beat_write) begin
       free_candidates[take_address] = 1'b0;
-    end
-    if (packet_staging) begin
-      free_candidates[previous_address] = 1'b0;
     end
     free_found = 1'b0;
     free_first = 7'd0;
@@ -235,16 +229,13 @@ module vrx_ingress (
 
   // Ready for the next cycle
   // A beat accepted now is in the port register next cycle and must go on
-  // then, so the checks keep room for one beat more than the next one.
-  // free_found covers the one case the count misses, when the only other
-  // free beat is the one left out before a packet's next beat.
-  logic stage_margin;
+  // then. free_found already leaves out the beat taken now, so it is the
+  // room for that beat.
   logic record_margin;
   logic beat_room;
 
-  assign stage_margin = staged_beats < 8'd127;
   assign record_margin = ~record_valid[2];
-  assign beat_room = (state_next == DISCARD) | (stage_margin & free_found & ((state_next == STAGE) | record_margin));
+  assign beat_room = (state_next == DISCARD) | (free_found & ((state_next == STAGE) | record_margin));
 
   always_ff @(posedge clk) begin
     rx_tready <= ~reset & ready_in & (state_next != PAD) & beat_room;

@@ -50,6 +50,7 @@ module vrx_scatter (
   output logic [6:0]    stage_read_address,
   input  logic [511:0]  stage_read_data,
   output logic [6:0]    stage_link_lookup,
+  output logic          stage_link_taken,
   input  logic          stage_link_valid,
   input  logic [6:0]    stage_link_next,
   output logic          stage_free,
@@ -570,6 +571,12 @@ module vrx_scatter (
   assign stage_read         = head_again ? (phase != PHASE_DROP)
                                          : (head_last ? (cmd_accept & ~cmd_drop)
                                                       : ((phase != PHASE_DROP) & stage_link_valid));
+
+  // Staging drops a link once it has been followed, since the ingress may
+  // link a freed beat to itself. The drop is asked in every cycle of the
+  // wait, which clears nothing until the link is there, so it comes from
+  // flops and not through the lookup.
+  assign stage_link_taken   = ~head_valid & ~packet_loaded;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -15,6 +15,7 @@ module vrx_staging (
   output logic [511:0] read_data,
 
   input  logic [6:0]   lookup_address,
+  input  logic         lookup_taken,
   output logic         lookup_valid,
   output logic [6:0]   lookup_next
 );
@@ -40,12 +41,17 @@ module vrx_staging (
   end
 
   // Links
-  // A beat written has no successor yet, and its predecessor, never at the
-  // same address, is linked to it in the same cycle.
+  // A beat written has no successor yet, and its predecessor is linked to it
+  // in the same cycle. The predecessor can be the same address, so a link is
+  // also dropped once the scatter has followed it. A link written in that
+  // cycle belongs to the beat now at the address and wins.
   logic       next_valid [128];
   logic [6:0] next_address [128];
 
   always_ff @(posedge clk) begin
+    if (lookup_taken) begin
+      next_valid[lookup_address] <= 1'b0;
+    end
     if (write_enable) begin
       next_valid[write_address] <= 1'b0;
     end
