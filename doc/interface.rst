@@ -443,8 +443,8 @@ Per-queue registers, 32 bytes a queue at 0x1000 + 0x20 x Q, for Q = 0 to 255:
        the window; [19] reads of the current generation in flight or waiting
        to go out; [20] ring seen empty; [21] packet waiting for buffers in
        mid-packet; [22] error; [23] held in the context cache; [24] BUSY, a
-       packet or a read of the queue is still in the block, a packet waiting
-       for its first buffer included
+       packet or a read of the queue is still in the block, counted from
+       the packet's first beat on ``rx_``
    * - 0x1C
      - ``QCMD``
      - WO
@@ -455,16 +455,20 @@ A ``QSTATE`` read shows the state before the read itself. A read of a queue
 that is not cached can send that queue's refill, so its bits 19 and 24 show
 the read in flight only from the next ``QSTATE`` read on.
 
-``BUSY`` is 1 while a packet of the queue waits for its first buffer, while
-a packet is between its admission and the moment its used descriptor beat is
-taken on ``dmaw`` (a used descriptor held back for merging included), and
-while a read of the queue, of any generation, is requested or outstanding. A
-packet dropped on its wait timeout in mid-packet counts until its last
-payload beat is taken. A packet dropped at its first beat, or dropped while
-waiting for its first buffer, counts until that drop, and nothing of it is
-written. Every packet admitted, or waiting for its first buffer, before a
-``QSTATE`` read is seen by it. ``BUSY`` may still read 1 for one ``clk``
-cycle after the queue's last waiting packet has gone.
+``BUSY`` is 1 while a packet of the queue is in the block, from the
+handshake of its first beat on ``rx_`` until the moment its used descriptor
+beat is taken on ``dmaw`` (a used descriptor held back for merging
+included), wherever it waits in between, and while a read of the queue, of
+any generation, is requested or outstanding. A packet dropped on its wait
+timeout in mid-packet counts until its last payload beat is taken. A packet
+dropped at its first beat, or dropped while waiting for its first buffer,
+counts until that drop, and nothing of it is written. Every packet taken at
+ingress before a ``QSTATE`` read is seen by it. A packet counts as taken
+before the read when its first beat is taken on ``rx_`` (``rx_tvalid`` and
+``rx_tready`` both 1) at or before the ``clk`` edge at which the read's
+address is taken (``csr_arvalid`` and ``csr_arready`` both 1). A packet taken
+after that edge may or may not be seen. ``BUSY`` may still read 1 for one
+``clk`` cycle after the queue's last waiting packet has gone.
 
 A packet whose queue has no usable buffer while a read for it is on its way
 waits in the block for its first buffer, and every later packet of its queue

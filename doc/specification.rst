@@ -108,8 +108,9 @@ by register writes and is read by every operation, so it is never cached.
      - wrap counter at ``pos``
    * - [29:27]
      - ``reach``
-     - slots filled or claimed by reads of the current generation, ``fill``
-       to 4, from slot ``seq[1:0]`` on
+     - slots filled or claimed by reads of the current generation, from
+       ``fill`` up to 4 or the ring size, whichever is smaller, from slot
+       ``seq[1:0]`` on
    * - [31:30]
      - ``gen``
      - read generation, raised at every flush
@@ -450,14 +451,17 @@ Reads of a queue's current generation cover the window slots from ``fill``
 up to ``reach``, at the ring positions that follow the window. A packet that
 takes k buffers lowers both ``fill`` and ``reach`` by k. After any
 operation, at the post stage, a queue that is enabled, not in error, not
-``empty``, with ``reach`` below 4, claims every slot up to the fourth. Its
-read starts at ``pos + reach``, asks for ``4 - reach`` descriptors, and is
-cut at the 64-byte block and at the ring end, so it may ask for fewer than it
-claims. ``reach`` is set to 4 in the loop, so the next operation on the queue
-sees the claim. On a ring of fewer than four descriptors a claim also needs
-``reach`` no larger than the ring size, so that no read starts more than one
-lap ahead of the head, where a descriptor still in the window would look
-available again.
+``empty``, with ``reach`` below the limit L, claims every slot up to L,
+where L is 4 or the ring size N, whichever is smaller. Its read starts at
+``pos + reach``, asks for ``L - reach`` descriptors, and is cut at the
+64-byte block and at the ring end, so it may ask for fewer than it claims.
+``reach`` is set to L in the loop, so the next operation on the queue sees
+the claim. Every read therefore stays within ``pos + N - 1``, counting every
+descriptor that it asks for, and none starts at or runs past the head's
+position one lap ahead. There the memory can still hold the descriptor of
+two laps back, whose AVAIL bit matches the wrap counter expected. On a ring
+of two, for example, a full window (``reach`` 2) claims nothing more, and
+each packet that takes a buffer frees one slot for a one-descriptor read.
 
 A queue therefore has up to four reads in flight, one for each slot that
 frees while the others are out. For example, when four one-buffer packets
@@ -592,7 +596,9 @@ read returns, or at once when none is on its way (see Parked packets).
 ``BUSY`` is looked up for the queue of a register read while the read is at
 the loop, from a copy of the loop's queue ID, and the result is registered
 into the read answer. It is the OR of these lookups, each a compare of the
-queue ID in every valid entry:
+queue ID in every valid entry. A packet is looked up from the handshake of
+its first beat on ``rx_`` until it is dropped or its used descriptor beat is
+taken, and the table lists the places in the order in which it passes them:
 
 .. list-table::
    :header-rows: 1
@@ -600,6 +606,17 @@ queue ID in every valid entry:
    * - unit
      - entries looked up
      - what they hold
+   * - ingress
+     - port register, a cycle ahead
+     - a first beat taken on ``rx_`` that has not gone on yet, also while a
+       short packet ahead of it is padded
+   * - ingress
+     - packet record queue, a cycle ahead
+     - staged packets that the run tracker has not taken
+   * - run tracker
+     - packet queue, a cycle ahead
+     - new packets from their hand-over until they commit at the loop,
+       waiting to issue, in the pipeline, or sent back by a replay
    * - run tracker
      - park table, and the park that the loop decided a cycle before
      - parked packets, also while one passes the pipeline again
@@ -627,28 +644,38 @@ queue ID in every valid entry:
      - reads of any generation, flushed or not, until their completion is
        looked up
 
-A packet admitted at the loop is in the command register at the next clock
-edge, and a packet parked at the loop is seen by the lookup from the next
-cycle on, so a register read that reaches the loop in any later cycle finds
-it. A parked packet keeps its entry until the second edge after the loop
-admits it, which moves it to the command register at the first, or drops
-it. ``BUSY`` may therefore still read 1 in the cycle after the queue's last
-parked packet has left the table (see Parked packets). A packet that parks on
-arrival joins a queue that already has parked packets, so the lookup sees the
-queue parked without a gap.
-Every hand-over between the entries above (command queue to scatter, scatter
+The ingress and the packet queue are compared a cycle ahead, against the queue
+ID at the precompute stage (``busy_queue_early``), and the result is
+registered, which keeps these compares off the path from the west edge into
+the read answer. The read thus sees these three places as they were in the
+cycle before it reached the loop, and the others as they are in its own cycle.
+No packet is missed, because packets only move down the table. A packet that
+the run tracker takes from the record queue at the edge in between was still
+in the record queue in the cycle before. A packet leaves the packet queue only
+when it commits at the loop, and no operation of its queue reaches the loop in
+the next cycle. A packet admitted at the loop is in the command register at
+the next clock edge, and a packet parked at the loop is seen by the lookup
+from the next cycle on, so a register read that reaches the loop in any later
+cycle finds it. A parked packet keeps its entry until the second edge after
+the loop admits it, which moves it to the command register at the first, or
+drops it. ``BUSY`` may therefore still read 1 in the cycle after the queue's
+last parked packet has left the table (see Parked packets). A packet that
+parks on arrival joins a queue that already has parked packets, so the lookup
+sees the queue parked without a gap.
+Every hand-over between the entries above (port register to record queue,
+record queue to packet queue or park table, command queue to scatter, scatter
 to the used descriptor register, that register to the writeback, writeback to
-the DMA write pipeline) happens at one clock edge, so in every cycle until
-its used descriptor beat is taken the packet is in at least one of them. The
-used descriptor beat follows the packet's payload and ``num_buffers`` beats
-down the same pipeline, so when it is taken every write of the packet has
-been taken. A packet dropped on its wait timeout has no used descriptor
-behind its beats, which is why payload beats carry their queue ID through
-the pipeline to the port register. Reads are followed the same way, from
-the post stage that requests them to the table entry that their completion
-frees. A completion that has been looked up only writes window slots and
-then passes the loop, ahead of any later register access and with a
-generation that a reset would make stale.
+the DMA write pipeline) happens at one clock edge, so in every cycle until its
+used descriptor beat is taken the packet is in at least one of them. The used
+descriptor beat follows the packet's payload and ``num_buffers`` beats down
+the same pipeline, so when it is taken every write of the packet has been
+taken. A packet dropped on its wait timeout has no used descriptor behind its
+beats, which is why payload beats carry their queue ID through the pipeline to
+the port register. Reads are followed the same way, from the post stage that
+requests them to the table entry that their completion frees. A completion
+that has been looked up only writes window slots and then passes the loop,
+ahead of any later register access and with a generation that a reset would
+make stale.
 
 None of the lookups adds logic to the loop. ``BUSY`` says that a write was
 taken on ``dmaw``, not that it is visible, so the tile delivers the register
@@ -1149,9 +1176,9 @@ are now part of this specification, and each case is a testbench case.
        read in flight. A packet admitted with all its buffers is still in the
        scatter, and it writes into a buffer that the driver has laid out
        again. A read left over from a rollback also stays outstanding.
-     - ``QSTATE.BUSY`` is 1 while a packet of the queue is between admission
-       and its last DMA write beat, or a read of any generation is
-       outstanding or waiting for its tag. Software clears ``QCTRL.ENABLE``
+     - ``QSTATE.BUSY`` is 1 while a packet of the queue is between its first
+       ingress beat and its last DMA write beat, or a read of any generation
+       is outstanding or waiting for its tag. Software clears ``QCTRL.ENABLE``
        and writes ``QCMD.RESET`` only after ``BUSY`` reads 0. The tile
        delivers a register read response behind every DMA write that the
        block issued before it.
@@ -1631,6 +1658,15 @@ element k in bits [W(k+1)-1:Wk].
      - out
      - 1
      - one-cycle event pulses
+   * - ``busy_queue_early``
+     - in
+     - 8
+     - queue that reaches the run tracker's loop in the next cycle
+   * - ``busy_ingress``
+     - out
+     - 1
+     - registered ``BUSY`` lookup of the port register's first beat and the
+       record queue against ``busy_queue_early``
 
 .. list-table:: ``vrx_staging``
    :header-rows: 1
@@ -1793,10 +1829,16 @@ element k in bits [W(k+1)-1:Wk].
      - out
      - 8
      - queue of the operation at the loop, for the ``BUSY`` lookups
-   * - ``busy_payload``, ``busy_used``, ``busy_reads``
+   * - ``busy_queue_early``
+     - out
+     - 8
+     - queue of the operation at the precompute stage, for the ingress's
+       registered lookup
+   * - ``busy_ingress``, ``busy_payload``, ``busy_used``, ``busy_reads``
      - in
      - 1
-     - lookups of the scatter, the writeback and the descriptor fetch
+     - lookups of the ingress, the scatter, the writeback and the
+       descriptor fetch
 
 .. list-table:: ``vrx_desc_fetch`` (parameter ``OUTSTANDING_READS``, 24)
    :header-rows: 1

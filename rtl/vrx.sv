@@ -209,6 +209,8 @@ module vrx #(
 
   // Queue lookup for QSTATE.BUSY
   logic [7:0]   busy_queue;
+  logic [7:0]   busy_queue_early;
+  logic         busy_ingress;
   logic         busy_payload;
   logic         busy_used;
   logic         busy_reads;
@@ -247,7 +249,9 @@ module vrx #(
     .pkt_length            (pkt_length),
     .pkt_stage_address     (pkt_stage_address),
     .count_drop_length     (count_drop_length),
-    .count_length_mismatch (count_length_mismatch)
+    .count_length_mismatch (count_length_mismatch),
+    .busy_queue_early      (busy_queue_early),
+    .busy_ingress          (busy_ingress)
   );
 
   vrx_staging u_staging (
@@ -350,6 +354,8 @@ module vrx #(
     .count_drop_disabled (count_drop_disabled),
     .count_drop_empty    (count_drop_empty),
     .busy_queue          (busy_queue),
+    .busy_queue_early    (busy_queue_early),
+    .busy_ingress        (busy_ingress),
     .busy_payload        (busy_payload),
     .busy_used           (busy_used),
     .busy_reads          (busy_reads)

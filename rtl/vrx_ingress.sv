@@ -34,7 +34,10 @@ module vrx_ingress (
   output logic [6:0]   pkt_stage_address,
 
   output logic         count_drop_length,
-  output logic         count_length_mismatch
+  output logic         count_length_mismatch,
+
+  input  logic [7:0]   busy_queue_early,
+  output logic         busy_ingress
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -289,6 +292,31 @@ module vrx_ingress (
   always_ff @(posedge clk) begin
     count_drop_length <= ~reset & take & drop_packet;
     count_length_mismatch <= ~reset & take & stage_beat & (last_needed ^ port_last);
+  end
+
+  // Queue lookup for QSTATE.BUSY
+  // The match is registered against the queue that reaches the run
+  // tracker's loop in the next cycle, so the loop sees this unit's packets
+  // as they were a cycle earlier. A packet leaves here only for the run
+  // tracker, which looks it up from that edge on, or for a drop, so none
+  // is missed.
+  // While a short packet is padded, the beat in the port register is
+  // already the next packet's first beat.
+  logic       port_first;
+  logic       port_match;
+  logic [3:0] record_match;
+
+  assign port_first = beat_valid & ((state == IDLE) | (state == PAD));
+  assign port_match = port_first & (port_user[7:0] == busy_queue_early);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      record_match[i] = record_valid[i] & (record_queue[i] == busy_queue_early);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    busy_ingress <= port_match | (|record_match);
   end
 
 endmodule

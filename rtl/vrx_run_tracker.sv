@@ -103,6 +103,8 @@ module vrx_run_tracker #(
   output logic         count_drop_empty,
 
   output logic [7:0]   busy_queue,
+  output logic [7:0]   busy_queue_early,
+  input  logic         busy_ingress,
   input  logic         busy_payload,
   input  logic         busy_used,
   input  logic         busy_reads
@@ -769,6 +771,7 @@ module vrx_run_tracker #(
   logic      l_refill_ok;
   logic      l_parked;
   logic [3:0] l_claim_allowed;
+  logic [2:0] l_reach_limit;
   logic      l_write_always;
   logic [15:0] l_size_less [5];
 
@@ -791,8 +794,9 @@ module vrx_run_tracker #(
     l_parked <= p_parked;
     busy_queue <= p_op.queue_id;
     for (int k = 0; k < 4; k++) begin
-      l_claim_allowed[k] <= p_config.size >= 16'(k);
+      l_claim_allowed[k] <= p_config.size > 16'(k);
     end
+    l_reach_limit <= (p_config.size < 16'd4) ? 3'(p_config.size) : 3'd4;
     l_write_always <= (p_op.kind != OP_PACKET) & (p_op.kind != OP_REFILL) & ~((p_op.kind == OP_QREG) & ~p_op.write);
     for (int k = 0; k < 5; k++) begin
       l_size_less[k] <= p_config.size - 16'(k);
@@ -1060,16 +1064,17 @@ module vrx_run_tracker #(
       default: begin
       end
     endcase
-    // A refill claims every slot up to the fourth. Its read may be cut
-    // shorter, at the 64-byte block or the ring end, and the result then
-    // gives back the rest. On a ring smaller than the window no read starts
-    // more than one lap ahead of the head, where it could find a
-    // descriptor of the window available again.
+    // A refill claims every slot up to the fourth, or up to the ring size
+    // on a smaller ring. No read then covers the head's position one lap
+    // ahead or beyond, where memory can still hold the descriptor of two
+    // laps back with a matching AVAIL bit. The read may be cut shorter, at
+    // the 64-byte block or the ring end, and the result then gives back the
+    // rest.
     reach_before = next.ring.reach;
     want_refill = l_refill_ok & ~next.ring.error & ~next.ring.empty & (next.ring.reach != 3'd4)
                 & l_claim_allowed[next.ring.reach[1:0]];
     if (want_refill) begin
-      next.ring.reach = 3'd4;
+      next.ring.reach = l_reach_limit;
     end
   end
 
@@ -1800,6 +1805,7 @@ module vrx_run_tracker #(
   logic [1:0]  s_gen;
   logic [7:0]  s_seq;
   logic [2:0]  s_reach;
+  logic [2:0]  s_reach_limit;
   logic [14:0] s_pos_base;
   logic        s_wrap_base;
   logic [2:0]  s_take;
@@ -1820,6 +1826,7 @@ module vrx_run_tracker #(
     s_gen <= next.ring.gen;
     s_seq <= next.ring.seq + 8'(reach_before);
     s_reach <= reach_before;
+    s_reach_limit <= l_reach_limit;
     s_pos_base <= next.ring.pos;
     s_wrap_base <= next.ring.wrap;
     s_take <= take_buffers ? take : 3'd0;
@@ -1857,7 +1864,7 @@ module vrx_run_tracker #(
     t_queue <= s_queue;
     t_gen <= s_gen;
     t_seq <= s_seq;
-    t_room <= 3'd4 - s_reach;
+    t_room <= s_reach_limit - s_reach;
     t_position_sum <= {1'b0, s_pos_new} + 16'(s_reach);
     t_size <= s_size;
     t_base <= s_base;
@@ -2067,12 +2074,36 @@ module vrx_run_tracker #(
   end
 
   // Queue lookup for QSTATE.BUSY, from a copy of the loop's queue ID
-  // A packet is looked up from its admission on, here until the scatter
-  // takes its command, and a read from its refill request on, here until
-  // the descriptor fetch takes it. The other units look up the rest.
+  // A packet is looked up from its ingress handshake on, in the ingress and
+  // then here until the scatter takes its command, and a read from its
+  // refill request on, here until the descriptor fetch takes it. The other
+  // units look up the rest.
   logic [2:0] command_count;
   logic       command_busy;
   logic       refill_busy;
+
+  // The packet queue is matched a cycle ahead, against the queue at the
+  // precompute stage, as the ingress matches its own entries. A packet
+  // leaves the queue only when it commits at the loop, and no operation of
+  // its queue reaches the loop in the next cycle, by when the command
+  // register or the park table shows it.
+  logic [3:0] packet_match;
+  logic       l_queued;
+
+  assign busy_queue_early = p_op.queue_id;
+
+  always_comb begin
+    logic [1:0] offset;
+    for (int i = 0; i < 4; i++) begin
+      offset = 2'(i) - packet_commit_pointer[1:0];
+      packet_match[i] = ({1'b0, offset} < (packet_write_pointer - packet_commit_pointer))
+                      & (packet_queue_id[i] == p_op.queue_id);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l_queued <= |packet_match;
+  end
 
   assign command_count = command_write_pointer - command_read_pointer;
 
@@ -2094,7 +2125,8 @@ module vrx_run_tracker #(
     end
   end
 
-  assign queue_busy = l_parked | command_busy | refill_busy | busy_payload | busy_used | busy_reads;
+  assign queue_busy = l_parked | l_queued | busy_ingress | command_busy | refill_busy | busy_payload | busy_used
+                    | busy_reads;
 
   assign refill_valid = (refill_occupancy != 4'd0) & ~refill_head_stale;
   assign refill_queue = refill_entry[refill_read_pointer[2:0]].queue_id;
