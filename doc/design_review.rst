@@ -18,7 +18,8 @@ a reviewer who read only the requirements, the changed specification and the
 RTL. Rows F1 to F14 come from a review of the changed floorplan (staging
 channels open, half of M2 kept for pin access, the outline fixed while the
 netlist grew), by a reviewer who read only the requirements and the changed
-plan.
+plan. Rows G1 to G4 are faults found in the block as laid out, each shown by
+a directed case that fails on the RTL or SDC before its fix.
 
 .. list-table::
    :header-rows: 1
@@ -329,9 +330,10 @@ plan.
        as the next beat, freed it twice and let the staging count drift,
        until ``rx_tready`` stayed low.
      - high
-     - While a packet is staged, the ingress leaves the address of its
-       previous beat out of the choice of the next one, and waits for
-       another free beat when that is the only one.
+     - Staging drops a link once the scatter has followed it, so a beat
+       linked to itself is read once. Until row G1 the ingress instead left
+       the previous beat's address out of the choice, which hung the block
+       when parked packets held every other beat.
      - testbench: ``queue_reset`` run, park cases ``staging_gaps`` (packets
        with random gaps between beats, every byte compared, ``rx_tready``
        and the empty-staging release checked after each) and
@@ -646,3 +648,46 @@ plan.
        mask. The second 512 registers hold the previous beat for the
        header offset, so they need not sit at the read pins.
      - bench ``cache`` run at 8 entries
+   * - G1
+     - Parked packets held 127 of the 128 staging beats. The next packet of
+       another queue took the last beat and was admitted, but its second
+       beat waited for a free beat that only the parked packets' commands,
+       queued behind it, could free. ``rx_tready`` stayed 0 with no timeout
+       to end it.
+     - high
+     - A packet that the scatter has started gets through with one free
+       beat: staging drops a link once followed, the ingress may take the
+       beat just freed, and ``rx_tready`` needs one free beat beside the
+       one taken.
+     - testbench: ``refills`` run, cases ``staging_full`` (one parked
+       packet of 127 beats, then 16 parked packets of 127 beats in all)
+   * - G2
+     - A packet waiting in the run tracker's packet queue, the ingress's
+       record queue or its port register was not looked up by
+       ``QSTATE.BUSY``. The queue read idle, was reset, and the packet was
+       written into its next ring.
+     - high
+     - ``BUSY`` also looks up those three places, a cycle ahead and
+       registered, so every packet counts from its first beat.
+     - testbench: ``queue_reset`` run, cases ``busy_waiting`` (the packet
+       behind 0 to 10 packets of other queues while the scatter is held)
+   * - G3
+     - On a ring of fewer than four descriptors a read could start at or
+       run past the head's position one lap ahead, where memory still held
+       the descriptor of two laps back with a matching AVAIL bit, and a
+       packet was written into a buffer that the driver had taken back.
+     - high
+     - A claim reaches at most the smaller of 4 and the ring size, so every
+       read stays within ``pos + N - 1``.
+     - testbench: ``rings`` run, cases ``small_ring`` (rings of 1, 2 and 3
+       with held used descriptors and a held read)
+   * - G4
+     - The shift mode held ``scan_en`` at 1 by case analysis and the
+       function mode at 0, so no mode timed its paths to the SE pins and
+       clock gates' test enables.
+     - medium
+     - The shift mode leaves ``scan_en`` free with its 2,000 ps budget at
+       both clocks, and global route repairs shift-mode hold once its
+       buffer tree is built.
+     - ``checks/scan_enable.tcl`` (self-test case held by case analysis
+       fails), sign-off shift-mode timing

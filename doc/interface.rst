@@ -178,7 +178,10 @@ DMA read (north edge, east part)
      - the read failed; the data is not used
 
 A request never crosses a 64-byte block or the end of the ring, and returns in
-exactly one completion beat. Completions may return in any order, also
+exactly one completion beat. A request covers only positions from the next
+used position up to one ring size less one ahead of it (three ahead at most),
+so on a ring of fewer than four descriptors no request reaches a position
+that memory can still hold from two laps back. Completions may return in any order, also
 between reads of one queue. Up to four reads of a queue are in flight, each
 with its own read number, and a tag is not used again before its completion
 has returned. Within a generation, reads of one queue go out in ring order. A
