@@ -118,8 +118,11 @@ foreach corner [dict keys $corner_libraries] {
     }
     lassign [dict get $result setup] setup setup_pin
     lassign [dict get $result hold] hold hold_pin
-    lappend lines_out [format "%-5s %6d SE pins, setup slack %8.1f ps at %s, hold slack %6.1f ps at %s, arrival %.1f to %.1f ps" \
-        $corner $targets $setup $setup_pin $hold $hold_pin [dict get $result early] [dict get $result late]]
+    # Without a SPEF the clock wires take the platform's 51 ohm/um, so these
+    # slacks only show that the pins are timed.
+    set basis [expr {[llength [lsearch -all -inline $lines "NOTE no SPEF*"]] ? "placement estimates" : "SPEF"}]
+    lappend lines_out [format "%-5s %6d SE pins, setup slack %8.1f ps at %s, hold slack %6.1f ps at %s, arrival %.1f to %.1f ps (%s)" \
+        $corner $targets $setup $setup_pin $hold $hold_pin [dict get $result early] [dict get $result late] $basis]
 }
 set table [open $out/scan_enable.txt w]
 puts $table [join $lines_out \n]

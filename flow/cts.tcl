@@ -704,10 +704,11 @@ detailed_placement
 check_placement -verbose
 
 # Shift mode. Its hold checks are those of function mode, since OpenSTA
-# checks every SI pin with scan_en at 0 too, on the same tree, and the paths
-# from scan_en, which has no buffers yet. A pass with the shift SDC confirms
-# it and repairs what it finds. test_mode keeps its shift value when
-# function mode is read again, which nothing reads.
+# checks every SI pin with scan_en at 0 too, on the same tree. A pass with
+# the shift SDC confirms it and repairs what it finds. scan_en keeps the
+# function SDC's case analysis here, as it has no buffers until global
+# route. test_mode keeps its shift value when function mode is read again,
+# which nothing reads.
 read_constraints $shift_sdc
 estimate_parasitics -placement
 report_worst_slack -min -digits 1

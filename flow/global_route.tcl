@@ -37,7 +37,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
-# Setup and hold on the route's estimates. These read run 026's block at
+# Setup and hold on the route's estimates. scan_en is released for the hold
+# repair, so that its paths to the SE pins and clock gates' test enables,
+# which only the shift mode times, are repaired too. Hold does not depend on
+# the period, and both modes count inputs from the same mean clock arrival. These read run 026's block at
 # -88.6 ps with 984 endpoints failing, where the placement estimates after
 # the tree had read -50.7 ps with 159. The clock cells stay as built, as in
 # the tree's repair. The changed nets are routed again only after the
@@ -63,22 +66,14 @@ foreach inst $clock_cells {
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-check_placement -verbose
-
-# Shift mode, the only one that times scan_en, now that its tree is built
-read_constraints $shift_sdc
-estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose
-read_constraints $func_sdc
 
 # Antennas
 if {[antenna_rules]} {

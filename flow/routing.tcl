@@ -449,6 +449,8 @@ proc landing_nets {} {
 # the worst path from -31.0 to -54.7 ps before the route (run 029). Hold
 # buffers keep the setup margin too: run 029's worst routed path ran through
 # two hold buffers of its round into a window SRAM's write data (-47.9 ps).
+# scan_en is released for the hold repair, as at global route, so that its
+# paths to the SE pins, which only the shift mode times, are repaired too.
 proc repair_routed {stem stuck hold_margin {setup 1}} {
     global build_dir slew_margin round_setup_margin
     set before [cell_states]
@@ -456,7 +458,9 @@ proc repair_routed {stem stuck hold_margin {setup 1}} {
     if {$setup} {
         repair_timing -setup -setup_margin $round_setup_margin
     }
+    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin -setup_margin $round_setup_margin
+    set_case_analysis 0 [get_ports scan_en]
     repair_design -slew_margin $slew_margin
     legalize_changes $before
 

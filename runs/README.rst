@@ -14,6 +14,10 @@ Area counts standard cells, taps and macros, and cells are the standard cells
 with their taps. A dash means that the run did not reach the stage that gives
 the figure.
 
+The scripts in ``runs/scripts`` are experiments that the flow does not run,
+kept outside the build and CI. Each reads the database of the run that its
+name gives, at the commit that the table names for that run.
+
 .. list-table::
    :header-rows: 1
 
