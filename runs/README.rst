@@ -371,3 +371,13 @@ name gives, at the commit that the table names for that run.
      - --
      - 26,365 (placed)
      - --
+   * - 033
+     - de30cf8 (flow of b13f265, round of f70c03e)
+     - final; not signed off (flow extraction)
+     - -49.5
+     - -905
+     - -20.3
+     - 0
+     - 0
+     - 28,349
+     - --

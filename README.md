@@ -27,20 +27,15 @@ the plan in [doc/design_review.rst](doc/design_review.rst). Run records are in
 
 ## Targets
 
-Bench figures come from the `workload` and `cache` runs of the testbench on
-the RTL of commit 68f8994 (run 029's sign-off), the same as on the RTL of
-commit 4eb2b1a that the ECO (run 023) carries. The RTL holds the changes
-made after RTL freeze (parked packets, several reads in flight per queue,
-held used descriptors, `QSTATE.BUSY`, the scatter's header register in
-eight copies, registered window write selects and writeback slot choice, a
-context sweep no longer gated by reset, and, after commit 4eb2b1a, the
-completion tag compared a cycle ahead and deadlines and used descriptor
-addresses summed beside their lookups), which leave every port
-cycle-exact. Commit 15fe681 then gives each window SRAM its own sweep
-counter, for run 029's worst path; on that RTL the bench, mutants and
-coverage give the same figures (lines 100% of 1,976), but it has not yet
-been placed and routed, so every layout figure below comes from the RTL of
-68f8994. Base figures come from run 029: the
+Bench, mutant and coverage figures come from the present RTL (commit
+de30cf8), the same bench figures as on the RTL of commit 68f8994 (run
+029's sign-off) and of commit 4eb2b1a that the ECO (run 023) carries. The
+RTL holds the changes made after RTL freeze (see State), which leave
+every port cycle-exact but for the three faults that commits 792d773 and
+de30cf8 mend (review rows G1 to G3). The layout columns below come from
+the RTL of 68f8994, the last to be signed off; the present RTL's layout is
+run 033, which is not yet signed off (see Layout of the present RTL). Base
+figures come from run 029: the
 RTL and stages of commit 68f8994 to the detailed route (run 027), then the
 repair round of commit 14add25, which keeps the wires of unchanged nets,
 fill and GDS, judged by `make signoff VARIANT=base RECORD=1`, which wrote
@@ -72,8 +67,17 @@ and the fast one for hold, with the real SDC, 5% OCV and 27 ps uncertainty.
 | LVS | clean | clean | clean | met |
 | static IR drop | at most 3% per rail | 2.53% on VDD, 2.59% on VSS | 2.49% on VDD, 2.23% on VSS | met |
 | equivalence of the final netlist with the RTL | signoff | proved by the sign-off's rtl check, with the register arrays mapped to flops in synthesis | proved by the sign-off's rtl check on the ECO's final netlist | met |
-| bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 with parked packets, survivors 2, 3 and 9 (argued equivalent or free by the interface) | the same on the RTL of 4eb2b1a | met, survivors listed |
-| code coverage | 90% of lines and branches | 100% of 1,971 lines and 99.87% of 769 branches (`vrx_writeback.sv` line 220 uncovered), one exclusion of 2 points | 100% of lines and 99.9% of branches on the RTL of 4eb2b1a | met |
+| bench mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 on the present RTL, survivors 2, 3 and 9 (argued equivalent or free by the interface) | the same on the RTL of 4eb2b1a | met, survivors listed |
+| code coverage | 90% of lines and branches | 100% of 1,991 lines and 99.87% of 774 branches on the present RTL (`vrx_writeback.sv` line 220 uncovered), one exclusion of 2 points | 100% of lines and 99.9% of branches on the RTL of 4eb2b1a | met |
+
+## Layout of the present RTL
+
+Run 033 (`runs/033_fixed_rtl.rst`) took the present RTL through the flow to
+GDS: placed at -4.5 ps, -36.8 ps after the tree, -20.8 ps at global route
+(no overflow), and after the detailed route (0 violations) and its round
+-49.5 ps of setup (TNS -0.91 ns), -20.3 ps of hold and 13 slew misses by the
+flow's own extraction, 28,349 um2. It has not been signed off, and the ECO
+has not been run on it.
 
 ## Release
 
@@ -106,12 +110,17 @@ P7, Q1 to Q6), and for the worst paths of runs 021 and 026 the completion
 tag compared a cycle ahead, with port and held tags compared apart, and
 park deadlines and used descriptor addresses summed beside their lookups;
 for run 029's worst path, each window SRAM's own sweep counter (commit
-15fe681, not yet through the flow).
+15fe681). Three faults found in the laid-out block are mended (review rows
+G1 to G3): a started packet gets through staging with one free beat
+(parked packets holding the rest had hung the block), `QSTATE.BUSY` counts
+a packet from its first beat, and reads on rings of fewer than four
+descriptors stay within one ring size of the head. The shift mode now
+times `scan_en` (G4).
 
 Closed: the specification, interface and integration documents (clock
 latency at SS, TT and FF, both pin orders, port budgets per revision);
 the review tables (R1 to R13, S1 to S6, M1 to M7, P1, C1 to C14, N1 to N5,
-F1 to F14); the full RTL at full size with all 14 macros; the self-checking
+F1 to F14, G1 to G4); the full RTL at full size with all 14 macros; the self-checking
 testbench and a counter bench, all passing, the mutants check and code
 coverage; three Murphi models (`make model`); the constraints of both modes
 and both revisions; the flow to GDS on a designed floorplan with a fixed
@@ -165,6 +174,9 @@ Open, with their figures above and in `signoff/pending`:
 - the 64-byte rate (38.18 of the 42 asked);
 - the utilization of the fixed outline (59.71% routed against 48%, review
   row F1) and the cell count above the estimate;
+- the sign-off of run 033 (the present RTL), of `scan_en` in the shift
+  mode on it, and the ECO on it; the columns above come from the RTL of
+  68f8994;
 - a whole `make signoff` of both revisions within six hours (see Release);
 - the integration notes' latency, hold and view figures still come from
   runs 021 and 023, and the ECO has not been run on run 029.
