@@ -40,9 +40,10 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # Setup and hold on the route's estimates. scan_en is released for the hold
 # repair, so that its paths to the SE pins and clock gates' test enables,
 # which only the shift mode times, are repaired too. Hold does not depend on
-# the period, and both modes count inputs from the same mean clock arrival. These read run 026's block at
-# -88.6 ps with 984 endpoints failing, where the placement estimates after
-# the tree had read -50.7 ps with 159. The clock cells stay as built, as in
+# the period, and both modes count inputs from the same mean clock arrival.
+# These estimates read run 026's block at -88.6 ps with 984 endpoints
+# failing, where the placement estimates after the tree had read -50.7 ps
+# with 159. The clock cells stay as built, as in
 # the tree's repair. The changed nets are routed again only after the
 # repair: with the incremental route open during it, a trial on run 026
 # stopped on GRT-0228 (an edge usage of 65535) after 26 minutes.
