@@ -1,6 +1,98 @@
-# Repair round on the routed database: slew, hold and antennas
+# Repair round on the routed database: useful skew, slew, hold and antennas
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] routing.tcl]
+
+# Useful skew for the completion tag compare. On run 033's sign-off its
+# registers missed setup by up to 48.5 ps from dmar_cpl_tag (33 endpoints),
+# clocked 53 ps before the mean arrival that the port budget counts from,
+# with 97 ps or more on their own outgoing paths and 35 ps of hold. One
+# BUFx4 level gave 24 ps at SS on run 033's route.
+set skew_pattern {u_desc_fetch.tag_equal*}
+set skew_buffer BUFx4_ASAP7_75t_L
+set skew_step 24
+set skew_out_margin 20
+set skew_levels 3
+
+# A chain of delay buffers on a leaf net clocks the named registers that
+# miss setup later, by one buffer a level. A register gets the levels that
+# cover its miss plus half a step, at most max_levels, and no more than its
+# outgoing paths can give with out_margin left. Hold at their inputs is
+# left to the round's repair.
+proc skew_registers {pattern buffer step out_margin max_levels} {
+    set plan {}
+    foreach cell [get_cells $pattern] {
+        set name [get_full_name $cell]
+        set in [get_property [get_pins $name/D] slack_max]
+        if {$in >= 0} continue
+        set out [get_property [get_pins -of_objects $cell -filter "direction==output"] slack_max]
+        set levels [expr {int(ceil((-$in + $step / 2.0) / $step))}]
+        set levels [expr {min($levels, $max_levels, int(floor(($out - $out_margin) / $step)))}]
+        if {$levels < 1} {
+            puts [format "skew: %s left out (setup %.1f ps, outgoing %.1f ps)" $name $in $out]
+            continue
+        }
+        set leaf [get_full_name [get_nets -of_objects [get_pins $name/CLK]]]
+        dict lappend plan $leaf [list $name/CLK $levels]
+        puts [format "skew: %s %d levels (setup %.1f ps, outgoing %.1f ps)" $name $levels $in $out]
+    }
+
+    set added 0
+    set index 0
+    dict for {leaf pins} $plan {
+        set net $leaf
+        for {set level 1} {$level <= $max_levels} {incr level} {
+            set loads {}
+            foreach pin $pins {
+                if {[lindex $pin 1] >= $level} {
+                    lappend loads [lindex $pin 0]
+                }
+            }
+            if {![llength $loads]} break
+            set name clk_skew_${index}_$level
+            insert_buffer -buffer_cell $buffer -net $net -load_pins [get_pins $loads] \
+                -location [pins_centre $loads] -buffer_name $name -net_name ${name}_net
+            # insert_buffer may number the net name that it is given.
+            set net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]
+            incr added
+        }
+        incr index
+    }
+    puts "skew: $added buffers on [dict size $plan] leaf nets"
+}
+
+# Mean of the cells' centres, in microns
+proc pins_centre {pins} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set box [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $pins]
+    return [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]]
+}
+
+# Clock nets keep their wires. Routed again after the hold repair, as
+# landing nets, 250 of run 033's leaf and gate nets changed their arrivals:
+# its round ended at -20.3 ps of hold at FF (90 endpoints) where the repair
+# had read +8.0 ps, the worst behind a port clock gate whose input wire
+# went from 27.0 to 56.5 ps. A kept wire that stops the router is taken
+# up by route_keeping_wires.
+rename landing_nets landing_nets_all
+proc landing_nets {} {
+    set nets {}
+    set kept 0
+    dict for {name net} [landing_nets_all] {
+        if {[$net getSigType] eq "CLOCK"} {
+            incr kept
+        } else {
+            dict set nets $name $net
+        }
+    }
+    puts "$kept clock nets among them keep their wires"
+    return $nets
+}
 
 load_stage 5_2_detail_route.odb
 set ::clock_tree_built 1
@@ -19,6 +111,17 @@ if {[lsearch -not [dict values $before] 0] < 0} {
     save_stage 5_3_eco.odb
     exit
 }
+
+# The skew buffers are legalized before the repair, and their nets routed
+# with its changes. The first legalization moves nothing and readies the
+# legalizer for insert_buffer.
+set before_skew [cell_states]
+legalize_changes $before_skew
+skew_registers $skew_pattern $skew_buffer $skew_step $skew_out_margin $skew_levels
+legalize_changes $before_skew
+set stuck [dict merge $stuck [lindex [rewired_nets $before_skew] 0]]
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
 
 # Slew and hold only: see repair_routed.
 repair_routed 5_3_eco $stuck $round_hold_margin 0
