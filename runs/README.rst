@@ -381,3 +381,13 @@ name gives, at the commit that the table names for that run.
      - 0
      - 28,349
      - --
+   * - 034
+     - de30cf8 (run 033 to the tree; global route of 0c8db8f, round of 1f10591)
+     - final; flow extraction, sign-off below when run
+     - -131.5
+     - -718
+     - -2.7
+     - 0
+     - 0
+     - 28,351
+     - --

@@ -73,11 +73,22 @@ and the fast one for hold, with the real SDC, 5% OCV and 27 ps uncertainty.
 ## Layout of the present RTL
 
 Run 033 (`runs/033_fixed_rtl.rst`) took the present RTL through the flow to
-GDS: placed at -4.5 ps, -36.8 ps after the tree, -20.8 ps at global route
-(no overflow), and after the detailed route (0 violations) and its round
--49.5 ps of setup (TNS -0.91 ns), -20.3 ps of hold and 13 slew misses by the
-flow's own extraction, 28,349 um2. It has not been signed off, and the ECO
-has not been run on it.
+GDS. Its sign-off run for slack, electrical and clocks only, taken as part
+of run 034's record, read setup -48.5 ps at SS from `dmar_cpl_tag` into the
+tag compare (33 endpoints), hold -20.3 ps at FF (90 endpoints), and 13 slew
+misses. `checks/clock_tree.tcl` read 350.1 ps of insertion at SS, 0.1 ps
+over the limit.
+
+Run 034 (`runs/034_tag_skew.rst`) is the base layout of the present flow:
+run 033 to the tree, then the global route and a round with useful skew on
+the tag compare registers, and with the clock nets' wires kept. By the
+flow's extraction its round ended at -2.7 ps of hold, with 62 slew misses
+and -131.5 ps of setup (TNS -0.72 ns). The setup loss comes from long
+landing nets into the window SRAMs' write data that the round routed
+again on M2 to M4 (one went from 112 um on M6 and M7 to 320 um). Run 034
+is the database that `make` builds at this commit. Its sign-off is
+recorded in `runs/signoff.csv` once it has run. The ECO has not been run
+on it.
 
 ## Release
 
@@ -174,9 +185,11 @@ Open, with their figures above and in `signoff/pending`:
 - the 64-byte rate (38.18 of the 42 asked);
 - the utilization of the fixed outline (59.71% routed against 48%, review
   row F1) and the cell count above the estimate;
-- the sign-off of run 033 (the present RTL), of `scan_en` in the shift
-  mode on it, and the ECO on it; the columns above come from the RTL of
-  68f8994;
+- the sign-off of run 034 (the present RTL and flow), of `scan_en` in the
+  shift mode on it, and the ECO on it; the columns above come from the RTL
+  of 68f8994;
+- the round's reroute of long landing nets, which cost run 034 123 ps of
+  setup at the window SRAMs' write data;
 - a whole `make signoff` of both revisions within six hours (see Release);
 - the integration notes' latency, hold and view figures still come from
   runs 021 and 023, and the ECO has not been run on run 029.
