@@ -93,8 +93,12 @@ path, ``place20393`` (BUFx2) drives 50.4 fF into ``_124751_`` (428 ps).
 After the detailed route that net ran 98.8 um on M6 and 13.2 um on M7.
 After the round, routed again as a landing net, it ran 320 um on M2 to M6,
 160.8 um of it on M3: the round's global route, with every kept wire as a
-blockage, found no room on M6 beside the SRAMs. Long landing nets need to
-keep their wires, or their layers, in the next round.
+blockage, found no room on M6 beside the SRAMs. Of the 6,475 landing nets
+on run 034's routed database, 537 span more than 20 um (half perimeter of
+their cells), 185 more than 50 um and 30 more than 100 um; ``net20393`` is
+one of the 185. Long landing nets need to keep their wires, or their
+layers, in the next round, at the risk of a DRT-1231 stop that
+``route_keeping_wires`` takes up.
 
 .. image:: 034_tag_skew.png
    :width: 450
