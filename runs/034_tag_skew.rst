@@ -102,3 +102,33 @@ layers, in the next round, at the risk of a DRT-1231 stop that
 
 .. image:: 034_tag_skew.png
    :width: 450
+
+Sign-off
+--------
+
+``make signoff-revision VARIANT=base SIGNOFF_FLOW=0 RECORD=1 THREADS=12``
+on run 034's final database. The figures below were read from its log
+before the run ended; the checks still running then (clocks, sdc,
+constrained, exceptions, goals, faults, record) and the verdict are not
+in this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - setup, func, SS
+     - -131.5 ps, ``g_slot[2].high_select[3]`` into the window SRAM's
+       ``wd_in[55]``; 13 endpoints, TNS -0.72 ns
+   * - hold, func, FF
+     - -2.7 ps, ``write_data[24]`` into ``other_op[28]``; 1 endpoint
+   * - hold, shift, FF
+     - -13.2 ps from ``scan_en`` into ``u_writeback.u_request.entry[15]``
+       SE; 61 endpoints, TNS -0.24 ns
+   * - slew
+     - 62 pins over 320 ps at SS, 39 at TT and FF, worst 927 ps at
+       ``_123511_/A2``
+   * - passed
+     - lock, design, size, structure, bench, coverage, equiv, placement,
+       crossings, lvs, gatesim, rtl, mutants, grid, drc, power, parasitics,
+       corners, ir, macros, routing

@@ -86,9 +86,12 @@ flow's extraction its round ended at -2.7 ps of hold, with 62 slew misses
 and -131.5 ps of setup (TNS -0.72 ns). The setup loss comes from long
 landing nets into the window SRAMs' write data that the round routed
 again on M2 to M4 (one went from 112 um on M6 and M7 to 320 um). Run 034
-is the database that `make` builds at this commit. Its sign-off is
-recorded in `runs/signoff.csv` once it has run. The ECO has not been run
-on it.
+is the database that `make` builds at this commit. Its sign-off, read
+before the run ended, gave setup -131.5 ps at SS (13 endpoints), hold
+-2.7 ps at FF in function mode, -13.2 ps at FF in the shift mode from
+`scan_en` to 61 SE pins (a miss of the `scan_en` budget on this layout),
+and 62 slew pins; LVS, DRC, equivalence, the benches on the netlists, IR
+drop and routing passed. The ECO has not been run on it.
 
 ## Release
 
@@ -185,9 +188,11 @@ Open, with their figures above and in `signoff/pending`:
 - the 64-byte rate (38.18 of the 42 asked);
 - the utilization of the fixed outline (59.71% routed against 48%, review
   row F1) and the cell count above the estimate;
-- the sign-off of run 034 (the present RTL and flow), of `scan_en` in the
-  shift mode on it, and the ECO on it; the columns above come from the RTL
-  of 68f8994;
+- a whole sign-off of run 034 (the present RTL and flow; its figures above
+  were read before the run ended) and the ECO on it; the columns above
+  come from the RTL of 68f8994;
+- `scan_en` in the shift mode: hold missed at 61 SE pins by up to 13.2 ps
+  at FF on run 034;
 - the round's reroute of long landing nets, which cost run 034 123 ps of
   setup at the window SRAMs' write data;
 - a whole `make signoff` of both revisions within six hours (see Release);
