@@ -73,24 +73,57 @@ proc pins_centre {pins} {
     return [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]]
 }
 
-# Clock nets keep their wires. Routed again after the hold repair, as
-# landing nets, 250 of run 033's leaf and gate nets changed their arrivals:
-# its round ended at -20.3 ps of hold at FF (90 endpoints) where the repair
-# had read +8.0 ps, the worst behind a port clock gate whose input wire
-# went from 27.0 to 56.5 ps. A kept wire that stops the router is taken
-# up by route_keeping_wires.
+# Half perimeter of a net's pins, in microns
+proc net_span {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    if {![llength $boxes]} {
+        return 0
+    }
+    set x0 [[lindex $boxes 0] xMin]
+    set y0 [[lindex $boxes 0] yMin]
+    set x1 [[lindex $boxes 0] xMax]
+    set y1 [[lindex $boxes 0] yMax]
+    foreach box $boxes {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    return [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
+}
+
+# Clock nets and long nets keep their wires; a kept wire that stops the
+# router is taken up by route_keeping_wires. Routed again after the hold
+# repair, as landing nets, 250 of run 033's leaf and gate nets changed their
+# arrivals: its round ended at -20.3 ps of hold at FF (90 endpoints) where
+# the repair had read +8.0 ps, the worst behind a port clock gate whose
+# input wire went from 27.0 to 56.5 ps. Run 034's round, which kept clock
+# nets only, took setup from -8.0 to -131.5 ps: a net into a window SRAM's
+# write data, 112 um on M6 and M7 after the detailed route, came back as
+# 320 um on M2 to M6 from a global route with every kept wire as a blockage.
+set landing_keep_span 50
 rename landing_nets landing_nets_all
 proc landing_nets {} {
+    global landing_keep_span
     set nets {}
-    set kept 0
+    set clocks 0
+    set long 0
     dict for {name net} [landing_nets_all] {
         if {[$net getSigType] eq "CLOCK"} {
-            incr kept
+            incr clocks
+        } elseif {[net_span $net] > $landing_keep_span} {
+            incr long
         } else {
             dict set nets $name $net
         }
     }
-    puts "$kept clock nets among them keep their wires"
+    puts "among them $clocks clock nets and $long nets over $landing_keep_span um keep their wires"
     return $nets
 }
 
@@ -123,8 +156,19 @@ set stuck [dict merge $stuck [lindex [rewired_nets $before_skew] 0]]
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 
-# Slew and hold only: see repair_routed.
+# Slew and hold only: see repair_routed, which releases scan_en for its
+# hold repair. The repair leaves a hold miss whose fix would cost setup, and
+# at the function clock the scan_en tree's paths miss setup by up to 2.2 ns
+# (run 035's global route): there its repair left the SE pins at -65.1 ps
+# (RSZ-0066). Their setup is the shift mode's, which has 5.6 ns to spare,
+# so the repair does not see it. scan_en's paths are also repaired as if
+# it came 20 ps early: run 034's round read +1.9 ps at the SE pins before
+# its route, the sign-off -13.2 ps at FF after it (61 pins).
+set_false_path -setup -from [get_ports scan_en]
+set_input_delay {*}$core -min -20 [get_ports scan_en]
 repair_routed 5_3_eco $stuck $round_hold_margin 0
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+unset_path_exceptions -setup -from [get_ports scan_en]
 
 connect_supplies
 save_stage 5_3_eco.odb
@@ -133,3 +177,9 @@ save_stage 5_3_eco.odb
 extract_routed $build_dir/5_3_eco
 puts "after the round: [route_misses]"
 report_timing_to $build_dir/5_3_eco_timing.rpt
+
+# Hold from scan_en, which only the shift mode times
+unset_case_analysis [get_ports scan_en]
+puts "hold with scan_en released:"
+report_worst_slack -min -digits 1
+set_case_analysis 0 [get_ports scan_en]
