@@ -391,3 +391,13 @@ name gives, at the commit that the table names for that run.
      - 0
      - 28,351
      - --
+   * - 035
+     - e5fb6ff (RTL of de30cf8)
+     - final; flow extraction, sign-off below when run
+     - -110.8
+     - -390
+     - -4.1
+     - 0
+     - 0
+     - 28,351
+     - --
