@@ -105,9 +105,20 @@ behind slew buffers of this kind (up to 311 um for a 90.7 um span).
     1209.6   data arrival time
     -110.8   slack (VIOLATED)
 
-Next: mend the slew of these nets without new nets (a larger driver in
-place), or route the slew buffers' nets on the layers of the wire that
-they replace. The round has not been run so.
+The round's global route adds to it. On the round's database, with the
+5,408 nets that the round routed (new nets and nets whose length changed,
+clock nets left out) stripped of their wires and the others kept, a global
+route with the detailed route's track reductions gave 83.9 mm of guides
+for the 5,077 nets that have any, 124 of them over three times their span
+and 50 um, the longest 279.9 um (``net38336``, span 112.2 um). Without
+the reductions, which the kept wires already impose, it gave 77.4 mm, 93
+such nets and 176.1 um at the longest, with no overflow either way
+(``runs/scripts/035_net_lengths.py``, ``035_round_nets.py`` and
+``035_round_guides.tcl``).
+
+Next: mend the slew of the long nets into the window SRAMs without new
+nets (a larger driver in place), and route the round's nets without the
+track reductions. Neither has been run through the detailed route.
 
 .. image:: 035_kept_long_nets.png
    :width: 450
