@@ -687,7 +687,8 @@ a directed case that fails on the RTL or SDC before its fix.
        clock gates' test enables.
      - medium
      - The shift mode leaves ``scan_en`` free with its 2,000 ps budget at
-       both clocks, and global route repairs shift-mode hold once its
-       buffer tree is built.
+       both clocks. The repair round on the routed block repairs hold at
+       the SE pins, 20 ps early and without setup from ``scan_en`` at the
+       function clock, which its tree misses by 2.2 ns; run 035 met it.
      - ``checks/scan_enable.tcl`` (self-test case held by case analysis
        fails), sign-off shift-mode timing
