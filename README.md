@@ -81,8 +81,12 @@ By the flow's extraction it ends at setup -110.8 ps (TNS -0.39 ns), hold
 -4.1 ps (the same with `scan_en` released) and 41 slew misses, with no
 routing violation. The setup loss lies at the window SRAMs' write data:
 the round's slew repair split long nets there, and their new pieces were
-routed at up to three times their span. Its sign-off is below when run.
-The ECO has not been run on it.
+routed at up to three times their span. Its sign-off (`make
+signoff-revision VARIANT=base SIGNOFF_FLOW=0 RECORD=1 THREADS=12` at
+commit e5fb6ff) reads the same setup and hold at SS and FF, hold met at
+every SE pin in the shift mode, and 41 slew pins at SS (worst 596 ps);
+LVS, DRC, equivalence, the benches on the netlists and power pass. The
+ECO has not been run on it.
 
 ## Release
 
@@ -145,37 +149,21 @@ each revision was judged by a run of its own.
 
 Open, with their figures above and in `signoff/pending`:
 
-- setup: base -47.9 ps at SS (run 029, 84 endpoints), ECO -120.8 ps (run
-  023, on run 021). Since run 021 (-73.4 ps) the completion tag is compared
-  a cycle ahead, park deadlines and used descriptor addresses are summed
-  beside their lookups (commits a7b9e2c, 68f8994), setup is repaired on
-  the global route's estimates (run 027: -39.7 ps there, -37.4 ps routed),
-  and the round keeps the other nets' wires (run 029: 10.5 ps lost, where
-  routing every net again lost 67 ps in run 027). The worst paths now run
-  into the window SRAMs' write data through hold buffers that the round
-  placed, then from `dmar_cpl_tag` into the tag compare (-34.0 ps): the
-  port's buffer stands 147 um from its pin, but moving port buffers to
-  their pins made placement and the tree worse (run 030). Earlier misses:
-  the round's resizer (run 021), a decode beside the compare (run 022),
-  useful skew (run 024), clock-tree pads and a timing ECO that routed
-  every net (run 025); a setup repair in the round, with placement
-  estimates under the changed nets, made the worst path worse (run 029).
-  Commit 15fe681 gives each window SRAM its own sweep counter for the
-  worst group. Run 032 takes that RTL through the flow of commit 12a8cae
-  (whose round and final stage are the present ones): placed at -8.2 ps
-  (run 027: -3.2 ps), after the tree -44.4 ps, TNS -2.8 ns (run 027:
-  -54.0 ps, -1.0 ns), its worst path now from the operation register into
-  the window SRAMs' address; its global route, detailed route and round
-  have not been run;
-- hold: base -2.1 ps at FF at five ingress endpoints (run 029), ECO -2.0
-  ps at FF (run 023); the routed base keeps no hold margin for flat timing
-  at the tile yet. The timing ECO stage met hold on run 029 (+3.4 ps, run
-  031) but cost 13.2 ps of setup; the round now keeps 10 ps of setup
-  margin when it places hold buffers (commit eec7471, not yet run);
-- slew over 320 ps at 19 pins at SS (base, run 029) and 7 (ECO); twelve
-  lie on one net whose routed wire (6.9 kOhm) gives 395 ps at every
-  corner, which `repair_design` on the routed parasitics does not mend
-  (runs 029, 031);
+- setup: base -110.8 ps at SS (run 035, 7 endpoints, TNS -0.39 ns), ECO
+  -120.8 ps (run 023, on run 021). The worst paths run into the window
+  SRAMs' write data through slew buffers that the round put on long nets
+  there, whose new pieces were routed at up to three times their span;
+  the port path from `dmar_cpl_tag` into the tag compare misses by 4.9 ps
+  after useful skew on its registers. Earlier misses: the round's resizer
+  (run 021), a decode beside the compare (run 022), useful skew (run
+  024), clock-tree pads and a timing ECO that routed every net (run 025),
+  the tag compared a cycle ahead (runs 026, 027), port buffers at their
+  pins (run 030), and routing long landing nets again (run 034);
+- hold: base -4.1 ps at FF at 3 function-mode endpoints (run 035), ECO
+  -2.0 ps at FF (run 023); the routed base keeps no hold margin for flat
+  timing at the tile yet;
+- slew over 320 ps at 41 pins at SS (base, run 035, worst 596 ps) and 7
+  (ECO), on nets that the round routed after its repair;
 - the 64-byte rate (38.18 of the 42 asked);
 - the utilization of the fixed outline (59.71% routed against 48%, review
   row F1) and the cell count above the estimate;
@@ -185,7 +173,7 @@ Open, with their figures above and in `signoff/pending`:
   times their span);
 - a whole `make signoff` of both revisions within six hours (see Release);
 - the integration notes' latency, hold and view figures still come from
-  runs 021 and 023, and the ECO has not been run on run 029.
+  runs 021 and 023.
 
 Known weaknesses, not yet tested or fixed: probes of the parked packets
 showed that the read table of 24 entries, shared by all queues, stops every
