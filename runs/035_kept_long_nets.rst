@@ -120,5 +120,40 @@ Next: mend the slew of the long nets into the window SRAMs without new
 nets (a larger driver in place), and route the round's nets without the
 track reductions. Neither has been run through the detailed route.
 
+Sign-off
+--------
+
+``make signoff-revision VARIANT=base SIGNOFF_FLOW=0 RECORD=1 THREADS=12``
+on run 035's final database, at commit e5fb6ff. The figures below were
+read from its log after the routing check (7,164 s); the checks still
+running then (clocks, sdc, constrained, exceptions, goals, faults,
+record), the project's own checks after it and the verdict are not in
+this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - setup, func, SS
+     - -110.8 ps, ``g_slot[2].high_select[3]`` into the window SRAM's
+       ``wd_in[63]``; 7 endpoints, TNS -0.39 ns
+   * - hold, func, FF
+     - -4.1 ps, ``write_data[24]`` into ``other_op[28]``; 3 endpoints
+   * - hold, shift, FF
+     - the same 3 function-mode endpoints; no path from ``scan_en`` among
+       the worst
+   * - slew
+     - 41 pins over 320 ps at SS, 31 at TT and FF, worst 596 ps at
+       ``_124426_/A2``
+   * - ports, SS (``runs/scripts/029_port_slack.tcl`` on the sign-off's
+       SS extraction)
+     - setup -4.9 ps from ``dmar_cpl_tag`` into ``tag_equal[9]``, outputs
+       +81.4 ps at the worst; hold from the inputs +3.2 ps
+   * - passed
+     - lock, design, size, structure, bench, coverage, equiv, placement,
+       crossings, lvs, gatesim, mutants, rtl, parasitics, corners, drc
+       (103 of 513 windows), grid, power, ir, macros, routing
+
 .. image:: 035_kept_long_nets.png
    :width: 450
