@@ -117,18 +117,17 @@ such nets and 176.1 um at the longest, with no overflow either way
 ``035_round_guides.tcl``).
 
 Next: mend the slew of the long nets into the window SRAMs without new
-nets (a larger driver in place), and route the round's nets without the
-track reductions. Neither has been run through the detailed route.
+nets (a larger driver in place), route the round's nets without the
+track reductions, and cap the useful skew of port registers at the port
+skew limit. Neither has been run through the detailed route.
 
 Sign-off
 --------
 
 ``make signoff-revision VARIANT=base SIGNOFF_FLOW=0 RECORD=1 THREADS=12``
-on run 035's final database, at commit e5fb6ff. The figures below were
-read from its log after the routing check (7,164 s); the checks still
-running then (clocks, sdc, constrained, exceptions, goals, faults,
-record), the project's own checks after it and the verdict are not in
-this record.
+on run 035's final database, at commit e5fb6ff, in 7,688 s. Verdict:
+SIGNOFF FAIL, on the clocks check; slack, electrical and goals open. The
+project's own checks after it are not in this record.
 
 .. list-table::
    :header-rows: 1
@@ -150,10 +149,20 @@ this record.
        SS extraction)
      - setup -4.9 ps from ``dmar_cpl_tag`` into ``tag_equal[9]``, outputs
        +81.4 ps at the worst; hold from the inputs +3.2 ps
+   * - clocks
+     - failed: port register skew 71.0 ps at SS (at most 44.4 ps), 21 of
+       1,789 port registers over, and 51.7 ps at TT (11), the worst
+       ``tag_equal[18]`` at 372.8 ps against a mean of 301.8 ps: the
+       round's useful skew clocks the tag compare registers, which take
+       ``dmar_cpl_tag``, up to 72 ps later, and nothing caps it at the
+       port limit
+   * - goals
+     - open: 64-byte packets 38.18 per 100 cycles
    * - passed
      - lock, design, size, structure, bench, coverage, equiv, placement,
        crossings, lvs, gatesim, mutants, rtl, parasitics, corners, drc
-       (103 of 513 windows), grid, power, ir, macros, routing
+       (103 of 513 windows), grid, power, ir, macros, routing,
+       exceptions, constrained, sdc
 
 .. image:: 035_kept_long_nets.png
    :width: 450

@@ -85,8 +85,11 @@ routed at up to three times their span. Its sign-off (`make
 signoff-revision VARIANT=base SIGNOFF_FLOW=0 RECORD=1 THREADS=12` at
 commit e5fb6ff) reads the same setup and hold at SS and FF, hold met at
 every SE pin in the shift mode, and 41 slew pins at SS (worst 596 ps);
-LVS, DRC, equivalence, the benches on the netlists and power pass. The
-ECO has not been run on it.
+LVS, DRC, equivalence, the benches on the netlists, power, IR drop and
+routing pass. Its verdict is SIGNOFF FAIL on the clocks check: the
+round's useful skew clocks the tag compare registers, which are port
+registers, up to 71.0 ps after the mean arrival at SS, over the 44.4 ps
+port skew limit (21 registers). The ECO has not been run on it.
 
 ## Release
 
@@ -162,6 +165,9 @@ Open, with their figures above and in `signoff/pending`:
 - hold: base -4.1 ps at FF at 3 function-mode endpoints (run 035), ECO
   -2.0 ps at FF (run 023); the routed base keeps no hold margin for flat
   timing at the tile yet;
+- port register skew: 71.0 ps at SS at the tag compare registers (run
+  035, limit 44.4 ps), from the round's useful skew, which no cap holds to
+  the port limit yet;
 - slew over 320 ps at 41 pins at SS (base, run 035, worst 596 ps) and 7
   (ECO), on nets that the round routed after its repair;
 - the 64-byte rate (38.18 of the 42 asked);
