@@ -131,7 +131,7 @@ $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_2_detail_route.inputs
 	$(ROUTE_ENV) $(HEAVY) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_detail_route.log
 
 $(FLOW_DIR)/5_3_eco.inputs: private STAMP_TEXT = $(ROUTE_PASSES) eco $(ECO)
-$(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl flow/routing.tcl $(SETTINGS) FORCE
+$(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl flow/routing.tcl flow/slew.tcl $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.inputs
@@ -188,21 +188,27 @@ else
 endif
 endif
 
-# The timing ECO on the repaired database, for both revisions: slew and hold
-# again on the round's own wires. It is off by default (TIMING_ECO=0 takes
-# the round's database to fill as it is): on run 029 it met hold (-2.1 to
-# +3.4 ps) but took setup from -47.9 to -61.1 ps in 70 minutes and left the
-# slew misses (run 031); run 025's, which repaired setup and routed every
-# net again, lost the worst path (-73.4 to -100.9 ps).
+# The timing ECO on the repaired database. TIMING_ECO=swap swaps
+# thresholds on the round's own extraction for setup and slew, and keeps
+# every wire; on run 036's round database repair_timing crashed in its
+# first swap (SIGSEGV in the global router's callback on the swapped cell's
+# nets), so it is not the default yet. TIMING_ECO=1 repairs slew and hold again and
+# routes what it changes: on run 029 it met hold (-2.1 to +3.4 ps) but took
+# setup from -47.9 to -61.1 ps in 70 minutes and left the slew misses (run
+# 031); run 025's, which repaired setup and routed every net again, lost the
+# worst path (-73.4 to -100.9 ps). TIMING_ECO=0 takes the round's database
+# to fill as it is, as the ECO revision does.
 TIMING_ECO ?= 0
 
 $(FLOW_DIR)/5_4_timing.inputs: private STAMP_TEXT = $(ROUTE_PASSES) timing $(TIMING_ECO)
-$(FLOW_DIR)/5_4_timing.inputs: $(FLOW_DIR)/5_3_eco.odb flow/timing_eco.tcl flow/routing.tcl $(SETTINGS) $(if $(filter eco,$(VARIANT)),$(ECO_SCRIPTS)) FORCE
+$(FLOW_DIR)/5_4_timing.inputs: $(FLOW_DIR)/5_3_eco.odb flow/timing_eco.tcl flow/threshold_swap.tcl flow/slew.tcl flow/routing.tcl $(SETTINGS) $(if $(filter eco,$(VARIANT)),$(ECO_SCRIPTS)) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/5_4_timing.odb: $(FLOW_DIR)/5_4_timing.inputs
 ifeq ($(TIMING_ECO),0)
 	cp $(FLOW_DIR)/5_3_eco.odb $@
+else ifeq ($(TIMING_ECO),swap)
+	$(STAGE_ENV) $(OPENROAD) flow/threshold_swap.tcl 2>&1 | tee $(LOG_DIR)/5_4_timing.log
 else
 	$(ROUTE_ENV) VRX_VARIANT=$(VARIANT) $(HEAVY) $(OPENROAD) flow/timing_eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_timing.log
 endif
