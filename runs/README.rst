@@ -401,3 +401,13 @@ name gives, at the commit that the table names for that run.
      - 0
      - 28,351
      - --
+   * - 036
+     - 88c08b0 (RTL of de30cf8)
+     - final; flow extraction, sign-off in its record
+     - -40.8
+     - -545
+     - -1.5
+     - 0
+     - 0
+     - 28,342
+     - --

@@ -34,7 +34,7 @@ RTL holds the changes made after RTL freeze (see State), which leave
 every port cycle-exact but for the three faults that commits 792d773 and
 de30cf8 mend (review rows G1 to G3). The layout columns below come from
 the RTL of 68f8994, the last to be signed off; the present RTL's layout is
-run 035 (see Layout of the present RTL). Base
+run 036 (see Layout of the present RTL). Base
 figures come from run 029: the
 RTL and stages of commit 68f8994 to the detailed route (run 027), then the
 repair round of commit 14add25, which keeps the wires of unchanged nets,
@@ -72,24 +72,22 @@ and the fast one for hold, with the real SDC, 5% OCV and 27 ps uncertainty.
 
 ## Layout of the present RTL
 
-Run 035 (`runs/035_kept_long_nets.rst`) is the base layout that `make`
+Run 036 (`runs/036_capped_skew.rst`) is the base layout that `make`
 builds at this commit: the present RTL through the flow to GDS at 12
-threads, in about 4 hours. Its round skews the tag compare registers,
-keeps the wires of clock nets and of landing nets over 50 um, and repairs
-hold at the SE pins without the function clock's setup from `scan_en`.
-By the flow's extraction it ends at setup -110.8 ps (TNS -0.39 ns), hold
--4.1 ps (the same with `scan_en` released) and 41 slew misses, with no
-routing violation. The setup loss lies at the window SRAMs' write data:
-the round's slew repair split long nets there, and their new pieces were
-routed at up to three times their span. Its sign-off (`make
-signoff-revision VARIANT=base SIGNOFF_FLOW=0 RECORD=1 THREADS=12` at
-commit e5fb6ff) reads the same setup and hold at SS and FF, hold met at
-every SE pin in the shift mode, and 41 slew pins at SS (worst 596 ps);
-LVS, DRC, equivalence, the benches on the netlists, power, IR drop and
-routing pass. Its verdict is SIGNOFF FAIL on the clocks check: the
-round's useful skew clocks the tag compare registers, which are port
-registers, up to 71.0 ps after the mean arrival at SS, over the 44.4 ps
-port skew limit (21 registers). The ECO has not been run on it.
+threads, in about 4 hours 10 minutes. Its round caps the useful skew of
+the tag compare registers at the port skew limit (44.4 ps after the mean
+arrival at SS) and under the 350 ps insertion limit, upsizes the drivers
+of nets over the slew limit before the slew repair buffers them, and
+routes its nets without the track reductions. By the flow's extraction
+it ends at setup -40.8 ps (TNS -0.54 ns), hold -1.5 ps (the same with
+`scan_en` released) and 32 slew misses, with no routing violation; run
+035 ended at -110.8 ps, -4.1 ps and 41. The worst setup paths now run
+from `dmar_cpl_tag` into the tag compare registers that the cap left
+with one level of skew or none. Its sign-off (`make signoff-revision
+VARIANT=base SIGNOFF_FLOW=0 RECORD=1 THREADS=12` at commit 88c08b0) is
+recorded in the run's record when it ends; until then run 035's verdict
+(SIGNOFF FAIL on port register skew) is the last. The ECO has not been
+run on it.
 
 ## Release
 
@@ -152,31 +150,31 @@ each revision was judged by a run of its own.
 
 Open, with their figures above and in `signoff/pending`:
 
-- setup: base -110.8 ps at SS (run 035, 7 endpoints, TNS -0.39 ns), ECO
-  -120.8 ps (run 023, on run 021). The worst paths run into the window
-  SRAMs' write data through slew buffers that the round put on long nets
-  there, whose new pieces were routed at up to three times their span;
-  the port path from `dmar_cpl_tag` into the tag compare misses by 4.9 ps
-  after useful skew on its registers. Earlier misses: the round's resizer
+- setup: base -40.8 ps at SS by the flow's extraction (run 036, TNS
+  -0.54 ns; sign-off pending), ECO -120.8 ps (run 023, on run 021). The
+  worst paths run from `dmar_cpl_tag` into the tag compare, whose
+  registers now take at most the skew that the port and insertion limits
+  leave (one 24 ps level or none). A threshold-swap stage on the routed
+  database (`TIMING_ECO=swap`) crashed in OpenROAD's `repair_timing` on
+  run 036 and is off. Run 035 missed by -110.8 ps into the window SRAMs'
+  write data, through slew buffers of its round. Earlier misses: the round's resizer
   (run 021), a decode beside the compare (run 022), useful skew (run
   024), clock-tree pads and a timing ECO that routed every net (run 025),
   the tag compared a cycle ahead (runs 026, 027), port buffers at their
   pins (run 030), and routing long landing nets again (run 034);
-- hold: base -4.1 ps at FF at 3 function-mode endpoints (run 035), ECO
+- hold: base -1.5 ps by the flow's extraction (run 036; run 035's
+  sign-off -4.1 ps at FF at 3 function-mode endpoints), ECO
   -2.0 ps at FF (run 023); the routed base keeps no hold margin for flat
   timing at the tile yet;
-- port register skew: 71.0 ps at SS at the tag compare registers (run
-  035, limit 44.4 ps), from the round's useful skew, which no cap holds to
-  the port limit yet;
-- slew over 320 ps at 41 pins at SS (base, run 035, worst 596 ps) and 7
-  (ECO), on nets that the round routed after its repair;
+- port register skew: 71.0 ps at SS at the tag compare registers on run
+  035's sign-off (limit 44.4 ps); run 036's round caps the skew at the
+  limit less 6 ps, and its sign-off is pending;
+- slew: 32 misses after run 036's round by the flow's extraction (run
+  035's sign-off: 41 pins at SS, worst 596 ps) and 7 (ECO);
 - the 64-byte rate (38.18 of the 42 asked);
 - the utilization of the fixed outline (59.71% routed against 48%, review
   row F1) and the cell count above the estimate;
-- the ECO on run 035; the columns above come from the RTL of 68f8994;
-- the round's slew repair, whose buffers on long nets into the window
-  SRAMs cost run 035 103 ps of setup (their new nets routed at up to three
-  times their span);
+- the ECO on run 036; the columns above come from the RTL of 68f8994;
 - a whole `make signoff` of both revisions within six hours (see Release);
 - the integration notes' latency, hold and view figures still come from
   runs 021 and 023.
