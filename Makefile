@@ -190,9 +190,9 @@ endif
 
 # The timing ECO on the repaired database. TIMING_ECO=swap swaps
 # thresholds on the round's own extraction for setup and slew, and keeps
-# every wire; on run 036's round database repair_timing crashed in its
-# first swap (SIGSEGV in the global router's callback on the swapped cell's
-# nets), so it is not the default yet. TIMING_ECO=1 repairs slew and hold again and
+# every wire. On run 036's round database it swapped 31 cells and took the
+# slew misses from 32 to 24, setup -39.2 ps as before, by the flow's
+# extraction; it has not been through sign-off, so it is not the default. TIMING_ECO=1 repairs slew and hold again and
 # routes what it changes: on run 029 it met hold (-2.1 to +3.4 ps) but took
 # setup from -47.9 to -61.1 ps in 70 minutes and left the slew misses (run
 # 031); run 025's, which repaired setup and routed every net again, lost the

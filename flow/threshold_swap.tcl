@@ -101,6 +101,10 @@ report_worst_slack -min -digits 1
 # a swap only speeds a path, so what it costs is read below. The slew
 # swaps come last: repair_timing stops (EST-0104) after a replace_cell of
 # the timer's own.
+# Without an incremental global route open, the first swap crashed in the
+# global router's callback on the cell's nets (SIGSEGV in addDirtyNet, run
+# 036's round database). It is never ended, so no guide changes.
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $round_setup_margin \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
     -skip_buffer_removal -skip_last_gasp

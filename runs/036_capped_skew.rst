@@ -60,15 +60,44 @@ with the same pin shapes, so no wire moves. On the tree's database with
 placement estimates it swapped 159 cells and took the failing endpoints
 from 195 to 35 (TNS -0.97 to -0.28 ns), worst unchanged. On run 036's
 routed database ``repair_timing`` crashed at its first swap (SIGSEGV in
-``grt::GlobalRouter::addDirtyNet``, from ``dbInst::swapMaster``). The
-stage is off by default; the final database is the round's.
+``grt::GlobalRouter::addDirtyNet``, from ``dbInst::swapMaster``), with or
+without a legalization first. With an incremental global route opened
+before it (and never ended), a trial on the same database, not saved,
+swapped 28 cells for setup and 3 slew drivers: slew misses 32 to 24,
+setup -39.2 ps as before (TNS -0.51 ns), hold -1.5 ps, by the flow's
+extraction re-read after the swaps. The stage is off by default, since
+it has not been through sign-off; run 036's final database is the
+round's.
 
 Sign-off
 --------
 
 ``make signoff-revision VARIANT=base SIGNOFF_FLOW=0 RECORD=1 THREADS=12``
-on run 036's final database, at commit 88c08b0, started after the final
-stage. Its figures are added here when it ends.
+on run 036's final database, at commit 88c08b0. Figures as read from its
+log after the corners check (1,686 s); the verdict is added when it ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 036
+     - run 035
+   * - setup, func, SS
+     - -38.7 ps, ``dmar_cpl_tag[6]`` into ``tag_equal[16]``; 25
+       endpoints, TNS -0.50 ns
+     - -110.8 ps; 7 endpoints
+   * - hold, func and shift, FF
+     - -1.5 ps, ``stage_write_data[185]`` into a staging SRAM's
+       ``wdata_in[57]``; 5 endpoints, TNS -3.6 ps
+     - -4.1 ps; 3 endpoints
+   * - slew over 320 ps, both modes
+     - 8 pins at SS (worst ``wire37603/A`` 339.4 ps), 11 at TT, 24 at FF
+       (worst ``_167959_/B`` 350.6 ps)
+     - 41 at SS (worst 596 ps), 31 at TT and FF
+   * - passed so far
+     - lock, design, size, structure, bench, coverage, equiv, placement,
+       crossings, lvs, gatesim, rtl, corners
+     - --
 
 .. image:: 036_capped_skew.png
    :width: 450

@@ -84,9 +84,12 @@ it ends at setup -40.8 ps (TNS -0.54 ns), hold -1.5 ps (the same with
 035 ended at -110.8 ps, -4.1 ps and 41. The worst setup paths now run
 from `dmar_cpl_tag` into the tag compare registers that the cap left
 with one level of skew or none. Its sign-off (`make signoff-revision
-VARIANT=base SIGNOFF_FLOW=0 RECORD=1 THREADS=12` at commit 88c08b0) is
-recorded in the run's record when it ends; until then run 035's verdict
-(SIGNOFF FAIL on port register skew) is the last. The ECO has not been
+VARIANT=base SIGNOFF_FLOW=0 RECORD=1 THREADS=12` at commit 88c08b0)
+read setup -38.7 ps at SS, hold -1.5 ps at FF and 8 slew pins at SS (24
+at FF), with LVS, equivalence and the benches on the netlists passed, as
+far as its log had gone when this was written; its verdict goes into the
+run's record when it ends. Until then run 035's verdict (SIGNOFF FAIL on
+port register skew) is the last. The ECO has not been
 run on it.
 
 ## Release
@@ -150,27 +153,28 @@ each revision was judged by a run of its own.
 
 Open, with their figures above and in `signoff/pending`:
 
-- setup: base -40.8 ps at SS by the flow's extraction (run 036, TNS
-  -0.54 ns; sign-off pending), ECO -120.8 ps (run 023, on run 021). The
+- setup: base -38.7 ps at SS on run 036's sign-off (25 endpoints, TNS
+  -0.50 ns), ECO -120.8 ps (run 023, on run 021). The
   worst paths run from `dmar_cpl_tag` into the tag compare, whose
   registers now take at most the skew that the port and insertion limits
   leave (one 24 ps level or none). A threshold-swap stage on the routed
-  database (`TIMING_ECO=swap`) crashed in OpenROAD's `repair_timing` on
-  run 036 and is off. Run 035 missed by -110.8 ps into the window SRAMs'
+  database (`TIMING_ECO=swap`) left the worst path as it was in a trial
+  on run 036 and is off. Run 035 missed by -110.8 ps into the window SRAMs'
   write data, through slew buffers of its round. Earlier misses: the round's resizer
   (run 021), a decode beside the compare (run 022), useful skew (run
   024), clock-tree pads and a timing ECO that routed every net (run 025),
   the tag compared a cycle ahead (runs 026, 027), port buffers at their
   pins (run 030), and routing long landing nets again (run 034);
-- hold: base -1.5 ps by the flow's extraction (run 036; run 035's
-  sign-off -4.1 ps at FF at 3 function-mode endpoints), ECO
+- hold: base -1.5 ps at FF at 5 endpoints on run 036's sign-off (run
+  035: -4.1 ps), ECO
   -2.0 ps at FF (run 023); the routed base keeps no hold margin for flat
   timing at the tile yet;
 - port register skew: 71.0 ps at SS at the tag compare registers on run
   035's sign-off (limit 44.4 ps); run 036's round caps the skew at the
   limit less 6 ps, and its sign-off is pending;
-- slew: 32 misses after run 036's round by the flow's extraction (run
-  035's sign-off: 41 pins at SS, worst 596 ps) and 7 (ECO);
+- slew over 320 ps: base 8 pins at SS (worst 339.4 ps), 11 at TT and 24
+  at FF (worst 350.6 ps) on run 036's sign-off (run 035: 41 at SS, worst
+  596 ps); ECO 7 (run 023);
 - the 64-byte rate (38.18 of the 42 asked);
 - the utilization of the fixed outline (59.71% routed against 48%, review
   row F1) and the cell count above the estimate;
