@@ -96,18 +96,18 @@ run on it.
 
 Release 1.0 is not made. It waits for one `make signoff` from a clean
 checkout that builds and judges both revisions, and that run does not fit
-one sitting yet. The base takes about 2 hours 42 minutes to a routed
-database at 8 threads (run 027: synthesis 7 minutes, floorplan 3, global
-placement 10, detailed placement 5, clock tree 34, global route 43,
-detailed route 60), 74 minutes in its round with kept wires (run 029), 5
-in its final stage and about 1 hour 38 minutes in sign-off at 12 threads:
-about 5 hours alone, 70 minutes more with the timing ECO stage (run 031). The ECO adds its first stage (about 40 minutes),
-its route, round and timing ECO, and its sign-off (1 hour 44 minutes in
-run 023), the routes and sign-offs taking turns for memory. Both revisions
-have a GDS, a final netlist and the hand-off views from their final runs,
-built from committed files but in separate runs (the ECO's on run 021, the
-previous base), and neither is signed off: the base is open on setup, hold,
-slew and the 64-byte goal (run 029), the ECO on the same (run 023).
+one sitting yet. The base takes about 2 hours 52 minutes to a routed
+database at 12 threads (run 036: synthesis and floorplan 10 minutes,
+global placement 17, detailed placement 7, clock tree 26, global route
+51, detailed route 61), 50 minutes in its round, 5 in its final stage and
+about 2 hours 8 minutes in sign-off at 12 threads (run 035: 7,688 s):
+about 6 hours alone. The ECO adds its first stage (about 40 minutes),
+its route and round, and its sign-off (1 hour 44 minutes in run 023), the
+routes and sign-offs taking turns for memory. Both revisions have a GDS,
+a final netlist and the hand-off views from their final runs, built from
+committed files but in separate runs (the ECO's on run 021, an earlier
+base), and neither is signed off: the base is open on setup, hold, slew
+and the 64-byte goal (run 036), the ECO on the same (run 023).
 
 ## State
 
