@@ -73,8 +73,12 @@ Sign-off
 --------
 
 ``make signoff-revision VARIANT=base SIGNOFF_FLOW=0 RECORD=1 THREADS=12``
-on run 036's final database, at commit 88c08b0. Figures as read from its
-log after the corners check (1,686 s); the verdict is added when it ends.
+on run 036's final database, at commit 88c08b0, in 6,223 s. Verdict:
+SIGNOFF FAIL, on the clocks check, whose one failed item is the pending
+row ``vrx:clocks`` that run 035's port skew had needed: nothing under it
+fails any more, and the row is removed after this run. Every other
+clocks item passed, port register skew among them. Open: slack,
+electrical, goals (64-byte packets 38.18 per 100 cycles).
 
 .. list-table::
    :header-rows: 1
@@ -94,10 +98,15 @@ log after the corners check (1,686 s); the verdict is added when it ends.
      - 8 pins at SS (worst ``wire37603/A`` 339.4 ps), 11 at TT, 24 at FF
        (worst ``_167959_/B`` 350.6 ps)
      - 41 at SS (worst 596 ps), 31 at TT and FF
-   * - passed so far
+   * - clocks
+     - port register skew and clock slew passed; failed only on the stale
+       pending row
+     - failed: port register skew 71.0 ps at SS
+   * - passed
      - lock, design, size, structure, bench, coverage, equiv, placement,
-       crossings, lvs, gatesim, rtl, corners
-     - --
+       crossings, lvs, gatesim, rtl, grid, drc, mutants, parasitics,
+       corners, power, macros, ir, routing, exceptions, constrained, sdc
+     - the same
 
 .. image:: 036_capped_skew.png
    :width: 450

@@ -7,18 +7,18 @@ vrx-base,bench_many_queues_write_beats_per_100_cycles,93.2
 vrx-base,bench_one_queue_small_packets_per_100_cycles,5.6
 vrx-base,bench_small_packets_per_100_cycles,38.18
 vrx-base,bench_write_beats_per_100_cycles,100
-vrx-base,cell_area_um2,18155.4
+vrx-base,cell_area_um2,18146.3
 vrx-base,core_area_um2,47430.5
 vrx-base,die_area_um2,49683
 vrx-base,excepted_endpoints,0
 vrx-base,exceptions,2
-vrx-base,hold_slack_ns,-0.004071
+vrx-base,hold_slack_ns,-0.001499
 vrx-base,period_ns,0.888889
-vrx-base,power_mw,158.495
-vrx-base,setup_slack_ns,-0.11078
+vrx-base,power_mw,158.418
+vrx-base,setup_slack_ns,-0.038691
 vrx-base,synth_cells,108194
 vrx-base,timed_endpoints,108313
-vrx-base,wire_length_um,1.01127e+06
+vrx-base,wire_length_um,1.0045e+06
 vrx-eco,bench_cycles,17017
 vrx-eco,bench_first_write_latency_cycles,10
 vrx-eco,bench_ingress_beats_per_100_cycles,100

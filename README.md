@@ -86,10 +86,11 @@ from `dmar_cpl_tag` into the tag compare registers that the cap left
 with one level of skew or none. Its sign-off (`make signoff-revision
 VARIANT=base SIGNOFF_FLOW=0 RECORD=1 THREADS=12` at commit 88c08b0)
 read setup -38.7 ps at SS, hold -1.5 ps at FF and 8 slew pins at SS (24
-at FF), with LVS, equivalence and the benches on the netlists passed, as
-far as its log had gone when this was written; its verdict goes into the
-run's record when it ends. Until then run 035's verdict (SIGNOFF FAIL on
-port register skew) is the last. The ECO has not been
+at FF); LVS, DRC, equivalence, the benches on the netlists, IR drop,
+routing and port register skew passed. Its verdict, SIGNOFF FAIL, came
+from the clocks check's pending row for run 035's port skew, which no
+longer fails and is removed; slack, electrical and the 64-byte goal stay
+open. The ECO has not been
 run on it.
 
 ## Release
@@ -169,9 +170,6 @@ Open, with their figures above and in `signoff/pending`:
   035: -4.1 ps), ECO
   -2.0 ps at FF (run 023); the routed base keeps no hold margin for flat
   timing at the tile yet;
-- port register skew: 71.0 ps at SS at the tag compare registers on run
-  035's sign-off (limit 44.4 ps); run 036's round caps the skew at the
-  limit less 6 ps, and its sign-off is pending;
 - slew over 320 ps: base 8 pins at SS (worst 339.4 ps), 11 at TT and 24
   at FF (worst 350.6 ps) on run 036's sign-off (run 035: 41 at SS, worst
   596 ps); ECO 7 (run 023);
